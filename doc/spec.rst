@@ -1,0 +1,504 @@
+corby-ra specification
+======================
+
+corby-ra is the redundancy analyzer of one DUT site in our memory-tester fail processor. The ASIC carries eight of
+them. The block takes the fail records of the site's pattern comparators, keeps the fails of each DUT region in a
+fail-list bank, and searches for the repair that uses the fewest spare lines while the next region is captured. Every
+spare line of the DUT can be faulty itself, and the search takes that into account. A shared March C- BIST tests the
+block's own sixteen SRAM macros at speed, and full scan covers the logic.
+
+The block is one flat level, ``corby_ra``, in ASAP7 at 850 MHz, with about 50,000 placed cells and 16 macros inside an
+L-shaped outline. Ports, record formats and registers are specified in the interface notes (``interface.rst``), and
+what a chip integrator needs is in the integration notes (``integration.rst``).
+
+The analysis method follows two reference documents. From *At-Speed BISR Analyzer for Embedded Word-Oriented
+Memories* we take the parallel sub-analyzers that each try one fixed order of spare rows and columns (the part on
+CRESTA and its algorithm) and the column repair vector that settles a multi-bit word in one step (the part on the
+proposed algorithm for linear memories). From *Infrastructure IPs for Testing and Repairing RAMs in Network-on-Chips*
+we take one BIST controller shared by many RAMs (chapter 3, section 3.1).
+
+Names
+-----
+
+=====================  =====================================================================================
+item                   names
+=====================  =====================================================================================
+level and top module   ``corby_ra``
+clocks                 ``core_clk`` 850 MHz (1.176 ns), ``reg_clk`` 200 MHz and asynchronous to ``core_clk``
+resets                 ``core_rst_n``, ``reg_rst_n``, active low
+modes                  ``func`` (main), ``bist``, ``shift``, ``capture``
+port prefixes          ``fail_``, ``sol_``, ``reg_``, ``scan_``, and ``test_mode``
+sizing parameter       ``ANALYZERS``, legal 10 to 20, set by the trial synthesis
+=====================  =====================================================================================
+
+DUT geometry
+------------
+
+A DUT region has 2,048 rows and 16 column groups of 64-bit words, so 1,024 columns. It has three spare rows and three
+spare columns. A spare row replaces one DUT row across all groups. A spare column replaces one bit of one column group.
+The comparators test the spare lines first and then the main array, and they send one record for each failing word
+they see, so the same word can arrive many times.
+
+Data flow
+---------
+
+Records enter on the west edge, one a cycle. Capture checks the format, opens and closes regions, merges repeated
+fails of one word and keeps the counts that make rows and columns must-repair. Each region is written into one of four
+fail-list banks. Banks are used in turn, so one bank is filled while another is analysed.
+
+When a region closes, its bank joins the analysis queue. The sequencer reads the bank's list and sends one record a
+cycle through the broadcast stage to every analyzer. Each analyzer tries one order of spare rows and columns, then
+checks every set of physical spares against the faults of the spare lines themselves. The selector returns the repair
+with the fewest spares on the solution port, in region order.
+
+========================  ==========================================================================================
+unit                      job
+========================  ==========================================================================================
+``corby_capture``         stream intake, format check, region open and close, bank choice, merges, must-repair counts
+``corby_merge_cam``       256-entry address CAM (row and group) of the bank being filled
+``corby_bank_ctrl``       bank states, analysis queue, and the owner mux of each bank (capture or sequencer)
+``corby_bank``            the four collars of one bank
+``corby_mem_collar``      macro wrapper, BIST input mux, read capture flop and comparator of one macro
+``corby_sequencer``       gather, rounds, list reads, fault replay, subset broadcast, order table
+``corby_broadcast``       stage A at the hub, one copy of each record for each leg of the L
+``corby_analyzer``        one spare order, its cover state, decisions and best subset
+``corby_selector``        fewest-spares choice over analyzers and rounds, solution record, ``sol_`` handshake
+``corby_reg_if``          ``reg_clk`` side of the register port
+``corby_reg_file``        core-side registers, BIST start check, counters
+``corby_mbist``           March C- controller shared by all sixteen macros
+``corby_reset_sync``      reset synchronizer of one domain
+``corby_sync``            two-flop synchronizer
+``corby_clock_gate``      wrapper of the ASAP7 clock gate
+========================  ==========================================================================================
+
+SRAMs, clock gates and synchronizers sit behind wrappers. ``corby_ra`` instantiates the banks by name (``u_bank0`` to
+``u_bank3``) with collars ``u_map``, ``u_adr``, ``u_scl`` and ``u_rf``, so every macro's instance path names its bank
+and kind.
+
+Memories
+--------
+
+A bank is one macro of each kind. The word layouts are given here because the bench injects faults by address.
+
+======================  =====  ================  ==========================================================================
+macro                   count  size (um)         use
+======================  =====  ================  ==========================================================================
+``fakeram_256x64``      4      16.72 x 42.00     map RAM. Slot *s* holds the merged fail map of list word *s*
+``fakeram7_256x32``     4      8.36 x 42.00      adr RAM. Slot *s* holds {16'b0, must_repair, group[3:0], row[10:0]}
+``fakeram7_64x28``      4      14.63 x 6.00      scl RAM. Spare-column fail list, two 14-bit entries {mask[2:0], row[10:0]}
+                                                 a word, entry 2w in bits 13:0 of word w and 2w+1 in bits 27:14
+``fakeregfile_64x64``   4      8.36 x 28.00      rf. Entry 16k+g holds the merged fail map of spare row k in group g
+======================  =====  ================  ==========================================================================
+
+The three ``fakeram`` kinds are single-port. The register file has a write port and a read port, both clocked by
+``core_clk``, and is written with a full mask.
+
+Capture owns the filling bank and the sequencer owns the analysing bank, so no macro is shared between them. A main
+word merge is a read-modify-write on the single-port map RAM (read, capture, write on three edges). A following hit on
+the slot of a pending merge takes the pending merged word by a bypass, never the stale read. Spare-row words merge
+through the register file's two ports with the same kind of bypass.
+
+Each bank keeps a valid bit for each of its 48 register-file entries. The bits are cleared when the bank opens and by
+core reset. An invalid entry merges as zero and is never gathered, because the macro keeps whatever an earlier region,
+BIST or scan shift left in it.
+
+Read timing is the same for every collar. A read requested in cycle *t* (``ren`` sampled at the edge that ends *t*) is
+in the collar's capture flop during cycle *t+2*.
+
+Capture rules
+-------------
+
+These rules and the analysis rules below are exact. The reference model (``model/corby_model.tcl``) follows them, the
+RTL follows them, and the testbench compares the RTL's solutions with the model's on the same record streams.
+
+Capture handles every accepted record in this order.
+
+1. Region rules come first. If a region is open and the record's tag differs from it or the record carries the
+   first-record mark, the open region is closed. If no region is open, one is opened with this record's tag on a free
+   bank. The record waits (``fail_ready`` low) until a bank is free. A region opened by a record without the mark has
+   its dropped flag set. A region end record then closes the region, so a lone region end gives an empty region.
+2. A malformed record (rules in the interface notes) is dropped, counted and sets the open region's dropped flag.
+   Nothing else happens.
+3. A main word (row *R*, group *g*, map *M*) looks up (*R*, *g*) in the CAM. The old map is the slot's merged map, or
+   zero on a miss, and the added bits are ``M & ~old``. For each added bit *b*, in ascending order, column
+   *c* = (*g*, *b*) is skipped if it is already must-repair. Otherwise, if its count of distinct failing rows is 3, it
+   becomes must-repair, and if not, its count is raised by one. If the region would then hold more than three
+   must-repair columns it is unrepairable and the new ones are not kept. Otherwise they are appended in ascending bit
+   order.
+4. On a hit the merged map ``old | M`` is written with ``must_repair = popcount(merged) > 3``. On a miss, a word with
+   no failing bit outside the must-repair columns of its group (after this word's update) is not stored. Otherwise,
+   if 256 words are stored, the overflow flag is set and the word is dropped. Otherwise the word takes the next slot
+   with ``must_repair = popcount(M) > 3``.
+5. A spare-row word (spare row *k*, group *g*, map *M*) merges into rf entry *e* = 16k + g, reading the old entry as
+   zero when it is invalid. The entry is then valid. The spare row's failing-bit total is raised by the number of
+   added bits, and a total above 3 makes spare row *k* unusable.
+6. A spare-column record for DUT row *R* with mask *m* (map bit 3 clear) is handled bit by bit, *j* ascending over the
+   set bits of *m*. If *R* is already one of spare column *j*'s distinct failing rows, nothing happens. Otherwise, if
+   column *j* is unusable or already has three rows, it becomes unusable. Otherwise *R* joins its rows and bit *j* is
+   set in a new mask. A non-zero new mask appends the list entry {new mask, *R*} to the scl RAM.
+7. A spare-column record with map bit 3 set names spare row *k* (the row field), and its mask bits *j* set the failing
+   crossings of spare row *k* and spare column *j*.
+8. A region end closes the region. At the close the region's metadata goes to its bank and the bank joins the analysis
+   queue, which is served in region order.
+
+A word with more than three failing bits is must-repair because three spare columns can never cover it. A column
+with four failing rows is must-repair because three spare rows can never cover it. The two unusable rules are exact
+for the same reason, because such a spare line could only be used with more than three spares of the other kind. The
+distinct-row counts are 2 bits for each of the 1,024 columns and three rows for each spare column, so one failing bit
+line costs three list slots, and repeats of one spare-column fail cost nothing.
+
+A region that can be repaired never fills the list. Its stored words lie in at most three replaced rows (48 words) or
+have all their failing bits in at most three replaced columns, and each such column takes at most three stored words
+before it becomes must-repair and filters the rest. That is at most 57 words, so an overflow is only ever reported for
+a region that is beyond repair anyway.
+
+Analysis rules
+--------------
+
+A bank whose capture found it unrepairable goes to the selector without analysis (status 1). Else a bank that
+overflowed goes there with status 2. Every other bank is analysed in one or two rounds.
+
+Gather
+~~~~~~
+
+Once for each bank the sequencer builds two lists of the faults of usable spare lines, each at most nine entries long.
+
+- ``U_C``, columns that a used spare row forces. For each usable spare row *k* and each group *g* whose entry 16k+g is
+  valid, each set bit *b* of the entry, in ascending order, merges column (*g*, *b*) into ``U_C`` with mask bit *k*,
+  or appends it.
+- ``U_R``, rows that a used spare column forces. For each scl list entry in order and each bit *j* of its mask in
+  ascending order with spare column *j* usable, DUT row *R* merges into ``U_R`` with mask bit *j*, or is appended.
+
+A subset *s* = {Sc[2:0], Sr[2:0]} of physical spares is allowed when it uses no unusable spare row or column and no
+failing crossing of a spare row in Sr with a spare column in Sc.
+
+Orders and rounds
+~~~~~~~~~~~~~~~~~
+
+The 20 orders are the sequences of three R and three C in lexicographic order, R before C, so order 0 is RRRCCC,
+order 1 is RRCRCC and order 19 is CCCRRR. There are ceil(20 / ANALYZERS) rounds. In round *r* analyzer *i* runs order
+r * ANALYZERS + i, and an analyzer whose order number is 20 or more is idle for that round (clock-gated and never
+successful). With 20 analyzers there is one round, and with 10 to 19 there are two.
+
+An analyzer starts a round with no rows (``RR``), the must-repair columns as its columns (``CC``), no steps used and no
+failure.
+
+Pass 1
+~~~~~~
+
+The sequencer streams the stored words in slot order. An analyzer that has failed ignores them. For each word (*R*,
+*g*, *M*, must-repair flag) it computes the uncovered bits ``U = M`` less the bits whose columns (*g*, *b*) are in
+``CC``, and does exactly one of the following.
+
+- The word is covered (*R* is in ``RR``) or ``U`` is zero. Nothing happens.
+- The word is must-repair. *R* takes a row slot without using an order step, or the analyzer fails if all three are
+  taken.
+- All six steps are used. The analyzer fails.
+- Otherwise the next step of its order decides. R gives *R* a row slot, or fails if none is left. C gives a column
+  slot to every bit of ``U`` as one step, or fails if ``|CC| + popcount(U)`` would exceed 3.
+
+A C step settles a multi-bit word at once, which is the column repair vector of the word-oriented method. Must-repair
+rows stay outside the order, so the 20 orders reach every sequence of decisions that a repair with three rows and three
+columns can make.
+
+Fault replay pass
+~~~~~~~~~~~~~~~~~
+
+``U_R`` and ``U_C`` are streamed once through the same pipeline. Each analyzer marks ``uncovR[i]`` when ``U_R[i]``'s
+row is not in ``RR`` and ``uncovC[i]`` when ``U_C[i]``'s column is not in ``CC``.
+
+Subset evaluation
+~~~~~~~~~~~~~~~~~
+
+The sequencer then broadcasts all 64 subsets, one a cycle, each with its allowed bit and its selection vectors. For
+subset *s*:
+
+- ``nR = popcount(Sr)``, ``nC = popcount(Sc)``
+- ``selR[i]`` is set when ``U_R[i]``'s mask meets Sc, ``selC[i]`` when ``U_C[i]``'s mask meets Sr
+- *s* is valid for an analyzer that has not failed when *s* is allowed,
+  ``|RR| + popcount(uncovR & selR) == nR`` and ``|CC| + popcount(uncovC & selC) == nC``
+
+The analyzer keeps the first valid subset of least cost ``nR + nC``. A used spare row that is faulty forces the
+columns of its failing bits, a used spare column that is faulty forces the rows of its failing cells, and the equality
+counts those forced lines against the spares of the subset. Every subset is tried, so the binding of DUT lines to
+physical spares is exact.
+
+Selection and solution
+~~~~~~~~~~~~~~~~~~~~~~
+
+Among the successful analyzers of all rounds the selector takes the least cost, ties going to the lower order index.
+No successful analyzer gives status 1 (unrepairable). For status 0 the rows are ``RR`` in slot order followed by
+``U_R[i]``'s rows for ascending *i* with ``uncovR[i]`` and ``selR[i]``. They go to the set bits of Sr in ascending
+spare index. Columns are built in the same way from ``CC`` and ``U_C`` and go to the set bits of Sc.
+
+Example
+~~~~~~~
+
+The only spare fault is the crossing of spare row 0 and spare column 0. Row 100 has one word with four failing bits
+(must-repair) and column (5, 17) fails in rows 1 to 4 (must-repair). Every analyzer ends pass 1 with ``RR = [100]`` and
+``CC = [(5, 17)]``. The subset with Sr = {0} and Sc = {0} is not allowed, and Sr = {0}, Sc = {1} is valid at cost 2.
+The solution puts spare row 0 on row 100 and spare column 1 on (5, 17).
+
+Limit of the method
+~~~~~~~~~~~~~~~~~~~
+
+The search is complete for up to three rows and three columns. The list holds 256 words, which a repairable region
+never exceeds (see Capture rules). The model notes' check of the method against a brute-force optimum is recorded in
+the design review notes.
+
+Cycle budgets
+-------------
+
+List read to decision
+~~~~~~~~~~~~~~~~~~~~~
+
+An analyzer's cover state must be updated in one cycle, because it decides how the next record is treated. The input
+stage compares the record with the held rows and columns and with the entry that the previous record may add, so the
+decision stage holds only the uncovered-bit count, the order step and the state write. From a list read to a decision
+in every analyzer takes six cycles, counting the macro read and its capture flop.
+
+=====  ====================================================================================
+cycle  stage
+=====  ====================================================================================
+1      sequencer address through the collar mux, sampled by the macro
+2      macro read into the collar's capture flop
+3      bank select into stage A at the hub, one copy for each leg (``corby_broadcast``)
+4      analyzer input register, up to about 180 um from the hub through a buffer tree
+5      compare with the cover state and the bypass of the previous record
+6      decision and state update
+=====  ====================================================================================
+
+The BIST muxes sit on the macro inputs in cycle 1, so the table holds with the collars in place. The ASAP7 macro
+timing is a typical-corner view only, so the paths into and out of the macros carry a 10% derate, and their slack
+figures are estimates.
+
+Region time
+~~~~~~~~~~~
+
+The requirement is at most 2,100 cycles a round, counted from the region end's handshake to ``sol_valid`` for the
+worst region, with the solution port ready and no region queued ahead. With 20 analyzers a region takes one round, so
+2,100 cycles in all, and with 10 to 19 it takes two, so 4,200. The estimate below is for a full region (256 words, nine
+entries in each fault list).
+
+===================================  ==================  ==================  ==================
+step                                 20 analyzers        19 analyzers        10 analyzers
+===================================  ==================  ==================  ==================
+gather (once a bank)                 about 60            about 60            about 60
+round start                          2                   2 x 2               2 x 2
+pass 1 (words + 6)                   262                 2 x 262             2 x 262
+fault replay (18 + 6)                24                  2 x 24              2 x 24
+subset evaluation (64 + 6)           70                  2 x 70              2 x 70
+selection (about ANALYZERS + 6)      26                  2 x 25              2 x 16
+total                                about 444           about 826           about 808
+per round                            about 444           about 413           about 404
+===================================  ==================  ==================  ==================
+
+The margin of almost five times covers the deeper pipelines that closure may need. The testbench measures the worst
+region of the workload run (``FIGURE region_cycles``) and reads the analyzer count from the ID register
+(``FIGURE analyzers``). Sign-off divides the first by the rounds. The measured figure is still to be filled in by the
+workload run.
+
+BIST time
+~~~~~~~~~
+
+March C- is {up w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; up r0}, ten operations on each of 256 addresses, one
+a cycle, with one address counter for all macros. The 64-word macros take part for addresses below 64 and ignore the
+rest. The count runs from the write that starts BIST to the acknowledge of the first status read that shows done.
+
+=============================================================  ====================
+step                                                           core cycles
+=============================================================  ====================
+start write into ``reg_clk`` flops and across to the core       about 10
+March C-                                                        2,560
+compare alignment to the capture flop                           2
+one status read that just misses done                           about 45
+the status read that shows done                                 about 45
+total                                                           about 2,660
+=============================================================  ====================
+
+The requirement is 3,000 cycles. ``FIGURE bist_cycles`` from the bist run replaces this estimate.
+
+Clocks
+------
+
+``core_clk`` (850 MHz) clocks everything but the register front end. It enters on the south edge below the concave
+corner, and its tree is rooted near the L's centroid so that both legs are reached with similar delay. Macro clock pins
+hang on the same tree as the registers, so a macro and its capture flop see about the same insertion delay.
+
+``reg_clk`` (200 MHz) clocks only ``corby_reg_if``, a small tree at the register front end on the south edge. It is
+asynchronous to ``core_clk``. Three signals cross between the domains: the request level into ``core_clk`` and the
+acknowledge level back, each through a two-flop synchronizer, and the request fields and read data, which are
+qualified by those levels and held stable while they are high. Every crossing path is bounded to one core period
+(1.176 ns).
+
+Clock gates (ASAP7 ``ICGx1`` behind ``corby_clock_gate``, test enable on ``scan_en``) stop idle analyzers, the CAM
+entries and the BIST engine. In shift mode both clocks run at 100 MHz from the tester.
+
+Resets
+------
+
+Each domain has its own reset pin, active low. ``corby_reset_sync`` registers it on assertion and on release, so the
+internal reset (``core_reset``, ``reg_reset``, active high) follows the pin two edges of its own clock later. Every flop
+that has a reset uses it synchronously, because ASAP7's scan flops have no asynchronous reset. Datapath registers
+have no reset. In test mode (``test_mode`` high) the synchronizer is bypassed and the reset is the inverted pin.
+
+The handshake outputs of each port (``fail_ready``, ``sol_valid``, ``reg_ack``) are gated by their domain's
+registered reset, so they change only after a clock edge and no port accepts a transfer while the logic behind it is
+in reset. The behaviour of each reset alone is given in the interface notes.
+
+Floorplan
+---------
+
+Area
+~~~~
+
+The cell estimate is the plan's until the trial synthesis replaces it.
+
+=================================  ====================  ==================
+item                               count                 area (um2)
+=================================  ====================  ==================
+scan flops at about 0.36 um2       about 10,000          about 3,600
+gates at about 0.095 um2           about 40,000          about 3,800
+``fakeram_256x64``                 4 x 702.24            2,809
+``fakeram7_256x32``                4 x 351.12            1,404
+``fakeram7_64x28``                 4 x 87.78             351
+``fakeregfile_64x64``              4 x 234.08            936
+total                                                    about 12,900
+=================================  ====================  ==================
+
+At 54% utilization the L needs 12,900 / 0.54, about 24,000 um2. The L is the bounding box less its northeast quarter,
+so the box is 24,000 / 0.75 = 32,000 um2, a square of about 179 um. We start at 180 by 180 um, and the trial sets the
+final box from its own cell area. The 2,048 flops of the column counts and the 256-entry CAM are the largest fixed
+blocks, so the trial may set ANALYZERS below 20 to stay inside the L.
+
+Regions
+~~~~~~~
+
+The northeast quarter of the box belongs to the pin-electronics timing generator. It holds no rows, straps, pins or
+wires of ours. The other three quarters are the southwest hub and the two legs.
+
+================================================  ==============================================================
+region                                            contents
+================================================  ==============================================================
+southwest quarter, west half                      capture and CAM, behind the fail pins
+concave corner                                    sequencer, bank select, stage A, clock root
+west leg, east side against the inner edge        banks 2 and 3
+south leg, north side against the inner edge      banks 0 and 1
+next to each bank                                 its scl RAM and register file
+west leg west of its banks, south leg south of    analyzers, half in each leg
+its banks
+south edge, east part                             selector and ``sol_`` output registers
+south edge, west part                             register front end, register file, BIST controller
+================================================  ==============================================================
+
+A bank's map RAM and adr RAM face each other across a channel of about 10 um that holds their collars and capture
+flops. The ``fakeram`` pins lie on one vertical edge on M4, so macros are placed R0 or MY only. Analyzers 0 to
+ANALYZERS/2 - 1 take the west leg's copy of each record and the rest take the south leg's. The scripts find every
+object by query.
+
+Pins
+~~~~
+
+=================================  ======  ==========================================================
+ports                              count   edge
+=================================  ======  ==========================================================
+``fail_data``, ``fail_valid``,     98      west, ascending bit order from the south
+``fail_ready``
+``sol_``                           82      south, east part
+``reg_``                           83      south, west part
+``core_clk``                       1       south, below the concave corner
+``reg_clk``, resets                3       south, west part
+scan and ``test_mode``             26      edges without functional pins, never the inner edges
+=================================  ======  ==========================================================
+
+At 180 um an edge gives the 98 west pins about 1.8 um each and the 169 south pins about 1 um each, far above the
+routing pitch of M4 and M5.
+
+Power
+-----
+
+Signals route up to M7. M8 and M9 belong to the chip top, so our grid ends on M7, whose straps are the block's supply
+pins. M1 rails, M5 and M6 straps and a grid of M5 over each macro's M4 pins complete it.
+
+IR budget
+~~~~~~~~~
+
+=============================================  ==============================
+item                                           figure
+=============================================  ==============================
+eight 256-word macros at 4 mW                  32 mW
+eight 64-word macros at 2 mW                   16 mW
+logic and clock tree (budget)                  30 mW
+total                                          78 mW
+current a rail at 0.63 V                       about 124 mA
+limit, 3% of 0.63 V                            18.9 mV a rail
+=============================================  ==============================
+
+The macro figures are the stated ones with every macro active, which only BIST does. In function two banks are busy at
+a time. The logic figure is our budget until the workload run's power figure replaces it. Spread over the L the load
+averages about 5 uA/um2, and over a 256-word macro about 9 uA/um2.
+
+We assume that the top's M8 straps cross our M7 straps every 20 um and feed them at each crossing. Take an M7 strap
+0.544 um wide every 10 um, and the kit's M7 wire resistance of about 0.4 ohm a square (0.74 ohm/um at that width). At
+9 uA/um2 such a strap carries 90 uA for each um of its length and drops I r L^2 / 8, about 3.3 mV, midway between two
+feeds. That leaves about 15 mV for M6, M5, the rails and the vias. These are estimates until the IR run measures the
+drop. The assumption is passed to the chip integrator with the hand-off, and the IR analysis feeds the rails
+at those points. The drop in the top's own M8 and M9 adds to ours and comes out of the chip's budget, not this one.
+
+Test
+----
+
+Full scan uses 12 chains whose lengths lie within 5% of each other. Flops are swapped for scan flops after the
+floorplan and stitched by location after global placement. The ``reg_clk`` flops head chain 0 behind a lockup latch,
+so ``scan_in[0]`` is timed on ``reg_clk`` and every other scan port on ``core_clk``. ``test_mode`` bypasses the reset
+synchronizers. The RTL has the scan ports, with ``scan_out`` tied low until stitching.
+
+Each macro's read data goes straight into its capture flop, which serves both the function and the BIST comparator,
+with no BIST or scan logic between them. The collar muxes sit on macro inputs only. The ``bist`` mode holds the collar
+select at BIST (the ``bist_mode`` register of ``u_mbist`` at 1) and ``func`` holds it at function.
+
+Modes
+~~~~~
+
+==========  ===================================================================================
+mode        clocks and settings
+==========  ===================================================================================
+func        ``core_clk`` 1.176 ns, ``reg_clk`` 5 ns, collars at function
+bist        as func, collars at BIST
+shift       both clocks at 10 ns, ``scan_en`` high, ``test_mode`` high
+capture     functional periods, ``scan_en`` low, ``test_mode`` high
+==========  ===================================================================================
+
+Timing budgets
+--------------
+
+=======================================  =================================================================
+item                                     figure
+=======================================  =================================================================
+setup                                    SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty
+hold                                     SS and FF, 8 ps uncertainty
+``fail_`` ports                          470 ps each way, driven by BUFx2, 2 fF load
+``sol_`` ports                           650 ps each way, driven by BUFx4, 5 fF load
+``reg_`` ports                           2.5 ns each way, driven by BUFx2, 5 fF load
+other ports and shift ports              40% of their clock, driven by BUFx4, 5 fF load
+crossings                                one core period (1.176 ns) at most
+Vt                                       SLVT at most 28% of cells
+macro paths                              10% derate on the typical-only macro view (estimates)
+=======================================  =================================================================
+
+The ready inputs take the same budgets as the data of their interfaces, because each partner spends that time on its
+own side.
+
+Sizing parameter
+----------------
+
+``ANALYZERS`` sets the number of analyzers and moves the size more than anything else. The plan is 20, one for every
+order, and 10 to 19 are accepted at the cost of a second round. The trial synthesis sets it.
+
+=====================================  ==============================
+item                                   value
+=====================================  ==============================
+``ANALYZERS``                          to be set by the trial
+rounds                                 to be set by the trial
+RTL-freeze commit                      to be set by the trial
+=====================================  ==============================
