@@ -1,0 +1,148 @@
+corby-ra design review
+======================
+
+The plan was reviewed before any design work by readers who had only the requirements and the plan. They worked
+concrete cases through it and recomputed its budgets, and each finding below was shown with its failing case. The plan
+was fixed for all ten. A second review of the fixed plan found four more cases, and the fix of the first (C1) changed
+the analysis, so that change was reviewed in the same way.
+
+The bench runs named below are the plusargs of the testbench (``+test=directed``, ``random``, ``workload``, ``bist``,
+``stall``, ``core_reset``, ``reg_reset`` and ``regport``). Directed cases are in ``tests/cases/directed.txt`` under the
+names given, and their expected solutions come from the reference model.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Spare rows 0 and 1 are faulty and spare row 2 is good. Every analyzer binds spare row 0 by index, the replay
+       forces a column that no slot is left for, and all 20 report unrepairable where spare row 1 costs nothing. A
+       spare row with a word-line fault could be used at all.
+     - high
+     - A spare row with more than three failing bits, or a spare column with more than three failing rows, is
+       unusable. The binding is now by subset (C1), which tries every set of physical spares.
+     - directed ``faulty_spare_row_by_index``, ``word_line_spare_row``
+   * - R2
+     - One bit line fails in all 2,048 rows. Each row is a distinct word, the 257th sets overflow, and one spare
+       column would have repaired it.
+     - high
+     - A 2-bit distinct-row count for each of the 1,024 columns makes a fourth failing row must-repair, and words
+       wholly inside must-repair columns are not stored. A fourth must-repair column makes the region unrepairable.
+     - directed ``full_bit_line``, ``four_full_bit_lines``
+   * - R3
+     - Bank 0 is reused for a later region and its register file still holds an earlier spare-row fault. The merge ORs
+       into it, and the analyzers are forced onto a column that no fail needs. Power-up, scan and an aborted BIST leave
+       the same residue.
+     - high
+     - 48 valid bits a bank, cleared when the bank opens and by core reset. An invalid entry merges as zero and is
+       never gathered.
+     - directed ``bank_reuse`` (every bank twice), bench run ``bist`` (regions after BIST)
+   * - R4
+     - Two hits on one word in consecutive cycles. The second reads the map before the first merge is written and
+       overwrites it, so a failing bit or a must-repair flag is lost.
+     - high
+     - A hit on the slot of a pending merge takes the pending merged word by a bypass, on the map RAM and on the
+       register file.
+     - directed ``double_hit``, ``triple_hit``, ``quadruple_hit_must_repair``, ``spare_row_hits``,
+       ``hits_on_slot_255``
+   * - R5
+     - The six-cycle bound from a list read to a decision counted two edges in one cycle, and the decision fell on the
+       seventh edge.
+     - high
+     - The second broadcast stage is removed. Stage A at the hub drives the analyzer input registers directly.
+     - RTL assertion on the record-to-decision latency, and placed timing of the stage A to analyzer paths
+   * - R6
+     - Spare row 0 replaces row 100 and spare column 0 replaces (3, 7). The access (100, 3, 7) reads their crossing,
+       and no record could report that cell.
+     - medium
+     - A spare-column record with map bit 3 set names a spare row and gives its failing crossings. A subset that uses
+       a failing crossing is not allowed.
+     - directed ``crossing_example``, ``crossing_diagonal``, ``crossing_with_unusable_row``
+   * - R7
+     - A short core reset clears the core's acknowledge while the request is still high, and the core then serves the
+       same access again, restarting a BIST that the reset had aborted.
+     - medium
+     - The core-side acknowledge is kept through a core reset while the synchronized request is high.
+     - bench run ``core_reset`` (reset in each phase of a write and a read, and an access in the first cycle after)
+   * - R8
+     - Spare column 1 fails only at row 700, reported by 129 reads. Nothing merged them, the list filled, and the
+       column was marked unusable.
+     - medium
+     - Capture keeps up to three distinct failing rows of each spare column, so repeats merge, and only a fourth
+       distinct row makes it unusable.
+     - directed ``spare_column_repeats``, ``spare_column_fourth_row``
+   * - R9
+     - A BIST start is served in the cycle in which a region's first record moves. The idle check passes and the record
+       is lost.
+     - medium
+     - A start in that cycle is refused with bist_error, and after an accepted start capture takes nothing until BIST
+       ends.
+     - bench run ``bist`` (start aimed at the first record's cycle)
+   * - R10
+     - With synchronous resets ``fail_ready`` still holds 1 at the first edge after reset asserts, so the port takes a
+       record while the logic behind it is in reset.
+     - medium
+     - Every port's handshake outputs are gated by the domain's registered reset.
+     - bench assertions in the runs ``core_reset`` and ``reg_reset``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The only spare fault is the crossing of spare row 0 and spare column 0, and the region needs one row and one
+       column. The fixed binding rule sees no faulty line, binds row 0 and column 0 by index, uses the failing
+       crossing and reports unrepairable. Faulty lines of equal standing were not all tried either.
+     - high
+     - C1. The binding at pass ends and the replay passes are replaced by one fault replay pass and an evaluation of
+       all 64 subsets of physical spares in every analyzer. The binding is exact, and the limit of equal faulty lines
+       is gone.
+     - directed ``crossing_example``, ``crossing_diagonal``, ``spares_0_with_faulty_spares`` to ``spares_6``, runs
+       ``random`` and ``workload`` against the model
+   * - S2
+     - A reset pin asserted asynchronously drops ``fail_ready``, ``sol_valid`` or ``reg_ack`` between clock edges,
+       while the partner keeps running. The partner can sample the change at its own edge, so a record or solution
+       moves on one side only.
+     - medium
+     - C2. Resets are synchronized on assertion as well as release, and the handshake outputs are gated by the
+       registered reset, so they change only after a clock edge.
+     - bench runs ``core_reset`` and ``reg_reset`` in mid-traffic
+   * - S3
+     - The tester holds ``reg_req`` through a ``reg_rst_n`` pulse after its write was served. The cleared front end sees
+       ``reg_req`` high and forwards it, and the core serves the write a second time.
+     - medium
+     - C3. After a register-port reset the front end forwards nothing until ``reg_req`` has been sampled low.
+     - bench runs ``reg_reset`` and ``regport``
+   * - S4
+     - A core reset in mid-region empties the bank, and the rest of the region arrives with the same tag. Capture opens
+       a new region on it and reports a repair of a partial fail list as if it were whole.
+     - high
+     - C4. Bit 89 of a record marks the first record of a region. A region that opens without it has bit 2 of its
+       solution set.
+     - directed ``region_without_mark``, ``lone_end_without_mark``, ``mark_with_same_tag``, bench run
+       ``core_reset``
+
+The change in the analysis
+--------------------------
+
+The subset evaluation (C1) changed the architecture. It replaced the binding by index and standing with a pass over
+the spare-line faults and a broadcast of all 64 subsets, and it added the 64-cycle evaluation to every round. The
+region time stays far inside the requirement (about 444 cycles a round against 2,100). The reference model and the
+testbench follow the new rules, and every directed, random and workload case compares the RTL's solutions with the
+model's.
