@@ -1,0 +1,133 @@
+corby-ra integration notes
+==========================
+
+``corby_ra`` is a hard macro for the chip top, one instance for each of the eight DUT sites. It is an L-shaped block
+in ASAP7 that runs at 850 MHz. Its ports and registers are specified in the interface notes (``interface.rst``) and
+its function and budgets in the specification (``spec.rst``). These notes give what the top needs to place, power,
+clock and test it.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout. None of them is committed.
+
+=========================  =====================================================================
+view                       contents
+=========================  =====================================================================
+GDS                        the routed block, macros merged
+LEF                        outline, pins, M7 supply pins and obstructions on M1 to M7
+Liberty                    port timing of the routed block, one file for each corner (SS and FF)
+netlist                    the scan-inserted, routed Verilog netlist
+SPEF                       extracted parasitics of the routed block
+SDC                        one file for each mode: ``func``, ``bist``, ``shift``, ``capture``
+=========================  =====================================================================
+
+The SDC of each mode is the block's own constraints (``constraints/MODE.sdc``), which source the clock, port and
+crossing files in the same folder. The top takes the clock definitions and port budgets from them and must keep the
+crossing constraints on the block's internal paths.
+
+Outline and placement
+---------------------
+
+The block is the bounding box less its northeast quarter. The box starts at 180 by 180 um and is set by the trial
+synthesis at 54% utilization of the L. The northeast quarter is left to the pin-electronics timing generator. It
+contains no rows, supply straps, pins or wires of ours, so the top may use it on every layer.
+
+The block routes signals on M1 to M7. M8 and M9 above the block belong to the top.
+
+Pins
+----
+
+=========================================  ================================================================
+ports                                      edge
+=========================================  ================================================================
+``fail_valid``, ``fail_ready``,            west, ``fail_data`` in ascending bit order from the south, so
+``fail_data[95:0]``                        the comparators can abut
+``sol_valid``, ``sol_ready``,              south, east part (south leg)
+``sol_data[79:0]``
+``reg_req``, ``reg_we``, ``reg_addr``,     south, west part
+``reg_wdata``, ``reg_ack``, ``reg_rdata``
+``core_clk``                               south, below the concave corner
+``reg_clk``, ``core_rst_n``, ``reg_rst_n``  south, west part
+``scan_en``, ``scan_in``, ``scan_out``,    outer edges without functional pins (north edge of the west leg,
+``test_mode``                              east edge of the south leg)
+=========================================  ================================================================
+
+No pin lies on the two inner edges, which face the timing generator.
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS. Its grid ends on M7, and the M7 straps are its supply pins. The top
+connects them from its own M8 straps, which must cross the block's M7 straps and be joined to them by vias at every
+crossing.
+
+The block's IR analysis feeds each M7 strap at its crossings with the top's M8 straps, assumed every 20 um. The
+block's own static drop is held to 3% of 0.63 V (18.9 mV) a rail from those points. The drop in the top's M8 and M9
+and in the package adds to it and is the top's to budget. A wider M8 pitch than 20 um over the block needs a new IR
+run of the block.
+
+The power budget is 48 mW for the sixteen macros with all of them active, which only BIST does, and 30 mW for logic
+and clock, about 124 mA a rail at 0.63 V. These are estimates until the power figure of the workload run is measured.
+
+Clocks
+------
+
+===========  ==========  ===========================================================  ==================
+clock        frequency   use                                                          insertion delay
+===========  ==========  ===========================================================  ==================
+``core_clk`` 850 MHz     every register but the register front end, and all macros    to be measured
+``reg_clk``  200 MHz     the register front end (``corby_reg_if``) only               to be measured
+===========  ==========  ===========================================================  ==================
+
+The two clocks are asynchronous to each other, and the block synchronizes every crossing itself. In shift mode both
+clocks come from the tester at 100 MHz, in phase. The port budgets below count from the mean arrival of the clock at
+the port registers, so the top must balance its own tree to the insertion delays above once they are measured.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted and released at any time, each alone or both. Each
+is synchronized inside the block on assertion and on release, so the block acts on it two edges of its own clock after
+the pin changes. A reset pin must stay low across at least two rising edges of its clock to be seen for certain. The behaviour of each
+reset alone, at the ports and in the registers, is given in the interface notes. In test mode the reset is taken
+straight from the pin.
+
+Scan
+----
+
+The block has full scan in 12 chains of about equal length (within 5%). ``scan_en`` high shifts all chains, and
+``test_mode`` must be high in shift and in capture. Chain 0 starts with the ``reg_clk`` flops behind a lockup latch,
+so ``scan_in[0]`` is timed on ``reg_clk`` and every other scan input and all scan outputs on ``core_clk``. Chain
+lengths are to be measured after stitching. The RTL ties ``scan_out`` low, and only the netlist after stitching drives
+it, so an equivalence check of the top must hold ``scan_en`` low and leave ``scan_out`` out.
+
+BIST
+----
+
+The tester starts BIST through the register port, with the fail stream idle and every solution taken.
+
+1. Write 1 to CONTROL (0x0004) bit 0.
+2. Read STATUS (0x0008) until bit 1 (bist_done) is set. Bit 2 (bist_error) set instead means that the start was
+   refused because the block was not idle.
+3. Read BIST_FAIL (0x000C). A set bit names a failing macro.
+
+The run takes about 2,660 core cycles from the start write, against a requirement of 3,000. The fail stream is held
+(``fail_ready`` low) while BIST runs, and every bank is empty after it.
+
+Port budgets
+------------
+
+=======================  ==================================  =====================  =======================
+ports                    budget each way, of the period      driver assumed         load assumed
+=======================  ==================================  =====================  =======================
+``fail_``                470 ps of 1,176 ps                  BUFx2                  2 fF
+``sol_``                 650 ps of 1,176 ps                  BUFx4                  5 fF
+``reg_``                 2.5 ns of 5 ns                      BUFx2                  5 fF
+scan and test ports      40% of their clock                  BUFx4                  5 fF
+resets                   one core period to the synchronizer BUFx4
+=======================  ==================================  =====================  =======================
+
+Each budget is the time the block may use between its port and its register. The partner on the other side has the
+rest of the period. The ready inputs have the budget of their interface's data, because each partner spends that time
+on its own side.
