@@ -38,20 +38,20 @@ The block routes signals on M1 to M7. M8 and M9 above the block belong to the to
 Pins
 ----
 
-=========================================  ================================================================
-ports                                      edge
-=========================================  ================================================================
-``fail_valid``, ``fail_ready``,            west, ``fail_data`` in ascending bit order from the south, so
-``fail_data[95:0]``                        the comparators can abut
-``sol_valid``, ``sol_ready``,              south, east part (south leg)
+============================================  ================================================================
+ports                                         edge
+============================================  ================================================================
+``fail_valid``, ``fail_ready``,               west, ``fail_data`` in ascending bit order from the south, so
+``fail_data[95:0]``                           the comparators can abut
+``sol_valid``, ``sol_ready``,                 south, east part (south leg)
 ``sol_data[79:0]``
-``reg_req``, ``reg_we``, ``reg_addr``,     south, west part
+``reg_req``, ``reg_we``, ``reg_addr``,        south, west part
 ``reg_wdata``, ``reg_ack``, ``reg_rdata``
-``core_clk``                               south, below the concave corner
-``reg_clk``, ``core_rst_n``, ``reg_rst_n``  south, west part
-``scan_en``, ``scan_in``, ``scan_out``,    outer edges without functional pins (north edge of the west leg,
-``test_mode``                              east edge of the south leg)
-=========================================  ================================================================
+``core_clk``                                  south, below the concave corner
+``reg_clk``, ``core_rst_n``, ``reg_rst_n``    south, west part
+``scan_en``, ``scan_in``, ``scan_out``,       outer edges without functional pins (north edge of the west leg,
+``test_mode``                                 east edge of the south leg)
+============================================  ================================================================
 
 No pin lies on the two inner edges, which face the timing generator.
 
@@ -73,12 +73,12 @@ and clock, about 124 mA a rail at 0.63 V. These are estimates until the power fi
 Clocks
 ------
 
-===========  ==========  ===========================================================  ==================
-clock        frequency   use                                                          insertion delay
-===========  ==========  ===========================================================  ==================
-``core_clk`` 850 MHz     every register but the register front end, and all macros    to be measured
-``reg_clk``  200 MHz     the register front end (``corby_reg_if``) only               to be measured
-===========  ==========  ===========================================================  ==================
+============  ==========  ===========================================================  ==================
+clock         frequency   use                                                          insertion delay
+============  ==========  ===========================================================  ==================
+``core_clk``  850 MHz     every register but the register front end, and all macros    to be measured
+``reg_clk``   200 MHz     the register front end (``corby_reg_if``) only               to be measured
+============  ==========  ===========================================================  ==================
 
 The two clocks are asynchronous to each other, and the block synchronizes every crossing itself. In shift mode both
 clocks come from the tester at 100 MHz, in phase. The port budgets below count from the mean arrival of the clock at
@@ -89,9 +89,9 @@ Resets
 
 ``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted and released at any time, each alone or both. Each
 is synchronized inside the block on assertion and on release, so the block acts on it two edges of its own clock after
-the pin changes. A reset pin must stay low across at least two rising edges of its clock to be seen for certain. The behaviour of each
-reset alone, at the ports and in the registers, is given in the interface notes. In test mode the reset is taken
-straight from the pin.
+the pin changes. A reset pin must stay low across at least two rising edges of its clock to be seen for certain. The
+behaviour of each reset alone, at the ports and in the registers, is given in the interface notes. In test mode the
+reset is taken straight from the pin.
 
 Scan
 ----
@@ -118,15 +118,15 @@ The run takes about 2,660 core cycles from the start write, against a requiremen
 Port budgets
 ------------
 
-=======================  ==================================  =====================  =======================
-ports                    budget each way, of the period      driver assumed         load assumed
-=======================  ==================================  =====================  =======================
-``fail_``                470 ps of 1,176 ps                  BUFx2                  2 fF
-``sol_``                 650 ps of 1,176 ps                  BUFx4                  5 fF
-``reg_``                 2.5 ns of 5 ns                      BUFx2                  5 fF
-scan and test ports      40% of their clock                  BUFx4                  5 fF
-resets                   one core period to the synchronizer BUFx4
-=======================  ==================================  =====================  =======================
+=======================  =====================================  ================  ================
+ports                    budget each way                        driver assumed    load assumed
+=======================  =====================================  ================  ================
+``fail_``                470 ps of 1,176 ps                     BUFx2             2 fF
+``sol_``                 650 ps of 1,176 ps                     BUFx4             5 fF
+``reg_``                 2.5 ns of 5 ns                         BUFx2             5 fF
+scan and test ports      40% of their clock                     BUFx4             5 fF
+resets                   one core period to the synchronizer    BUFx4
+=======================  =====================================  ================  ================
 
 Each budget is the time the block may use between its port and its register. The partner on the other side has the
 rest of the period. The ready inputs have the budget of their interface's data, because each partner spends that time

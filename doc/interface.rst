@@ -155,15 +155,15 @@ data in a ``core_clk`` register. The acknowledge level returns through a two-flo
 the read data and raises ``reg_ack`` one ``reg_clk`` cycle later. ``reg_ack`` falls after the returning acknowledge
 level falls.
 
-================================================  =====================================================
-phase                                             approximate time
-================================================  =====================================================
-``reg_req`` high to the access served in the core  one ``reg_clk`` cycle and 2 to 3 ``core_clk`` cycles
-served to ``reg_ack`` high                        3 to 4 ``reg_clk`` cycles
-``reg_req`` low to ``reg_ack`` low                one ``reg_clk`` cycle, 2 to 3 ``core_clk`` cycles and
-                                                  2 to 3 ``reg_clk`` cycles
-whole access at 200 MHz and 850 MHz               about 50 ns, or 45 ``core_clk`` cycles
-================================================  =====================================================
+===================================================  =====================================================
+phase                                                approximate time
+===================================================  =====================================================
+``reg_req`` high to the access served in the core    one ``reg_clk`` cycle and 2 to 3 ``core_clk`` cycles
+served to ``reg_ack`` high                           3 to 4 ``reg_clk`` cycles
+``reg_req`` low to ``reg_ack`` low                   one ``reg_clk`` cycle, 2 to 3 ``core_clk`` cycles and
+                                                     2 to 3 ``reg_clk`` cycles
+whole access at 200 MHz and 850 MHz                  about 50 ns, or 45 ``core_clk`` cycles
+===================================================  =====================================================
 
 A write takes effect in the core cycle in which it is served, well before ``reg_ack`` rises.
 
