@@ -143,6 +143,6 @@ The change in the analysis
 
 The subset evaluation (C1) changed the architecture. It replaced the binding by index and standing with a pass over
 the spare-line faults and a broadcast of all 64 subsets, and it added the 64-cycle evaluation to every round. The
-region time stays far inside the requirement (about 444 cycles a round against 2,100). The reference model and the
-testbench follow the new rules, and every directed, random and workload case compares the RTL's solutions with the
-model's.
+region time stays far inside the requirement (about 434 cycles a round against 2,100, by estimate). The reference
+model and the testbench follow the new rules, and every directed, random and workload case compares the RTL's
+solutions with the model's.

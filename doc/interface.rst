@@ -43,9 +43,13 @@ Fail stream
 
 A record moves on a rising edge of ``core_clk`` at which ``fail_valid`` and ``fail_ready`` are both high. Once
 ``fail_valid`` is high it must stay high, with ``fail_data`` unchanged, until the record has moved. ``fail_ready``
-comes from a flop and never depends on ``fail_valid`` in the same cycle. The source must not rely on any pattern of
-``fail_ready``, because it goes low for merges, for a region that waits for a free bank and during BIST. Solutions
-depend only on the order of the records, never on when they move.
+comes from a flop and never depends on ``fail_valid`` in the same cycle.
+
+Records enter a two-record intake buffer, and ``fail_ready`` falls when it is full. Misses, spare-line records and
+region ends leave the buffer at one a cycle. A main word that hits a stored word needs a read of the map RAM, after
+which the buffer holds for one cycle, so a run of merges moves at one record in two cycles. The source must not rely
+on any pattern of ``fail_ready``, because it also goes low for a region that waits for a free bank and during BIST.
+Solutions depend only on the order of the records, never on when they move.
 
 Record format
 ~~~~~~~~~~~~~
@@ -105,8 +109,9 @@ A region is the run of records with one tag, opened by its first record and clos
   empty region, which is reported as repaired with no spares.
 - A region that closes without a region end is analysed like any other, and its solution is not flagged for that.
 
-A record that opens a region needs a free bank. If none is free, ``fail_ready`` stays low until one is, and the record
-moves then. Nothing is dropped for lack of a bank.
+A record that opens a region needs a free bank. If none is free, the record waits at the head of the intake buffer,
+``fail_ready`` falls once the buffer is full, and the stream resumes when a bank is freed. Nothing is dropped for lack
+of a bank.
 
 Solution port
 -------------
@@ -155,23 +160,30 @@ data in a ``core_clk`` register. The acknowledge level returns through a two-flo
 the read data and raises ``reg_ack`` one ``reg_clk`` cycle later. ``reg_ack`` falls after the returning acknowledge
 level falls.
 
-===================================================  =====================================================
-phase                                                approximate time
-===================================================  =====================================================
-``reg_req`` high to the access served in the core    one ``reg_clk`` cycle and 2 to 3 ``core_clk`` cycles
-served to ``reg_ack`` high                           3 to 4 ``reg_clk`` cycles
-``reg_req`` low to ``reg_ack`` low                   one ``reg_clk`` cycle, 2 to 3 ``core_clk`` cycles and
-                                                     2 to 3 ``reg_clk`` cycles
-whole access at 200 MHz and 850 MHz                  about 50 ns, or 45 ``core_clk`` cycles
-===================================================  =====================================================
+The times below count ``reg_clk`` edges from the first edge that samples the change on ``reg_req``. The spread
+comes from the phase of the two clocks.
 
-A write takes effect in the core cycle in which it is served, well before ``reg_ack`` rises.
+===========================================================  ==============================================
+event                                                        time
+===========================================================  ==============================================
+``reg_req`` high sampled, request level raised                edge 0
+access served in the core                                    3 to 4 ``core_clk`` edges later, before edge 1
+``reg_rdata`` loaded                                         edge 3 or 4
+``reg_ack`` high                                             edge 4 or 5
+``reg_req`` low sampled, request level dropped               edge 0
+``reg_ack`` low                                              edge 3 or 4
+===========================================================  ==============================================
+
+A whole access, with a tester that answers at its next edge, takes about 10 ``reg_clk`` cycles (50 ns, about 43
+``core_clk`` cycles). A write takes effect in the core cycle in which it is served, long before ``reg_ack`` rises.
+After a write ``reg_rdata`` reads 0. The front end takes a new request only once ``reg_ack`` is low and the core has
+dropped its acknowledge level.
 
 Register map
 ~~~~~~~~~~~~
 
-Addresses are byte addresses of 32-bit registers. Other addresses read 0. Writes to read-only or unused addresses are
-acknowledged and change nothing.
+Addresses are byte addresses of 32-bit registers, decoded on all 16 bits. Other addresses, unaligned ones included,
+read 0. Writes to read-only or unused addresses are acknowledged and change nothing.
 
 =========  ============  ======  =======================================================================================
 address    name          access  bits
@@ -195,12 +207,13 @@ BIST
 ~~~~
 
 A write of 1 to CONTROL bit 0 asks for a BIST start. The start is accepted in the core cycle in which the write is
-served only if every bank is free, capture holds no open region and has nothing in flight, analysis is idle, and no
-record that opens a region moves in the same cycle. Otherwise it is refused.
+served only if every bank is free, capture holds no open region and has nothing in its intake buffer, analysis is
+idle, BIST is not running, and no record that opens a region moves in the same cycle. Otherwise it is refused.
 
 - An accepted start clears bist_done, bist_error and BIST_FAIL and sets bist_busy. From the next cycle ``fail_ready``
   is low until BIST ends.
-- A refused start sets bist_error and starts nothing.
+- A refused start sets bist_error and starts nothing. bist_error stays set until the next accepted start or a core
+  reset.
 - BIST runs March C- on all sixteen macros in parallel, then clears bist_busy and sets bist_done. BIST_FAIL then holds
   a 1 for every macro that failed a compare. bist_done stays high until the next accepted start or a core reset.
 - After BIST every bank is free and empty, and capture accepts records again.
@@ -252,8 +265,8 @@ case                                           outcome
 BIST start in the cycle in which a region's    The start is refused and bist_error is set. The record moves and its
 first record moves                             region opens. A start served one cycle earlier is accepted, and the record
                                                waits until BIST ends.
-BIST start while BIST runs                     Capture and analysis are idle, so the start passes the check, but the
-                                               running March is not restarted.
+BIST start while BIST runs                     The start is refused and bist_error is set. The running March goes on
+                                               and its result is kept.
 Register access during a core reset            The access waits without acknowledge and is served once after the reset.
                                                One served before the reset is not served again.
 Back-to-back merges on one word                The stored map is the OR of every merged map, whatever their spacing, and

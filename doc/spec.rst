@@ -115,10 +115,11 @@ Capture handles every accepted record in this order.
 
 1. Region rules come first. If a region is open and the record's tag differs from it or the record carries the
    first-record mark, the open region is closed. If no region is open, one is opened with this record's tag on a free
-   bank. The record waits (``fail_ready`` low) until a bank is free. A region opened by a record without the mark has
-   its dropped flag set. A region end record then closes the region, so a lone region end gives an empty region.
+   bank. The record waits at the head of the intake buffer until a bank is free. A region opened by a record without
+   the mark has its dropped flag set. A well-formed region end then closes the region, so a lone region end gives an
+   empty region.
 2. A malformed record (rules in the interface notes) is dropped, counted and sets the open region's dropped flag.
-   Nothing else happens.
+   Nothing else happens, so a malformed region end leaves its region open.
 3. A main word (row *R*, group *g*, map *M*) looks up (*R*, *g*) in the CAM. The old map is the slot's merged map, or
    zero on a miss, and the added bits are ``M & ~old``. For each added bit *b*, in ascending order, column
    *c* = (*g*, *b*) is skipped if it is already must-repair. Otherwise, if its count of distinct failing rows is 3, it
@@ -128,7 +129,8 @@ Capture handles every accepted record in this order.
 4. On a hit the merged map ``old | M`` is written with ``must_repair = popcount(merged) > 3``. On a miss, a word with
    no failing bit outside the must-repair columns of its group (after this word's update) is not stored. Otherwise,
    if 256 words are stored, the overflow flag is set and the word is dropped. Otherwise the word takes the next slot
-   with ``must_repair = popcount(M) > 3``.
+   with ``must_repair = popcount(M) > 3``. A word dropped at overflow is not entered in the CAM, so a repeat of it
+   misses again and raises the column counts again. This can turn an overflowed region into an unrepairable one.
 5. A spare-row word (spare row *k*, group *g*, map *M*) merges into rf entry *e* = 16k + g, reading the old entry as
    zero when it is invalid. The entry is then valid. The spare row's failing-bit total is raised by the number of
    added bits, and a total above 3 makes spare row *k* unusable.
@@ -162,6 +164,8 @@ Gather
 ~~~~~~
 
 Once for each bank the sequencer builds two lists of the faults of usable spare lines, each at most nine entries long.
+A usable spare line has at most three faults, so the gather reads at most nine register-file entries and five scl
+words, in parallel, and takes at most about 50 cycles.
 
 - ``U_C``, columns that a used spare row forces. For each usable spare row *k* and each group *g* whose entry 16k+g is
   valid, each set bit *b* of the entry, in ascending order, merges column (*g*, *b*) into ``U_C`` with mask bit *k*,
@@ -210,15 +214,16 @@ row is not in ``RR`` and ``uncovC[i]`` when ``U_C[i]``'s column is not in ``CC``
 Subset evaluation
 ~~~~~~~~~~~~~~~~~
 
-The sequencer then broadcasts all 64 subsets, one a cycle, each with its allowed bit and its selection vectors. For
-subset *s*:
+The sequencer then broadcasts all 64 subsets, one a cycle, in the order *s* = 8 Sc + Sr from 0 to 63, each with its
+allowed bit and its selection vectors. For subset *s*:
 
 - ``nR = popcount(Sr)``, ``nC = popcount(Sc)``
 - ``selR[i]`` is set when ``U_R[i]``'s mask meets Sc, ``selC[i]`` when ``U_C[i]``'s mask meets Sr
 - *s* is valid for an analyzer that has not failed when *s* is allowed,
   ``|RR| + popcount(uncovR & selR) == nR`` and ``|CC| + popcount(uncovC & selC) == nC``
 
-The analyzer keeps the first valid subset of least cost ``nR + nC``. A used spare row that is faulty forces the
+The analyzer keeps the first valid subset of least cost ``nR + nC``, so a later subset replaces it only when it is
+strictly cheaper. A used spare row that is faulty forces the
 columns of its failing bits, a used spare column that is faulty forces the rows of its failing cells, and the equality
 counts those forced lines against the spares of the subset. Every subset is tried, so the binding of DUT lines to
 physical spares is exact.
@@ -236,8 +241,9 @@ Example
 
 The only spare fault is the crossing of spare row 0 and spare column 0. Row 100 has one word with four failing bits
 (must-repair) and column (5, 17) fails in rows 1 to 4 (must-repair). Every analyzer ends pass 1 with ``RR = [100]`` and
-``CC = [(5, 17)]``. The subset with Sr = {0} and Sc = {0} is not allowed, and Sr = {0}, Sc = {1} is valid at cost 2.
-The solution puts spare row 0 on row 100 and spare column 1 on (5, 17).
+``CC = [(5, 17)]``. The subset with Sr = {0} and Sc = {0} (*s* = 9) is not allowed. The first valid subset of cost 2
+is Sr = {1}, Sc = {0} (*s* = 10), so the solution puts spare row 1 on row 100 and spare column 0 on (5, 17). This is
+the directed case ``crossing_example``.
 
 Limit of the method
 ~~~~~~~~~~~~~~~~~~~
@@ -283,14 +289,14 @@ entries in each fault list).
 ===================================  ==================  ==================  ==================
 step                                 20 analyzers        19 analyzers        10 analyzers
 ===================================  ==================  ==================  ==================
-gather (once a bank)                 about 60            about 60            about 60
+gather (once a bank)                 at most 50          at most 50          at most 50
 round start                          2                   2 x 2               2 x 2
 pass 1 (words + 6)                   262                 2 x 262             2 x 262
 fault replay (18 + 6)                24                  2 x 24              2 x 24
 subset evaluation (64 + 6)           70                  2 x 70              2 x 70
 selection (about ANALYZERS + 6)      26                  2 x 25              2 x 16
-total                                about 444           about 826           about 808
-per round                            about 444           about 413           about 404
+total                                about 434           about 816           about 798
+per round                            about 434           about 408           about 399
 ===================================  ==================  ==================  ==================
 
 The margin of almost five times covers the deeper pipelines that closure may need. The testbench measures the worst
