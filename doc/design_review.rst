@@ -143,6 +143,21 @@ The change in the analysis
 
 The subset evaluation (C1) changed the architecture. It replaced the binding by index and standing with a pass over
 the spare-line faults and a broadcast of all 64 subsets, and it added the 64-cycle evaluation to every round. The
-region time stays far inside the requirement (about 434 cycles a round against 2,100, by estimate). The reference
-model and the testbench follow the new rules, and every directed, random and workload case compares the RTL's
-solutions with the model's.
+region time stays far inside the requirement (about 434 cycles a round against 2,100, by estimate).
+
+We checked the new rules in the reference model against an exhaustive optimum (``model/brute_force.tcl``). It tries
+all 64 sets of physical spares, adds the lines that the faults of the chosen spares force, and covers the remaining
+cells by branching on row or column for each uncovered cell.
+
+=========================================================================  ===============  ======================
+regions                                                                    count            result
+=========================================================================  ===============  ======================
+random, 4 to 11 rows, 2 column groups, 5 bits, random spare faults         40,000           model equals optimum
+random, 3 to 14 rows, 1 to 3 groups, 3 to 8 bits, random spare faults      40,000           model equals optimum
+small directed regions                                                     53               model equals optimum
+=========================================================================  ===============  ======================
+
+No region gave the model more spares than the optimum, and none was reported unrepairable while a repair existed.
+Every repaired solution of the model was also checked cell by cell against the raw fails. The check ran on the model
+only. The RTL is held to the model by the testbench, which compares every solution of the directed, random and
+workload cases with the model's.

@@ -248,9 +248,22 @@ the directed case ``crossing_example``.
 Limit of the method
 ~~~~~~~~~~~~~~~~~~~
 
-The search is complete for up to three rows and three columns. The list holds 256 words, which a repairable region
-never exceeds (see Capture rules). The model notes' check of the method against a brute-force optimum is recorded in
-the design review notes.
+The search is exact for every region that does not overflow. For any optimum repair, take R at each stored word whose
+row is in the repair and C at the others. That uses at most three R and three C steps, so it is a prefix of one of the
+20 orders, and the analyzer that runs it ends pass 1 with rows and columns that the optimum also uses. A C step that
+takes every uncovered bit of a word loses nothing, because a word whose row is not replaced needs all its columns. A
+line that a faulty spare forces and that pass 1 already took for a main fail is found covered by the fault replay and
+is not counted twice (directed case ``extra_row_also_covers_main_fail``, where spare column 0 forces row 500, which
+also repairs the fail at (500, 2, 1)). The must-repair and unusable rules only remove choices that no repair can
+make, and all 64 subsets are tried.
+
+The one departure from the optimum is the list size. A 257th distinct word gives status 2 without analysis (directed
+case ``overflow``). By the count under Capture rules such a region can never be repaired, so the status names the
+cause instead of hiding a repair. Because a word dropped at overflow misses again on a repeat, its bits can raise a
+fourth must-repair column, and the status then becomes 1 (directed case ``overflow_then_merges_make_four_columns``).
+
+We checked the model against an exhaustive optimum on small random regions with random spare faults and crossings.
+The design review notes give what was run.
 
 Cycle budgets
 -------------
