@@ -223,7 +223,7 @@ proc directed {} {
     must_row 5 5
     finish
 
-    # R1
+    # faulty spare lines
     case faulty_spare_row_by_index
     region
     spare_row 0 2 {5}
@@ -243,7 +243,7 @@ proc directed {} {
     must_row 42 8
     finish
 
-    # R2
+    # failing bit lines
     case full_bit_line
     region
     for {set row 0} {$row < 2048} {incr row} {
@@ -261,9 +261,9 @@ proc directed {} {
     }
     finish
 
-    # R3
+    # bank reuse
     case bank_reuse
-    comment "eight regions back to back visit every bank twice with different spare-row faults"
+    comment "eight regions back to back with different spare-row faults, so every bank is filled twice"
     set faults {
         {{3 9}}             {{3 10} {3 11}}
         {{5 20}}            {{0 63}}
@@ -288,7 +288,7 @@ proc directed {} {
         finish
     }
 
-    # R4
+    # merges on one word
     case double_hit
     region
     word 2047 15 {0}
@@ -351,7 +351,7 @@ proc directed {} {
     word 1200 14 {52}
     finish
 
-    # R6
+    # spare crossings
     case crossing_example
     region
     crossing 0 {0}
@@ -380,7 +380,7 @@ proc directed {} {
     must_column 5 17 {1 2 3 4}
     finish
 
-    # R8
+    # spare column lists
     case spare_column_repeats
     region
     for {set i 0} {$i < 129} {incr i} {
@@ -501,6 +501,20 @@ proc directed {} {
     spare_column 40 {1}
     must_column 4 4 {1 2 3 4}
     must_column 5 5 {1 2 3 4}
+    finish
+
+    # search limit
+    case extra_row_also_covers_main_fail
+    comment "optimum 6 spares (model/brute_force.tcl), equal to the model's answer"
+    comment "spare column 0 needs row 500, and the row that pass 1 takes for (500, 2, 1) serves both"
+    region
+    spare_column 500 {0}
+    must_column 7 7 {1 2 3 4}
+    must_column 8 8 {1 2 3 4}
+    must_column 9 9 {1 2 3 4}
+    word 500 2 {1}
+    word 600 2 {2}
+    word 601 2 {3}
     finish
 
     file_end
