@@ -222,7 +222,7 @@ proc brute::search {count seed} {
         }
     }
     puts "$count regions, $worse above the optimum, $wrong invalid"
-    return [expr {$wrong == 0}]
+    return [expr {$wrong == 0 && $worse == 0}]
 }
 
 if {[info exists argv0] && [file normalize $argv0] eq [file normalize [info script]]} {
