@@ -44,7 +44,8 @@ First review
      - high
      - 48 valid bits a bank, cleared when the bank opens and by core reset. An invalid entry merges as zero and is
        never gathered.
-     - directed ``bank_reuse`` (every bank twice), bench run ``bist`` (regions after BIST)
+     - directed ``bank_reuse`` (every bank twice), run ``bist`` (a region after BIST with a register-file fault in
+       every bank, and one after a BIST aborted by core reset)
    * - R4
      - Two hits on one word in consecutive cycles. The second reads the map before the first merge is written and
        overwrites it, so a failing bit or a must-repair flag is lost.
@@ -71,7 +72,8 @@ First review
        same access again, restarting a BIST that the reset had aborted.
      - medium
      - The core-side acknowledge is kept through a core reset while the synchronized request is high.
-     - bench run ``core_reset`` (reset in each phase of a write and a read, and an access in the first cycle after)
+     - run ``regport`` (core reset in each phase of a write and a read), run ``core_reset`` (access during the reset
+       and in the first cycle after it)
    * - R8
      - Spare column 1 fails only at row 700, reported by 129 reads. Nothing merged them, the list filled, and the
        column was marked unusable.
@@ -85,13 +87,14 @@ First review
      - medium
      - A start in that cycle is refused with bist_error, and after an accepted start capture takes nothing until BIST
        ends.
-     - bench run ``bist`` (start aimed at the first record's cycle)
+     - run ``regport`` (a start swept across the first record's cycle until both outcomes are seen), run ``bist``
    * - R10
      - With synchronous resets ``fail_ready`` still holds 1 at the first edge after reset asserts, so the port takes a
        record while the logic behind it is in reset.
      - medium
      - Every port's handshake outputs are gated by the domain's registered reset.
-     - bench assertions in the runs ``core_reset`` and ``reg_reset``
+     - testbench monitors in every run, with resets in mid-traffic in ``core_reset``, ``reg_reset`` and
+       ``regport``
 
 Second review
 -------------
@@ -122,21 +125,22 @@ Second review
      - medium
      - C2. Resets are synchronized on assertion as well as release, and the handshake outputs are gated by the
        registered reset, so they change only after a clock edge.
-     - bench runs ``core_reset`` and ``reg_reset`` in mid-traffic
+     - runs ``core_reset`` and ``reg_reset`` in mid-traffic, with the reset monitors
    * - S3
      - The tester holds ``reg_req`` through a ``reg_rst_n`` pulse after its write was served. The cleared front end sees
        ``reg_req`` high and forwards it, and the core serves the write a second time.
      - medium
      - C3. After a register-port reset the front end forwards nothing until ``reg_req`` has been sampled low.
-     - bench runs ``reg_reset`` and ``regport``
+     - run ``reg_reset`` (reset with the request high, with request and acknowledge high, and with the
+       acknowledge high)
    * - S4
      - A core reset in mid-region empties the bank, and the rest of the region arrives with the same tag. Capture opens
        a new region on it and reports a repair of a partial fail list as if it were whole.
      - high
      - C4. Bit 89 of a record marks the first record of a region. A region that opens without it has bit 2 of its
        solution set.
-     - directed ``region_without_mark``, ``lone_end_without_mark``, ``mark_with_same_tag``, bench run
-       ``core_reset``
+     - directed ``region_without_mark``, ``lone_end_without_mark``, ``mark_with_same_tag``, run ``core_reset``
+       (reset in the middle of the largest region)
 
 The change in the analysis
 --------------------------

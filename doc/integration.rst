@@ -29,38 +29,42 @@ crossing constraints on the block's internal paths.
 Outline and placement
 ---------------------
 
-The block is the bounding box less its northeast quarter. The box starts at 180 by 180 um and is set by the trial
-synthesis at 54% utilization of the L. The northeast quarter is left to the pin-electronics timing generator. It
-contains no rows, supply straps, pins or wires of ours, so the top may use it on every layer.
+The block is the bounding box less its northeast quarter. The box is square, about 180 by 180 um, and is set by the
+floorplan from the synthesized area at 54% utilization of the L. The northeast quarter is left to the pin-electronics
+timing generator. It contains no rows, supply straps, pins or wires of ours, so the top may use it on every layer. In
+the block's own database the quarter is closed to placement and to every routing layer. Those blockages only keep our
+tools out, and the top must read the quarter as free space, not as an obstruction of the block.
 
 The block routes signals on M1 to M7. M8 and M9 above the block belong to the top.
 
 Pins
 ----
 
-============================================  ================================================================
-ports                                         edge
-============================================  ================================================================
-``fail_valid``, ``fail_ready``,               west, ``fail_data`` in ascending bit order from the south, so
-``fail_data[95:0]``                           the comparators can abut
-``sol_valid``, ``sol_ready``,                 south, east part (south leg)
-``sol_data[79:0]``
-``reg_req``, ``reg_we``, ``reg_addr``,        south, west part
+=============================================  ===============================================================
+ports                                          place
+=============================================  ===============================================================
+``fail_data[95:0]``, ``fail_valid``,           west edge of the hub (the southwest quarter) on M4, bit 0 lowest,
+``fail_ready``                                 so that the comparators can abut in bit order
+``reg_req``, ``reg_we``, ``reg_addr``,         south edge on M5, from the west corner towards the centroid
 ``reg_wdata``, ``reg_ack``, ``reg_rdata``
-``core_clk``                                  south, below the concave corner
-``reg_clk``, ``core_rst_n``, ``reg_rst_n``    south, west part
-``scan_en``, ``scan_in``, ``scan_out``,       outer edges without functional pins (north edge of the west leg,
-``test_mode``                                 east edge of the south leg)
-============================================  ================================================================
+``reg_clk``, ``reg_rst_n``, ``core_rst_n``     south edge on M5, just west of ``core_clk``
+``core_clk``                                   south edge on M5, below the L's centroid (5/12 of the box)
+``sol_valid``, ``sol_ready``,                  south edge of the south leg on M5
+``sol_data[79:0]``
+``scan_in``, ``scan_out`` 0 to 5,              north edge of the west leg on M5
+``scan_en``, ``test_mode``
+``scan_in``, ``scan_out`` 6 to 11              east edge of the south leg on M4
+=============================================  ===============================================================
 
-No pin lies on the two inner edges, which face the timing generator.
+No pin lies on the two inner edges, which face the timing generator, or within 4 um of a corner. The pin script
+(``flow/pins.tcl``) gives the exact order.
 
 Supplies
 --------
 
-The block has one supply pair, VDD and VSS. Its grid ends on M7, and the M7 straps are its supply pins. The top
-connects them from its own M8 straps, which must cross the block's M7 straps and be joined to them by vias at every
-crossing.
+The block has one supply pair, VDD and VSS. Its grid ends on M7, and the vertical M7 straps (0.544 um wide, a VDD and
+VSS pair every 10.8 um) are its supply pins. The top connects them from its own horizontal M8 straps, joined by vias
+at every crossing.
 
 The block's IR analysis feeds each M7 strap at its crossings with the top's M8 straps, assumed every 20 um. The
 block's own static drop is held to 3% of 0.63 V (18.9 mV) a rail from those points. The drop in the top's M8 and M9

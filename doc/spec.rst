@@ -340,8 +340,8 @@ The requirement is 3,000 cycles. ``FIGURE bist_cycles`` from the bist run replac
 Clocks
 ------
 
-``core_clk`` (850 MHz) clocks everything but the register front end. It enters on the south edge below the concave
-corner, and its tree is rooted near the L's centroid so that both legs are reached with similar delay. Macro clock pins
+``core_clk`` (850 MHz) clocks everything but the register front end. It enters on the south edge below the L's
+centroid, where its tree is rooted, so that both legs are reached with similar delay. Macro clock pins
 hang on the same tree as the registers, so a macro and its capture flop see about the same insertion delay.
 
 ``reg_clk`` (200 MHz) clocks only ``corby_reg_if``, a small tree at the register front end on the south edge. It is
@@ -386,8 +386,10 @@ total                                                    about 12,900
 =================================  ====================  ==================
 
 At 54% utilization the L needs 12,900 / 0.54, about 24,000 um2. The L is the bounding box less its northeast quarter,
-so the box is 24,000 / 0.75 = 32,000 um2, a square of about 179 um. We start at 180 by 180 um, and the trial sets the
-final box from its own cell area. The 2,048 flops of the column counts and the 256-entry CAM are the largest fixed
+so the box is 24,000 / 0.75 = 32,000 um2, a square of about 179 um. The macros set a floor of their own, because the
+west leg stacks two banks above the hub. That needs a half side of 2 x 42 um of RAM, a 2 um halo and a 2 um gap, so
+88 um, and a core of at least 176 um plus a margin of four rows (1.08 um) each side. The floorplan script computes the
+L from the synthesized cell and macro area at 54% and takes the larger of the two. We start at about 180 by 180 um. The 2,048 flops of the column counts and the 256-entry CAM are the largest fixed
 blocks, so the trial may set ANALYZERS below 20 to stay inside the L.
 
 Regions
@@ -400,7 +402,7 @@ wires of ours. The other three quarters are the southwest hub and the two legs.
 region                                            contents
 ================================================  ==============================================================
 southwest quarter, west half                      capture and CAM, behind the fail pins
-concave corner                                    sequencer, bank select, stage A, clock root
+concave corner                                    sequencer, bank select, stage A
 west leg, east side against the inner edge        banks 2 and 3
 south leg, north side against the inner edge      banks 0 and 1
 next to each bank                                 its scl RAM and register file
@@ -410,28 +412,36 @@ south edge, east part                             selector and ``sol_`` output r
 south edge, west part                             register front end, register file, BIST controller
 ================================================  ==============================================================
 
-A bank's map RAM and adr RAM face each other across a channel of about 10 um that holds their collars and capture
-flops. The ``fakeram`` pins lie on one vertical edge on M4, so macros are placed R0 or MY only. Analyzers 0 to
+In the west leg banks 2 and 3 stand one above the other against the inner edge. In the south leg banks 0 and 1 stand
+side by side against the inner edge, bank 0 next to the hub. A bank's map RAM (mirrored) and adr RAM face each other
+across a 10 um channel that holds the collars and capture flops of all four of its macros. The ``fakeram`` pins lie on
+one vertical edge on M4, so macros are placed R0 or MY only. Rows stop 2 um short of every macro. Analyzers 0 to
 ANALYZERS/2 - 1 take the west leg's copy of each record and the rest take the south leg's. The scripts find every
 object by query.
 
 Pins
 ~~~~
 
-=================================  ======  ==========================================================
-ports                              count   edge
-=================================  ======  ==========================================================
-``fail_data``, ``fail_valid``,     98      west, ascending bit order from the south
-``fail_ready``
-``sol_``                           82      south, east part
-``reg_``                           83      south, west part
-``core_clk``                       1       south, below the concave corner
-``reg_clk``, resets                3       south, west part
-scan and ``test_mode``             26      edges without functional pins, never the inner edges
-=================================  ======  ==========================================================
+No pin lies within 4 um of a corner of the L, and none on the two inner edges.
 
-At 180 um an edge gives the 98 west pins about 1.8 um each and the 169 south pins about 1 um each, far above the
-routing pitch of M4 and M5.
+=================================  ======  =====  ==========================================================
+ports                              count   layer  place
+=================================  ======  =====  ==========================================================
+``fail_data``, ``fail_valid``,     98      M4     west edge of the hub, ``fail_data`` bit 0 lowest, then
+``fail_ready``                                    ``fail_valid`` and ``fail_ready``
+``reg_``                           83      M5     south edge, from the west corner to 6 um short of the
+                                                  centroid
+``reg_clk``, ``reg_rst_n``,        3       M5     south edge, just west of the centroid
+``core_rst_n``
+``core_clk``                       1       M5     south edge, below the L's centroid (5/12 of the box)
+``sol_``                           82      M5     south edge of the south leg
+``scan_in``, ``scan_out`` 0 to 5,  14      M5     north edge of the west leg
+``scan_en``, ``test_mode``
+``scan_in``, ``scan_out`` 6 to 11  12      M4     east edge of the south leg
+=================================  ======  =====  ==========================================================
+
+At a box of 180 um the west pins get about 0.84 um each and the register pins about 0.8 um, far above the routing
+pitch of M4 (48 nm) and M5 (48 nm).
 
 Power
 -----
@@ -457,11 +467,11 @@ The macro figures are the stated ones with every macro active, which only BIST d
 a time. The logic figure is our budget until the workload run's power figure replaces it. Spread over the L the load
 averages about 5 uA/um2, and over a 256-word macro about 9 uA/um2.
 
-We assume that the top's M8 straps cross our M7 straps every 20 um and feed them at each crossing. Take an M7 strap
-0.544 um wide every 10 um, and the kit's M7 wire resistance of about 0.4 ohm a square (0.74 ohm/um at that width). At
-9 uA/um2 such a strap carries 90 uA for each um of its length and drops I r L^2 / 8, about 3.3 mV, midway between two
-feeds. That leaves about 15 mV for M6, M5, the rails and the vias. These are estimates until the IR run measures the
-drop. The assumption is passed to the chip integrator with the hand-off, and the IR analysis feeds the rails
+The grid has M7 straps 0.544 um wide every 10.8 um, M6 and M5 straps every 5.4 um, and M1 and M2 rails on every
+row. We assume that the top's M8 straps cross our M7 straps every 20 um and feed them at each crossing. With the
+kit's M7 wire resistance of about 0.4 ohm a square (0.74 ohm/um at that width) and 9 uA/um2, a strap carries about
+97 uA for each um of its length and drops j r L^2 / 8, about 3.6 mV, midway between two feeds. That leaves about 15 mV
+for M6, M5, the rails and the vias. These are estimates until the IR run measures the drop. The assumption is passed to the chip integrator with the hand-off, and the IR analysis feeds the rails
 at those points. The drop in the top's own M8 and M9 adds to ours and comes out of the chip's budget, not this one.
 
 Test
