@@ -118,7 +118,7 @@ Solution port
 
 A solution moves on a rising edge of ``core_clk`` at which ``sol_valid`` and ``sol_ready`` are both high. Once
 ``sol_valid`` is high it stays high with ``sol_data`` unchanged until the solution has moved, unless a core reset
-drops it. There is exactly one solution for every region, in region order. ``sol_ready`` may be held low for any time,
+drops it. There is exactly one solution for every region that closes before a core reset, in region order. ``sol_ready`` may be held low for any time,
 and the block then stops taking records once every bank is in use.
 
 Solution format
@@ -200,7 +200,7 @@ address    name          access  bits
 =========  ============  ======  =======================================================================================
 
 Bank states are 0 free, 1 filling, 2 full (queued for analysis) and 3 analysing. A bank stays analysing until its
-solution has moved on the solution port. Every register and counter is cleared by core reset, and none is touched by a
+solution has moved on the solution port. Every flag and counter is cleared by core reset, and none is touched by a
 register-port reset.
 
 BIST
@@ -210,8 +210,8 @@ A write of 1 to CONTROL bit 0 asks for a BIST start. The start is accepted in th
 served only if every bank is free, capture holds no open region and has nothing in its intake buffer, analysis is
 idle, BIST is not running, and no record that opens a region moves in the same cycle. Otherwise it is refused.
 
-- An accepted start clears bist_done, bist_error and BIST_FAIL and sets bist_busy. From the next cycle ``fail_ready``
-  is low until BIST ends.
+- An accepted start clears bist_done, bist_error and BIST_FAIL and sets bist_busy. No record moves in the cycle of an
+  accepted start, and ``fail_ready`` stays low from then until BIST ends.
 - A refused start sets bist_error and starts nothing. bist_error stays set until the next accepted start or a core
   reset.
 - BIST runs March C- on all sixteen macros in parallel, then clears bist_busy and sets bist_done. BIST_FAIL then holds
