@@ -118,8 +118,9 @@ Solution port
 
 A solution moves on a rising edge of ``core_clk`` at which ``sol_valid`` and ``sol_ready`` are both high. Once
 ``sol_valid`` is high it stays high with ``sol_data`` unchanged until the solution has moved, unless a core reset
-drops it. There is exactly one solution for every region that closes before a core reset, in region order. ``sol_ready`` may be held low for any time,
-and the block then stops taking records once every bank is in use.
+drops it. There is exactly one solution for every region, in region order, except that a core reset loses the
+solutions of every region not yet handed over. ``sol_ready`` may be held low for any time, and the block then stops
+taking records once every bank is in use.
 
 Solution format
 ~~~~~~~~~~~~~~~
