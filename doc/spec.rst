@@ -78,7 +78,7 @@ and kind.
 Memories
 --------
 
-A bank is one macro of each kind. The word layouts are given here because the bench injects faults by address.
+A bank is one macro of each kind. The word layouts are given here because the testbench injects macro faults by address.
 
 ======================  =====  ================  ==========================================================================
 macro                   count  size (um)         use
@@ -140,8 +140,8 @@ Capture handles every accepted record in this order.
    set in a new mask. A non-zero new mask appends the list entry {new mask, *R*} to the scl RAM.
 7. A spare-column record with map bit 3 set names spare row *k* (the row field), and its mask bits *j* set the failing
    crossings of spare row *k* and spare column *j*.
-8. A region end closes the region. At the close the region's metadata goes to its bank and the bank joins the analysis
-   queue, which is served in region order.
+8. A well-formed region end closes the region. At the close the region's metadata goes to its bank and the bank joins
+   the analysis queue, which is served in region order.
 
 A word with more than three failing bits is must-repair because three spare columns can never cover it. A column
 with four failing rows is must-repair because three spare rows can never cover it. The two unusable rules are exact
@@ -223,10 +223,9 @@ allowed bit and its selection vectors. For subset *s*:
   ``|RR| + popcount(uncovR & selR) == nR`` and ``|CC| + popcount(uncovC & selC) == nC``
 
 The analyzer keeps the first valid subset of least cost ``nR + nC``, so a later subset replaces it only when it is
-strictly cheaper. A used spare row that is faulty forces the
-columns of its failing bits, a used spare column that is faulty forces the rows of its failing cells, and the equality
-counts those forced lines against the spares of the subset. Every subset is tried, so the binding of DUT lines to
-physical spares is exact.
+strictly cheaper. A used spare row that is faulty forces the columns of its failing bits, and a used spare column that
+is faulty forces the rows of its failing cells. The equality counts those forced lines against the spares of the
+subset. Every subset is tried, so the binding of DUT lines to physical spares is exact.
 
 Selection and solution
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -341,8 +340,8 @@ Clocks
 ------
 
 ``core_clk`` (850 MHz) clocks everything but the register front end. It enters on the south edge below the L's
-centroid, where its tree is rooted, so that both legs are reached with similar delay. Macro clock pins
-hang on the same tree as the registers, so a macro and its capture flop see about the same insertion delay.
+centroid, where its tree is rooted, so that both legs are reached with similar delay. Macro clock pins hang on the
+same tree as the registers, so a macro and its capture flop see about the same insertion delay.
 
 ``reg_clk`` (200 MHz) clocks only ``corby_reg_if``, a small tree at the register front end on the south edge. It is
 asynchronous to ``core_clk``. Three signals cross between the domains: the request level into ``core_clk`` and the
@@ -387,10 +386,11 @@ total                                                    about 12,900
 
 At 54% utilization the L needs 12,900 / 0.54, about 24,000 um2. The L is the bounding box less its northeast quarter,
 so the box is 24,000 / 0.75 = 32,000 um2, a square of about 179 um. The macros set a floor of their own, because the
-west leg stacks two banks above the hub. That needs a half side of 2 x 42 um of RAM, a 2 um halo and a 2 um gap, so
-88 um, and a core of at least 176 um plus a margin of four rows (1.08 um) each side. The floorplan script computes the
-L from the synthesized cell and macro area at 54% and takes the larger of the two. We start at about 180 by 180 um. The 2,048 flops of the column counts and the 256-entry CAM are the largest fixed
-blocks, so the trial may set ANALYZERS below 20 to stay inside the L.
+west leg stacks two banks above the hub. That needs a half side of 2 x 42 um of RAM, a 2 um halo and a 2 um gap, so 88
+um, and a core of at least 176 um plus a margin of four rows (1.08 um) each side. The floorplan script computes the L
+from the synthesized cell and macro area at 54% and takes the larger of the two. We start at about 180 by 180 um. The
+2,048 flops of the column counts and the 256-entry CAM are the largest fixed blocks, so the trial may set ANALYZERS
+below 20 to stay inside the L.
 
 Regions
 ~~~~~~~
@@ -467,12 +467,13 @@ The macro figures are the stated ones with every macro active, which only BIST d
 a time. The logic figure is our budget until the workload run's power figure replaces it. Spread over the L the load
 averages about 5 uA/um2, and over a 256-word macro about 9 uA/um2.
 
-The grid has M7 straps 0.544 um wide every 10.8 um, M6 and M5 straps every 5.4 um, and M1 and M2 rails on every
-row. We assume that the top's M8 straps cross our M7 straps every 20 um and feed them at each crossing. With the
-kit's M7 wire resistance of about 0.4 ohm a square (0.74 ohm/um at that width) and 9 uA/um2, a strap carries about
-97 uA for each um of its length and drops j r L^2 / 8, about 3.6 mV, midway between two feeds. That leaves about 15 mV
-for M6, M5, the rails and the vias. These are estimates until the IR run measures the drop. The assumption is passed to the chip integrator with the hand-off, and the IR analysis feeds the rails
-at those points. The drop in the top's own M8 and M9 adds to ours and comes out of the chip's budget, not this one.
+The grid has M7 straps 0.544 um wide every 10.8 um, M6 and M5 straps every 5.4 um, and M1 and M2 rails on every row.
+We assume that the top's M8 straps cross our M7 straps every 20 um and feed them at each crossing. With the kit's M7
+wire resistance of about 0.4 ohm a square (0.74 ohm/um at that width) and 9 uA/um2, a strap carries about 97 uA for
+each um of its length and drops j r L^2 / 8, about 3.6 mV, midway between two feeds. That leaves about 15 mV for M6,
+M5, the rails and the vias. These are estimates until the IR run measures the drop. The assumption is passed to the
+chip integrator with the hand-off, and the IR analysis feeds the rails at those points. The drop in the top's own M8
+and M9 adds to ours and comes out of the chip's budget, not this one.
 
 Test
 ----
@@ -510,7 +511,8 @@ hold                                     SS and FF, 8 ps uncertainty
 ``sol_`` ports                           650 ps each way, driven by BUFx4, 5 fF load
 ``reg_`` ports                           2.5 ns each way, driven by BUFx2, 5 fF load
 other ports and shift ports              40% of their clock, driven by BUFx4, 5 fF load
-crossings                                one core period (1.176 ns) at most
+crossings                                one core period (1.176 ns) at most, no hold check
+reset pins                               one core period to the synchronizer, no hold check
 Vt                                       SLVT at most 28% of cells
 macro paths                              10% derate on the typical-only macro view (estimates)
 =======================================  =================================================================
@@ -531,3 +533,21 @@ item                                   value
 rounds                                 to be set by the trial
 RTL-freeze commit                      to be set by the trial
 =====================================  ==============================
+
+Figures to be measured
+----------------------
+
+Every figure above that is not a requirement is a plan or an estimate. These come from runs and are still open.
+
+=========================================  ==============================================
+figure                                     from
+=========================================  ==============================================
+cell area, box side, utilization           trial synthesis and floorplan
+``ANALYZERS`` and the RTL-freeze commit     trial synthesis
+worst region time (``region_cycles``)       workload run of the testbench
+BIST time (``bist_cycles``)                 bist run of the testbench
+setup and hold slack in each mode           routed timing (macro paths are estimates)
+power and static IR drop                    workload activity on the routed block
+clock insertion delays                      clock tree
+scan chain lengths                          scan stitching
+=========================================  ==============================================
