@@ -55,7 +55,7 @@ module corby_mbist (
       element <= 3'd0;
       write_half <= 1'b0;
       address <= 8'd0;
-    end else if (start && !busy) begin
+    end else if (start && !bist_mode) begin
       running <= 1'b1;
       element <= 3'd0;
       write_half <= 1'b0;
@@ -124,29 +124,29 @@ module corby_mbist (
   end
 
   // BUSY AND DONE
+  // The collar select is the one busy register, so synthesis cannot join two copies and the
+  // mode constraints find it by name.
   logic pipe_empty;
 
   assign pipe_empty = !running && !bist_we && !bist_re && !read_pending;
+  assign busy = bist_mode;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy <= 1'b0;
-      done <= 1'b0;
       bist_mode <= 1'b0;
-    end else if (start && !busy) begin
-      busy <= 1'b1;
       done <= 1'b0;
+    end else if (start && !bist_mode) begin
       bist_mode <= 1'b1;
-    end else if (busy && pipe_empty && bist_check) begin
-      busy <= 1'b0;
-      done <= 1'b1;
+      done <= 1'b0;
+    end else if (bist_mode && pipe_empty && bist_check) begin
       bist_mode <= 1'b0;
+      done <= 1'b1;
     end
   end
 
   // Core reset and every start clear the collars' fail flags
   always_ff @(posedge clk) begin
-    bist_clear <= rst || (start && !busy);
+    bist_clear <= rst || (start && !bist_mode);
   end
 
 endmodule

@@ -131,13 +131,18 @@ module corby_mem_collar #(
   // COMPARATOR
   // The 64-word macros skip the upper addresses, so their compares are masked with the range
   // of the read, delayed to line up with the capture flop.
-  logic range_read;
   logic range_captured;
   logic mismatch;
 
-  always_ff @(posedge clk) begin
-    range_read <= bist_in_range;
-    range_captured <= range_read;
+  if (SHORT) begin : g_range
+    logic range_read;
+
+    always_ff @(posedge clk) begin
+      range_read <= bist_in_range;
+      range_captured <= range_read;
+    end
+  end else begin : g_full_range
+    assign range_captured = 1'b1;
   end
 
   assign mismatch = |(captured ^ {WIDTH{bist_expect}});

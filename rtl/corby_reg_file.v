@@ -69,28 +69,50 @@ module corby_reg_file #(
   end
 
   // BIST START
-  // The decision is combinational in the service cycle so that it sees a region opened by a
-  // record accepted in that same cycle.
+  // The start is decided in the service cycle, against a region opened by a record accepted in
+  // that same cycle, and leaves as a registered pulse. Capture gates fail_ready with the pulse,
+  // so a combinational start would close a loop through first_accept.
   logic start_request;
+  logic start_accepted;
   logic bist_error;
 
   assign start_request = serve && req_we && (req_addr == ADDR_CONTROL) && req_wdata[0];
-  assign bist_start = start_request && bist_idle && !first_accept && !bist_busy;
+  assign start_accepted = start_request && bist_idle && !first_accept && !bist_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      bist_start <= 1'b0;
       bist_error <= 1'b0;
-    end else if (bist_start) begin
-      bist_error <= 1'b0;
-    end else if (start_request) begin
-      bist_error <= 1'b1;
+    end else begin
+      bist_start <= start_accepted;
+      if (start_accepted) begin
+        bist_error <= 1'b0;
+      end else if (start_request) begin
+        bist_error <= 1'b1;
+      end
     end
   end
 
   // COUNTERS
+  // Events are registered first so that each 32-bit increment starts from a local flop.
+  logic        region_event;
+  logic        overflow_event;
+  logic        drop_event;
   logic [31:0] regions;
   logic [31:0] overflows;
   logic [31:0] dropped;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      region_event <= 1'b0;
+      overflow_event <= 1'b0;
+      drop_event <= 1'b0;
+    end else begin
+      region_event <= sol_taken;
+      overflow_event <= sol_taken && sol_overflow;
+      drop_event <= drop_pulse;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -98,13 +120,13 @@ module corby_reg_file #(
       overflows <= 32'd0;
       dropped <= 32'd0;
     end else begin
-      if (sol_taken) begin
+      if (region_event) begin
         regions <= regions + 32'd1;
       end
-      if (sol_taken && sol_overflow) begin
+      if (overflow_event) begin
         overflows <= overflows + 32'd1;
       end
-      if (drop_pulse) begin
+      if (drop_event) begin
         dropped <= dropped + 32'd1;
       end
     end
