@@ -15,7 +15,7 @@ The Makefile builds every view from a clean checkout. None of them is committed.
 view                       contents
 =========================  =====================================================================
 GDS                        the routed block, macros merged
-LEF                        outline, pins, M7 supply pins and obstructions on M1 to M7
+LEF                        outline, signal pins, M7 supply pins and routing obstructions of the L
 Liberty                    port timing of the routed block, one file for each corner (SS and FF)
 netlist                    the scan-inserted, routed Verilog netlist
 SPEF                       extracted parasitics of the routed block
@@ -122,16 +122,16 @@ The run takes about 2,660 core cycles from the start write, against a requiremen
 Port budgets
 ------------
 
-=======================  =====================================  ================  ================
-ports                    budget each way                        driver assumed    load assumed
-=======================  =====================================  ================  ================
-``fail_``                470 ps of 1,176 ps                     BUFx2             2 fF
-``sol_``                 650 ps of 1,176 ps                     BUFx4             5 fF
-``reg_``                 2.5 ns of 5 ns                         BUFx2             5 fF
-scan and test ports      40% of their clock                     BUFx4             5 fF
-resets                   one core period to the synchronizer    BUFx4
-=======================  =====================================  ================  ================
+=======================  ===================================  ================  ================
+ports                    input and output delay               driver assumed    load assumed
+=======================  ===================================  ================  ================
+``fail_``                470 ps of 1,176 ps                   BUFx2             2 fF
+``sol_``                 650 ps of 1,176 ps                   BUFx4             5 fF
+``reg_``                 2.5 ns of 5 ns                       BUFx2             5 fF
+scan and test ports      40% of their clock                   BUFx4             5 fF
+=======================  ===================================  ================  ================
 
-Each budget is the time the block may use between its port and its register. The partner on the other side has the
-rest of the period. The ready inputs have the budget of their interface's data, because each partner spends that time
-on its own side.
+Each figure is the time that the partner outside uses, counted from the mean clock arrival at the block's port
+registers. The block keeps the rest of the period, less the uncertainty. The ready inputs take the delay of their
+interface's data, because each partner spends that time on its own side. The reset pins are bounded inside the block
+to one core period from the pin to the synchronizer, and they are driven by BUFx4 in the constraints.

@@ -507,18 +507,20 @@ item                                     figure
 =======================================  =================================================================
 setup                                    SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty
 hold                                     SS and FF, 8 ps uncertainty
-``fail_`` ports                          470 ps each way, driven by BUFx2, 2 fF load
-``sol_`` ports                           650 ps each way, driven by BUFx4, 5 fF load
-``reg_`` ports                           2.5 ns each way, driven by BUFx2, 5 fF load
-other ports and shift ports              40% of their clock, driven by BUFx4, 5 fF load
+``fail_`` ports                          input and output delay 470 ps, driven by BUFx2, 2 fF load
+``sol_`` ports                           input and output delay 650 ps, driven by BUFx4, 5 fF load
+``reg_`` ports                           input and output delay 2.5 ns, driven by BUFx2, 5 fF load
+other ports and shift ports              delay 40% of their clock, driven by BUFx4, 5 fF load
 crossings                                one core period (1.176 ns) at most, no hold check
 reset pins                               one core period to the synchronizer, no hold check
 Vt                                       SLVT at most 28% of cells
 macro paths                              10% derate on the typical-only macro view (estimates)
 =======================================  =================================================================
 
-The ready inputs take the same budgets as the data of their interfaces, because each partner spends that time on its
-own side.
+The delays are the partner's share, counted from the mean clock arrival at the port registers, and the block keeps
+the rest of the period. The ready inputs take the same delays as the data of their interfaces, because each partner
+spends that time on its own side. With 35 ps of uncertainty the ``fail_`` paths have 671 ps inside the block and the
+``sol_`` paths 491 ps, which is why both ports are registered right at the pins.
 
 Sizing parameter
 ----------------
