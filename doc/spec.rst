@@ -520,7 +520,7 @@ macro paths                              10% derate on the typical-only macro vi
 The delays are the partner's share, counted from the mean clock arrival at the port registers, and the block keeps
 the rest of the period. The ready inputs take the same delays as the data of their interfaces, because each partner
 spends that time on its own side. With 35 ps of uncertainty the ``fail_`` paths have 671 ps inside the block and the
-``sol_`` paths 491 ps, which is why both ports are registered right at the pins.
+``sol_`` paths 491 ps, so both interfaces keep only a mux or a little control logic between port and flop.
 
 Sizing parameter
 ----------------
