@@ -250,9 +250,11 @@ Register-port reset alone
 While ``reg_reset`` is high, ``reg_ack`` is low and the ``reg_clk`` flops of ``corby_reg_if`` are cleared. The core and
 its registers are not touched, and the fail stream and solution port run on.
 
-After ``reg_reset`` falls, ``corby_reg_if`` forwards no request until it has sampled ``reg_req`` low. The tester must
-drop ``reg_req`` after a ``reg_rst_n`` pulse before it starts another access. This keeps a request that was held
-through the reset from being served a second time.
+A request that is high at the first ``reg_clk`` edge of ``reg_reset`` is held over the reset. ``corby_reg_if`` does
+not forward it, or any later request, until it has sampled ``reg_req`` low at one rising edge of ``reg_clk``. The
+tester must therefore drop ``reg_req`` for at least one ``reg_clk`` edge after a ``reg_rst_n`` pulse before it starts
+another access. A request that was low at that first edge, and is raised during or after the reset, is served normally
+once ``reg_reset`` has fallen. This keeps a request that was held through the reset from being served a second time.
 
 Where requests meet
 -------------------

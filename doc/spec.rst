@@ -326,15 +326,16 @@ rest. The count runs from the write that starts BIST to the acknowledge of the f
 =============================================================  ====================
 step                                                           core cycles
 =============================================================  ====================
-start write into ``reg_clk`` flops and across to the core       about 10
-March C-                                                        2,560
-compare alignment to the capture flop                           2
+start write sampled on ``reg_clk`` and served in the core       about 10
+accepted start to bist_done (2,560 operations, 4 to drain)      2,564
 one status read that just misses done                           about 45
 the status read that shows done                                 about 45
 total                                                           about 2,660
 =============================================================  ====================
 
-The requirement is 3,000 cycles. ``FIGURE bist_cycles`` from the bist run replaces this estimate.
+The requirement is 3,000 cycles. A unit bench of the register port and BIST gave 2,621 cycles with one poll, inside
+this estimate. The figure of record is ``FIGURE bist_cycles`` from the bist run of the full testbench, still to be
+filled in.
 
 Clocks
 ------
