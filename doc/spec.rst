@@ -333,9 +333,8 @@ the status read that shows done                                 about 45
 total                                                           about 2,660
 =============================================================  ====================
 
-The requirement is 3,000 cycles. A unit bench of the register port and BIST gave 2,621 cycles with one poll, inside
-this estimate. The figure of record is ``FIGURE bist_cycles`` from the bist run of the full testbench, still to be
-filled in.
+The requirement is 3,000 cycles. ``FIGURE bist_cycles`` from the bist run of the testbench replaces this estimate, and
+is still to be filled in.
 
 Clocks
 ------
