@@ -3,8 +3,9 @@ corby-ra design review
 
 The plan was reviewed before any design work by readers who had only the requirements and the plan. They worked
 concrete cases through it and recomputed its budgets, and each finding below was shown with its failing case. The plan
-was fixed for all ten. A second review of the fixed plan found four more cases, and the fix of the first (C1) changed
-the analysis, so that change was reviewed in the same way.
+was fixed for all ten. A second review of the fixed plan found four more cases (S1 to S4). The fix of S1 changed the
+architecture of the analysis, and we checked it against the reference model and an exhaustive optimum, as given at the
+end.
 
 The bench runs named below are the plusargs of the testbench (``+test=directed``, ``random``, ``workload``, ``bist``,
 ``stall``, ``core_reset``, ``reg_reset`` and ``regport``). Directed cases are in ``tests/cases/directed.txt`` under the
@@ -28,7 +29,7 @@ First review
        spare row with a word-line fault could be used at all.
      - high
      - A spare row with more than three failing bits, or a spare column with more than three failing rows, is
-       unusable. The binding is now by subset (C1), which tries every set of physical spares.
+       unusable. The binding is now by subset (see S1), which tries every set of physical spares.
      - directed ``faulty_spare_row_by_index``, ``word_line_spare_row``
    * - R2
      - One bit line fails in all 2,048 rows. Each row is a distinct word, the 257th sets overflow, and one spare
@@ -113,7 +114,7 @@ Second review
        column. The fixed binding rule sees no faulty line, binds row 0 and column 0 by index, uses the failing
        crossing and reports unrepairable. Faulty lines of equal standing were not all tried either.
      - high
-     - C1. The binding at pass ends and the replay passes are replaced by one fault replay pass and an evaluation of
+     - The binding at pass ends and the replay passes are replaced by one fault replay pass and an evaluation of
        all 64 subsets of physical spares in every analyzer. The binding is exact, and the limit of equal faulty lines
        is gone.
      - directed ``crossing_example``, ``crossing_diagonal``, ``spares_0_with_faulty_spares`` to ``spares_6``, runs
@@ -123,21 +124,21 @@ Second review
        while the partner keeps running. The partner can sample the change at its own edge, so a record or solution
        moves on one side only.
      - medium
-     - C2. Resets are synchronized on assertion as well as release, and the handshake outputs are gated by the
+     - Resets are synchronized on assertion as well as release, and the handshake outputs are gated by the
        registered reset, so they change only after a clock edge.
      - runs ``core_reset`` and ``reg_reset`` in mid-traffic, with the reset monitors
    * - S3
      - The tester holds ``reg_req`` through a ``reg_rst_n`` pulse after its write was served. The cleared front end sees
        ``reg_req`` high and forwards it, and the core serves the write a second time.
      - medium
-     - C3. After a register-port reset the front end forwards nothing until ``reg_req`` has been sampled low.
+     - After a register-port reset the front end forwards nothing until ``reg_req`` has been sampled low.
      - run ``reg_reset`` (reset with the request high, with request and acknowledge high, and with the
        acknowledge high)
    * - S4
      - A core reset in mid-region empties the bank, and the rest of the region arrives with the same tag. Capture opens
        a new region on it and reports a repair of a partial fail list as if it were whole.
      - high
-     - C4. Bit 89 of a record marks the first record of a region. A region that opens without it has bit 2 of its
+     - Bit 89 of a record marks the first record of a region. A region that opens without it has bit 2 of its
        solution set.
      - directed ``region_without_mark``, ``lone_end_without_mark``, ``mark_with_same_tag``, run ``core_reset``
        (reset in the middle of the largest region)
@@ -145,7 +146,7 @@ Second review
 The change in the analysis
 --------------------------
 
-The subset evaluation (C1) changed the architecture. It replaced the binding by index and standing with a pass over
+The subset evaluation of S1 changed the architecture. It replaced the binding by index and standing with a pass over
 the spare-line faults and a broadcast of all 64 subsets, and it added the 64-cycle evaluation to every round. The
 region time stays far inside the requirement (about 434 cycles a round against 2,100, by estimate).
 
