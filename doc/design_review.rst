@@ -112,7 +112,8 @@ Second review
    * - S1
      - The only spare fault is the crossing of spare row 0 and spare column 0, and the region needs one row and one
        column. The fixed binding rule sees no faulty line, binds row 0 and column 0 by index, uses the failing
-       crossing and reports unrepairable. Faulty lines of equal standing were not all tried either.
+       crossing and reports unrepairable. Ranking faulty lines by their fault count fails in the same way when the line
+       with fewer faults is the one whose forced lines meet a failing crossing or leave no slot.
      - high
      - The binding at pass ends and the replay passes are replaced by one fault replay pass and an evaluation of
        all 64 subsets of physical spares in every analyzer. The binding is exact, and the limit of equal faulty lines
