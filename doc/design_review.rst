@@ -60,7 +60,8 @@ First review
        seventh edge.
      - high
      - The second broadcast stage is removed. Stage A at the hub drives the analyzer input registers directly.
-     - RTL assertion on the record-to-decision latency, and placed timing of the stage A to analyzer paths
+     - RTL assertions ``ram_read_meets_record`` (``corby_broadcast``) and ``main_decided`` (``corby_analyzer``) on
+       the read-to-decision latency, and placed timing of the stage A to analyzer paths
    * - R6
      - Spare row 0 replaces row 100 and spare column 0 replaces (3, 7). The access (100, 3, 7) reads their crossing,
        and no record could report that cell.
