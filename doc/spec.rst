@@ -311,10 +311,11 @@ total                                about 434           about 816           abo
 per round                            about 434           about 408           about 399
 ===================================  ==================  ==================  ==================
 
-The margin of almost five times covers the deeper pipelines that closure may need. The testbench measures the worst
-region of the workload run (``FIGURE region_cycles``) and reads the analyzer count from the ID register
-(``FIGURE analyzers``). Sign-off divides the first by the rounds. The measured figure is still to be filled in by the
-workload run.
+The margin of almost five times covers the deeper pipelines that closure may need. The testbench times every region
+of the workload run from its region end's handshake to the hand-over of its solution, with the solution port ready. A
+region that was queued behind another is timed from the hand-over of the solution ahead of it instead. It reports the
+worst (``FIGURE region_cycles``) and reads the analyzer count from the ID register (``FIGURE analyzers``), and
+sign-off divides the first by the rounds. The measured figure is still to be filled in by the workload run.
 
 BIST time
 ~~~~~~~~~
