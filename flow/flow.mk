@@ -1,0 +1,51 @@
+# LAYOUT STAGES
+# Every stage restarts from the database of the stage before and saves its own, with a DEF beside
+# it for pictures and the early sign-off run. PNR_RUN, NETLIST, FLOW_DIR, ANALYZERS and THREADS
+# come from tools/tools.mk.
+OPENROAD ?= openroad
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc)
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) ANALYZERS=$(ANALYZERS) FLOW_THREADS=$(THREADS)
+
+define flow_stage
+$(FLOW_DIR)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_COMMON)
+	@mkdir -p $(FLOW_DIR)
+	env $(FLOW_ENV) /usr/bin/time -f "%e s %M kB" -o $(FLOW_DIR)/$(1).time \
+	    $(PNR_RUN) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call flow_stage,1_floorplan,floorplan,$(NETLIST)))
+$(eval $(call flow_stage,2_macros,macros,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call flow_stage,3_pins,pins,$(FLOW_DIR)/2_macros.odb))
+$(eval $(call flow_stage,4_taps,taps,$(FLOW_DIR)/3_pins.odb))
+$(eval $(call flow_stage,5_power,power,$(FLOW_DIR)/4_taps.odb))
+$(eval $(call flow_stage,6_scan_swap,scan_swap,$(FLOW_DIR)/5_power.odb))
+$(eval $(call flow_stage,7_global_place,global_place,$(FLOW_DIR)/6_scan_swap.odb))
+$(eval $(call flow_stage,8_scan_stitch,scan_stitch,$(FLOW_DIR)/7_global_place.odb))
+$(eval $(call flow_stage,9_detail_place,detail_place,$(FLOW_DIR)/8_scan_stitch.odb))
+
+# TIMING AT PLACEMENT
+# One session a mode, at SS with the constraints' derates and uncertainty.
+$(FLOW_DIR)/place_timing_%.rpt: $(FLOW_DIR)/9_detail_place.odb flow/place_timing.tcl
+	env $(FLOW_ENV) MODE=$* $(PNR_RUN) flow/place_timing.tcl > $(FLOW_DIR)/place_timing_$*.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/place_timing_$*.log; exit 1; }
+	@head -4 $@
+
+.PHONY: floorplan place place-timing early floorplan-check floorplan-check-test layout-picture
+floorplan: $(FLOW_DIR)/5_power.odb
+place: $(FLOW_DIR)/9_detail_place.odb place-timing
+place-timing: $(FLOW_DIR)/place_timing_func.rpt $(FLOW_DIR)/place_timing_bist.rpt
+
+# CHECKS
+early: $(FLOW_DIR)/9_detail_place.odb
+	signoff run signoff/corby_ra.toml --early $(FLOW_DIR)/9_detail_place.def --out $(FLOW_DIR)/early
+
+floorplan-check: $(FLOW_DIR)/9_detail_place.odb
+	python3 checks/floorplan_check.py $(FLOW_DIR)/9_detail_place.def flow/settings.tcl
+
+floorplan-check-test: $(FLOW_DIR)/9_detail_place.odb
+	python3 checks/test_floorplan_check.py $(FLOW_DIR)/9_detail_place.def flow/settings.tcl $(FLOW_DIR)/check_cases
+
+# PICTURE
+layout-picture: $(FLOW_DIR)/corby_ra_placed.png
+$(FLOW_DIR)/corby_ra_placed.png: $(FLOW_DIR)/9_detail_place.odb flow/picture.tcl
+	env $(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1

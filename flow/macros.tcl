@@ -1,0 +1,79 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+open_stage 1_floorplan
+set block [ord::get_db_block]
+set middle [expr {[microns [[$block getDieArea] xMax]] / 2.0}]
+
+# Every macro of a bank is found by its master and the bank's instance path.
+proc bank_macro {bank master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match "u_bank${bank}\[./\]*" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "bank $bank has [llength $found] instances of $master"
+    }
+    return [lindex $found 0]
+}
+
+proc size_of {master} {
+    set cell [[ord::get_db] findMaster $master]
+    list [microns [$cell getWidth]] [microns [$cell getHeight]]
+}
+
+lassign [size_of fakeram_256x64] map_width bank_height
+lassign [size_of fakeram7_256x32] address_width
+lassign [size_of fakeram7_64x28] spare_column_width spare_column_height
+lassign [size_of fakeregfile_64x64] spare_row_width spare_row_height
+
+proc put {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+}
+
+# WEST LEG
+# Banks 2 and 3 stand one above the other against the inner edge. The map RAM is mirrored so that
+# both big RAMs face the channel. The spare-row and spare-column RAMs stand on the map RAM's
+# west side with their pins towards the analyzers of the leg.
+foreach bank {2 3} level {0 1} {
+    set y [expr {$middle + $macro_halo + $level * ($bank_height + $bank_gap)}]
+    set address_x [expr {$middle - $edge_gap - $address_width}]
+    set map_x [expr {$address_x - $bank_channel - $map_width}]
+    put [bank_macro $bank fakeram7_256x32] $address_x $y R0
+    put [bank_macro $bank fakeram_256x64] $map_x $y MY
+    put [bank_macro $bank fakeregfile_64x64] [expr {$map_x - $macro_halo - $spare_row_width}] $y R0
+    put [bank_macro $bank fakeram7_64x28] [expr {$map_x - $macro_halo - $spare_column_width}] \
+        [expr {$y + $spare_row_height + $macro_halo}] R0
+}
+
+# SOUTH LEG
+# Banks 0 and 1 stand side by side against the inner edge, bank 0 next to the hub. The channel
+# runs on below the bank between the spare-column RAM, under the map RAM, and the register file,
+# under the address RAM, so all four collars of a bank share it.
+set map_x [expr {$middle + $macro_halo}]
+set y [expr {$middle - $edge_gap - $bank_height}]
+foreach bank {0 1} {
+    set address_x [expr {$map_x + $map_width + $bank_channel}]
+    put [bank_macro $bank fakeram_256x64] $map_x $y MY
+    put [bank_macro $bank fakeram7_256x32] $address_x $y R0
+    put [bank_macro $bank fakeregfile_64x64] $address_x [expr {$y - $macro_halo - $spare_row_height}] R0
+    put [bank_macro $bank fakeram7_64x28] [expr {$map_x + $map_width - $spare_column_width}] \
+        [expr {$y - $macro_halo - $spare_column_height}] MY
+    set map_x [expr {$address_x + $address_width + $bank_gap}]
+}
+
+# KEEP-OUTS
+# Rows stop a halo short of every macro. The halo also keeps standard cells off the macro pins.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    puts [format "MACRO %-32s %-18s %-3s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+        [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+save_stage 2_macros

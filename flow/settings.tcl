@@ -1,0 +1,53 @@
+# PATHS
+set platform $env(FLOW_HOME)/platforms/asap7
+set build_dir $env(FLOW_DIR)
+set netlist $env(NETLIST)
+set threads [expr {[info exists env(FLOW_THREADS)] ? $env(FLOW_THREADS) : 8}]
+set analyzers $env(ANALYZERS)
+
+# LIBRARIES
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set macros {fakeram_256x64 fakeram7_256x32 fakeram7_64x28 fakeregfile_64x64}
+set vts {RVT LVT SLVT}
+set site asap7sc7p5t
+
+# FLOORPLAN
+# The L is the box less its northeast quarter, which belongs to the timing generator.
+set utilization 0.54
+set core_margin 1.08             ;# four rows between die and core edge
+set row_height 0.270
+set site_width 0.054
+set routing_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# MACROS
+set macro_halo 2.0               ;# rows kept clear round every macro
+set bank_channel 10.0            ;# between a bank's map and address RAMs, for their collars
+set bank_gap 2.0                 ;# between neighbouring banks
+set edge_gap 2.0                 ;# between a bank and the inner edge of the L
+
+# PINS
+set pin_layer_west M4
+set pin_layer_south M5
+set pin_layer_north M5
+set pin_layer_east M4
+set pin_end_keepout 4.0          ;# no pin this close to a corner of the L
+
+# POWER
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set tap_distance 25
+
+# PLACEMENT
+set place_density 0.62
+
+# SCAN
+set scan_chains 12
+set chain_tolerance 0.05
