@@ -43,11 +43,11 @@ module corby_mem_collar #(
   assign bist_word = {WIDTH{bist_data}};
 
   if (KIND == 3) begin : g_rf
-    logic       macro_wen;
-    logic [5:0] macro_waddr;
+    logic        macro_wen;
+    logic [5:0]  macro_waddr;
     logic [63:0] macro_wdata;
-    logic       macro_ren;
-    logic [5:0] macro_raddr;
+    logic        macro_ren;
+    logic [5:0]  macro_raddr;
 
     assign macro_wen = bist_mode ? bist_write : func_wen;
     assign macro_waddr = bist_mode ? bist_addr[5:0] : func_waddr[5:0];
