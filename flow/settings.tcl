@@ -14,6 +14,7 @@ set site asap7sc7p5t
 # FLOORPLAN
 # The L is the box less its northeast quarter, which belongs to the timing generator.
 set utilization 0.54
+set utilization_tolerance 0.03  ;# repair and taps add cells after the floorplan
 set core_margin 1.08             ;# four rows between die and core edge
 set row_height 0.270
 set site_width 0.054
