@@ -518,8 +518,10 @@ module corby_capture #(
   logic        overflow;
   logic [47:0] rf_valid;
   logic [5:0]  m_entry;
+  logic [63:0] rf_valid_word;   // rf_valid padded for the entry index
 
   assign m_entry = {m_key[1:0], m_key[14:11]};
+  assign rf_valid_word = 64'(rf_valid);
   assign take_prev = m_same_prev && s_write;
 
   always_comb begin
@@ -530,7 +532,7 @@ module corby_capture #(
     end else if (m_main) begin
       old_word = m_read ? map_q : '0;
     end else begin
-      old_word = rf_valid[m_entry] ? rf_q : '0;
+      old_word = rf_valid_word[m_entry] ? rf_q : '0;
     end
   end
 
@@ -611,7 +613,7 @@ module corby_capture #(
 
   // STAGE S
   // must-repair column list
-  logic [2:0] new_mr_count;
+  logic [2:0] s_bit_count;    // set bits of s_bits, 0 to 4
   logic [5:0] new_low;
   logic [5:0] new_high;
   logic [5:0] new_middle;
@@ -620,8 +622,8 @@ module corby_capture #(
   logic       s_column_update;
   logic       unrepairable;
 
-  assign new_mr_count = count_to_four(s_bits);
-  assign s_column_update = s_valid && s_main && (new_mr_count != '0);
+  assign s_bit_count = count_to_four(s_bits);
+  assign s_column_update = s_valid && s_main && (s_bit_count != '0);
 
   always_comb begin
     new_low = '0;
@@ -644,7 +646,7 @@ module corby_capture #(
       new_middle = new_middle | ({6{new_rest[b]}} & 6'(b));
     end
     new_sorted[0] = new_low;
-    new_sorted[1] = (new_mr_count == 3'd3) ? new_middle : new_high;
+    new_sorted[1] = (s_bit_count == 3'd3) ? new_middle : new_high;
     new_sorted[2] = new_high;
   end
 
@@ -656,13 +658,13 @@ module corby_capture #(
         mr_cols[i] <= '0;
       end
     end else if (s_column_update) begin
-      if (3'(mr_count) + new_mr_count > 3'd3) begin
+      if (3'(mr_count) + s_bit_count > 3'd3) begin
         unrepairable <= 1'b1;
       end else begin
-        mr_count <= mr_count + new_mr_count[1:0];
+        mr_count <= mr_count + s_bit_count[1:0];
         for (int i = 0; i < 3; i++) begin
           for (int n = 0; n < 3; n++) begin
-            if (3'(n) < new_mr_count && 2'(i) == mr_count + 2'(n)) begin
+            if (3'(n) < s_bit_count && 2'(i) == mr_count + 2'(n)) begin
               mr_cols[i] <= {s_key[14:11], new_sorted[n]};
             end
           end
@@ -709,13 +711,16 @@ module corby_capture #(
 
   // spare rows
   logic [2:0] row_bits [3];
-  logic [2:0] s_added_count;
-  logic [3:0] row_sum;
+  logic [3:0] row_sum [3];
   logic [5:0] s_entry;
 
   assign s_entry = {s_key[1:0], s_key[14:11]};
-  assign s_added_count = new_mr_count;
-  assign row_sum = 4'(row_bits[s_key[1:0]]) + 4'(s_added_count);
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      row_sum[k] = 4'(row_bits[k]) + 4'(s_bit_count);
+    end
+  end
 
   assign cap_rf_wen = s_valid && !s_main;
   assign cap_rf_waddr = s_entry;
@@ -729,7 +734,11 @@ module corby_capture #(
       end
     end else if (s_valid && !s_main) begin
       rf_valid[s_entry] <= 1'b1;
-      row_bits[s_key[1:0]] <= (row_sum > 4'd4) ? 3'd4 : row_sum[2:0];
+      for (int k = 0; k < 3; k++) begin
+        if (s_key[1:0] == 2'(k)) begin
+          row_bits[k] <= (row_sum[k] > 4'd4) ? 3'd4 : row_sum[k][2:0];
+        end
+      end
     end
   end
 
