@@ -45,11 +45,18 @@ A record moves on a rising edge of ``core_clk`` at which ``fail_valid`` and ``fa
 ``fail_valid`` is high it must stay high, with ``fail_data`` unchanged, until the record has moved. ``fail_ready``
 comes from a flop and never depends on ``fail_valid`` in the same cycle.
 
-Records enter a two-record intake buffer, and ``fail_ready`` falls when it is full. Misses, spare-line records and
-region ends leave the buffer at one a cycle. A main word that hits a stored word needs a read of the map RAM, after
-which the buffer holds for one cycle, so a run of merges moves at one record in two cycles. The source must not rely
-on any pattern of ``fail_ready``, because it also goes low for a region that waits for a free bank and during BIST.
-Solutions depend only on the order of the records, never on when they move.
+Records enter a two-record intake buffer, and ``fail_ready`` falls when it is full. Most records leave the buffer at
+one a cycle. The buffer holds its head record for these:
+
+- one cycle for a main word that repeats a word stored earlier, whose old map must be read from the map RAM (a repeat
+  of one of the last few records is merged from the pipeline without a read)
+- about 8 cycles for a record that closes a region, until the merge pipeline and the map RAM's write queue are empty
+- one cycle for a record that opens a region, and until a bank is free
+- the whole of BIST
+
+``fail_ready`` is also low while ``core_reset`` is high, and it is high in the first cycle after ``core_reset`` falls.
+The source must not rely on any pattern of ``fail_ready``. Solutions depend only on the order of the records, never on
+when they move.
 
 Record format
 ~~~~~~~~~~~~~
@@ -109,9 +116,9 @@ A region is the run of records with one tag, opened by its first record and clos
   empty region, which is reported as repaired with no spares.
 - A region that closes without a region end is analysed like any other, and its solution is not flagged for that.
 
-A record that opens a region needs a free bank. If none is free, the record waits at the head of the intake buffer,
-``fail_ready`` falls once the buffer is full, and the stream resumes when a bank is freed. Nothing is dropped for lack
-of a bank.
+A record that opens a region needs a free bank. Banks are used in the fixed rotation 0, 1, 2, 3, so the free bank
+is the next one in turn. If it is not free, the record waits at the head of the intake buffer, ``fail_ready`` falls
+once the buffer is full, and the stream resumes when the bank is freed. Nothing is dropped for lack of a bank.
 
 Solution port
 -------------
