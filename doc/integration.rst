@@ -100,10 +100,12 @@ reset is taken straight from the pin.
 Scan
 ----
 
-The block has full scan in 12 chains of about equal length (within 5%). ``scan_en`` high shifts all chains, and
-``test_mode`` must be high in shift and in capture. Chain 0 starts with the ``reg_clk`` flops behind a lockup latch,
-so ``scan_in[0]`` is timed on ``reg_clk`` and every other scan input and all scan outputs on ``core_clk``. Chain
-lengths are to be measured after stitching. The RTL ties ``scan_out`` low, and only the netlist after stitching drives
+The block has full scan in 12 chains with the same number of flops each, stitched by location. ``scan_en`` high shifts
+all chains, and ``test_mode`` must be high in shift and in capture. Chain 0 starts with the ``reg_clk`` flops, and a
+lockup latch that is open while ``reg_clk`` is low hands them on to the ``core_clk`` flops. ``scan_in[0]`` is
+therefore timed on ``reg_clk`` and every other scan input and all scan outputs on ``core_clk``. The ASAP7 scan flop has
+only an inverted output, so every link in a chain inverts, and the test patterns must allow for it. Chain lengths are
+to be measured after stitching. The RTL ties ``scan_out`` low, and only the netlist after stitching drives
 it, so an equivalence check of the top must hold ``scan_en`` low and leave ``scan_out`` out.
 
 BIST
