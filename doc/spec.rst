@@ -417,7 +417,8 @@ In the west leg banks 2 and 3 stand one above the other against the inner edge. 
 side by side against the inner edge, bank 0 next to the hub. A bank's map RAM (mirrored) and adr RAM face each other
 across a 10 um channel that holds the collars and capture flops of all four of its macros. The ``fakeram`` pins lie on
 one vertical edge on M4, so macros are placed R0 or MY only. Rows stop 2 um short of every macro. Analyzers 0 to
-ANALYZERS/2 - 1 take the west leg's copy of each record and the rest take the south leg's. The scripts find every
+ANALYZERS/2 - 1 take one copy of stage A (``rec_leg0``) and the rest take the other (``rec_leg1``), so that each copy
+drives the half of the analyzers in one leg. The scripts find every
 object by query.
 
 Pins
