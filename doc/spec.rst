@@ -418,8 +418,7 @@ side by side against the inner edge, bank 0 next to the hub. A bank's map RAM (m
 across a 10 um channel that holds the collars and capture flops of all four of its macros. The ``fakeram`` pins lie on
 one vertical edge on M4, so macros are placed R0 or MY only. Rows stop 2 um short of every macro. Analyzers 0 to
 ANALYZERS/2 - 1 take one copy of stage A (``rec_leg0``) and the rest take the other (``rec_leg1``), so that each copy
-drives the half of the analyzers in one leg. The scripts find every
-object by query.
+drives the half of the analyzers in one leg. The scripts find every object by query.
 
 Pins
 ~~~~
