@@ -10,11 +10,10 @@ foreach macro $macros {
 }
 read_def $build_dir/9_detail_place.def
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M7" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-save_image -resolution 0.25 $build_dir/corby_ra_placed.png
+# Cells and macros, with the M7 supply straps and the pins. The rails and lower straps are left
+# out, since at this scale they cover everything.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5 V6} {
+    lappend options -display_option [list "Layers/$layer" false]
+}
+save_image -resolution 0.25 {*}$options $build_dir/corby_ra_placed.png

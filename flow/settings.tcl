@@ -3,7 +3,6 @@ set platform $env(FLOW_HOME)/platforms/asap7
 set build_dir $env(FLOW_DIR)
 set netlist $env(NETLIST)
 set threads [expr {[info exists env(FLOW_THREADS)] ? $env(FLOW_THREADS) : 8}]
-set analyzers $env(ANALYZERS)
 
 # LIBRARIES
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -17,7 +16,6 @@ set utilization 0.54
 set utilization_tolerance 0.03  ;# repair and taps add cells after the floorplan
 set core_margin 1.08             ;# four rows between die and core edge
 set row_height 0.270
-set site_width 0.054
 set routing_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set signal_layers M2-M7
 set clock_layers M4-M7
