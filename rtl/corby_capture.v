@@ -280,8 +280,8 @@ module corby_capture #(
 
   // MERGE PIPELINE
   // Main and spare-row words pass the stages C (CAM encode), R (RAM read), W (bypass
-  // select), M (merge), S (store) and T (address RAM write), one stage a cycle, never
-  // held. Keys are {group, row}; for a spare-row word the row is the spare row.
+  // select), M (merge), S (store) and T (address RAM write), one stage a cycle, and are
+  // never held. Keys are {group, row}, with the spare row as the row of a spare-row word.
   logic        c_valid;
   logic        c_main;
   logic [14:0] c_key;
@@ -549,9 +549,9 @@ module corby_capture #(
     end
   end
 
-  // A word wholly inside must-repair columns is not stored. Columns made must-repair by
-  // this word count as such; if they overflow the list the region is unrepairable and the
-  // rest of its list is never analysed.
+  // A word wholly inside must-repair columns is not stored, counting the columns that this
+  // word makes must-repair. If those overflow the list, the region is unrepairable and its
+  // list is never analysed, so the difference does not matter.
   assign outside = |(m_map & ~mr_mask & ~new_mr);
   assign hit_now = m_hit || take_prev;
   assign store = m_valid && m_main && !hit_now && outside && !word_count[8];

@@ -1,4 +1,4 @@
-// Address CAM of the filling bank; a key looked up in cycle t gives hit and slot in cycle t+2, and a write is seen by a lookup in the next cycle.
+// Address CAM of the filling bank, whose lookup gives hit and slot two cycles after the key.
 module corby_merge_cam (
   input  logic        clk,
   input  logic        rst,
@@ -46,6 +46,7 @@ module corby_merge_cam (
   end
 
   // COMPARE
+  // A write is seen by the lookup in the next cycle.
   logic [255:0] match;
 
   always_ff @(posedge clk) begin
