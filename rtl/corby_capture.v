@@ -133,7 +133,8 @@ module corby_capture #(
 
   // REGION RULES
   // A record that closes a region waits at the head until every earlier record has left
-  // the pipeline, so the metadata and the bank are final when the bank is queued.
+  // the pipeline, so the metadata and the bank are final when the bank is queued. It can
+  // open the next region in the same cycle.
   logic       region_open;
   logic [7:0] region_tag;
   logic       head_opened;   // the head record opened the current region
@@ -149,7 +150,7 @@ module corby_capture #(
   assign close_needed = region_open && ((head_tag != region_tag) || (head_mark && !head_opened));
   assign head_end = (head_kind == KIND_END) && !head_bad;
   assign do_close = head_valid && drained && (close_needed || (region_open && head_end));
-  assign do_open = head_valid && !region_open && alloc_ok;
+  assign do_open = head_valid && alloc_ok && (!region_open || (close_needed && drained));
   assign take = head_valid && region_open && !close_needed && !stall_q && (!head_end || drained);
   assign enter = take && !head_bad && (head_kind == KIND_MAIN || head_kind == KIND_ROW);
   assign wipe = rst || do_close;
@@ -166,10 +167,10 @@ module corby_capture #(
       head_opened <= 1'b0;
       drop_pulse <= 1'b0;
     end else begin
-      if (do_close) begin
-        region_open <= 1'b0;
-      end else if (do_open) begin
+      if (do_open) begin
         region_open <= 1'b1;
+      end else if (do_close) begin
+        region_open <= 1'b0;
       end
       if (do_open) begin
         head_opened <= 1'b1;
