@@ -1,0 +1,56 @@
+# The analyzer count is the RTL's default, fixed at RTL freeze.
+ANALYZERS := $(shell sed -n 's/.*parameter int ANALYZERS *= *\([0-9]*\).*/\1/p' rtl/corby_ra.v)
+BUILD := build
+SIGNOFF := signoff run -j 8 signoff/corby_ra.toml
+export ANALYZERS
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: all help model cases check-cases bench bench-signoff mutants ci ci-steps signoff views clean
+
+all: views
+
+help:
+	@echo "make model        reference model self-test and case check"
+	@echo "make bench        sign-off bench runs on the RTL (design, bench)"
+	@echo "make synth        synthesis at the slow corner"
+	@echo "make place        floorplan, power grid, scan swap, placement, stitching, timing at placement"
+	@echo "make ci           what CI runs"
+	@echo "make signoff      every level from a clean checkout to GDS, then sign-off"
+
+# REFERENCE MODEL AND CASES
+model: check-cases
+	tclsh model/corby_model.tcl --selftest
+
+check-cases:
+	@for file in tests/cases/*.txt; do tclsh model/check_cases.tcl $$file || exit 1; done
+
+cases:
+	tclsh model/gen_cases.tcl
+
+# BENCH
+# The sign-off command builds and runs the testbench; each --only run gets its own folder.
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when one before it fails, and the last line counts them.
+CI_STEPS := model bench synth place equiv early floorplan-check floorplan-check-test
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff
