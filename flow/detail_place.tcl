@@ -10,11 +10,24 @@ set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
 # get buffer trees before the cells are made legal.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# buffer_ports passes over inputs under case analysis, so the test pins get theirs by hand, next
+# to the pin.
+foreach port {scan_en test_mode} {
+    set pin [[ord::get_db_block] findBTerm $port]
+    lassign [$pin getFirstPinLocation] status x y
+    insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_port -net_name ${port}_port \
+        -location [list [microns $x] [microns $y]]
+}
 repair_design
 
 # LEGAL PLACEMENT
 detailed_placement
 optimize_mirroring
 check_placement
+
+# Every cell now sits on a rail.
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 save_stage 9_detail_place

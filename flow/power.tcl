@@ -35,4 +35,8 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+# The grid itself must hang together before any cell sits on it.
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
 save_stage 5_power
