@@ -155,8 +155,8 @@ module corby_capture #(
   assign enter = take && !head_bad && (head_kind == KIND_MAIN || head_kind == KIND_ROW);
   assign wipe = rst || do_close;
 
-  assign alloc = do_open;
-  assign close = do_close;
+  assign alloc = do_open && !rst;
+  assign close = do_close && !rst;
   assign cap_open = region_open;
   assign cap_idle = !region_open && (buffer_count == 2'd0);
   assign first_accept = accept && cap_idle;
