@@ -293,7 +293,7 @@ module corby_capture #(
   logic [63:0] r_map;
   logic        r_alloc_hit;
   logic [7:0]  r_alloc_slot;
-  logic        r_recent;     // a main record of the same key is one to three stages ahead
+  logic        r_may_read;   // a main word with no record of the same key one to three stages ahead
   logic        w_valid;
   logic        w_main;
   logic [14:0] w_key;
@@ -382,8 +382,8 @@ module corby_capture #(
     r_map <= c_map;
     r_alloc_hit <= (s_valid && s_alloc && s_key == c_key) || (h1_valid && h1_alloc && h1_key == c_key);
     r_alloc_slot <= (s_valid && s_alloc && s_key == c_key) ? s_slot : h1_slot;
-    r_recent <= (r_valid && r_main && r_key == c_key) || (w_valid && w_main && w_key == c_key) ||
-                (m_valid && m_main && m_key == c_key);
+    r_may_read <= c_valid && c_main && !(r_valid && r_main && r_key == c_key) &&
+                  !(w_valid && w_main && w_key == c_key) && !(m_valid && m_main && m_key == c_key);
   end
 
   // STAGE R
@@ -402,7 +402,7 @@ module corby_capture #(
 
   assign r_hit = cam_hit || r_alloc_hit;
   assign r_slot = cam_hit ? cam_slot : r_alloc_slot;
-  assign r_map_read = r_valid && r_main && r_hit && !r_recent;
+  assign r_map_read = r_may_read && r_hit;
   assign queue_write = !r_map_read && (queue_count != '0);
 
   assign cap_map_ren = r_map_read;
