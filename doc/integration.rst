@@ -9,7 +9,8 @@ clock and test it.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. None of them is committed.
+The Makefile's default target (``make views``) builds every view from a clean checkout under ``build/``. None of them
+is committed.
 
 =========================  =====================================================================
 view                       contents
@@ -93,7 +94,9 @@ Resets
 
 ``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted and released at any time, each alone or both. Each
 is synchronized inside the block on assertion and on release, so the block acts on it two edges of its own clock after
-the pin changes. A reset pin must stay low across at least two rising edges of its clock to be seen for certain. The
+the pin changes. A reset pin must stay low across at least two rising edges of its clock to be seen for certain, and
+the clock must run while the reset is asserted, because every reset in the block is synchronous and the clock gates
+open for it. The
 behaviour of each reset alone, at the ports and in the registers, is given in the interface notes. In test mode the
 reset is taken straight from the pin.
 

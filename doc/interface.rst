@@ -48,9 +48,11 @@ comes from a flop and never depends on ``fail_valid`` in the same cycle.
 Records enter a two-record intake buffer, and ``fail_ready`` falls when it is full. Most records leave the buffer at
 one a cycle. The buffer holds its head record for these:
 
-- one cycle for a main word that repeats a word stored earlier, whose old map must be read from the map RAM (a repeat
-  of one of the last few records is merged from the pipeline without a read)
-- about 8 cycles for a record that closes a region, until the merge pipeline and the map RAM's write queue are empty
+- one cycle for a main word that merges into a word stored earlier, whose old map must be read from the map RAM,
+  unless one of the three records just ahead has the same word (so the second and third of consecutive hits on one
+  word cost nothing)
+- a few cycles for a record that closes a region, until the merge pipeline and the map RAM's write queue are empty
+  (about 6 in all for a region end, about 7 for a mark or tag change, whose close and next open share a cycle)
 - one cycle for a record that opens a region, and until a bank is free
 - the whole of BIST
 
