@@ -327,7 +327,7 @@ def report_chains(design, settings, report, allow_unstitched):
             if net is None:
                 problems.append('%s drives nothing' % inst)
                 break
-        if last and 'meta' in last:
+        if last and re.search(r'sync\.meta', last):
             problems.append('chain %d ends on the synchronizer stage %s' % (chain, last))
         lengths.append(count)
     missed = len(flops - visited)

@@ -69,10 +69,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set members [concat $reg_flops $members]
     }
 
-    # A chain must not end on a synchronizer's first stage, whose output the crossing check would
-    # then see leave the block. Such a tail trades places with the flop before it.
+    # A chain must not end on a synchronizer's first stage (meta in a corby_sync wrapper), whose
+    # output the crossing check would then see leave the block. Such a tail trades places with the
+    # flop before it.
     set tail [expr {[llength $members] - 1}]
-    if {[string match *meta* [[lindex $members $tail] getName]]} {
+    if {[regexp {sync\.meta} [[lindex $members $tail] getName]]} {
         set members [lreplace $members [expr {$tail - 1}] $tail [lindex $members $tail] [lindex $members [expr {$tail - 1}]]]
     }
     lappend chains $members
