@@ -1,5 +1,3 @@
-# Shared by every stage: libraries, the saved design of the stage before, and the func constraints.
-
 proc read_libraries {} {
     global platform tech_lef macros vts threads
     set_thread_count $threads

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Writes faulty copies of a placed DEF, one fault each, for the floorplan check's own test.
 import re
 import sys
 
