@@ -31,3 +31,6 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 save_stage 9_detail_place
+
+# The scan-inserted netlist without the taps, for the equivalence check against the RTL.
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build_dir/9_detail_place.v
