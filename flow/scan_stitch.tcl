@@ -58,6 +58,7 @@ set core_flops [by_place $core_flops]
 # CHAINS
 # Chain 0 starts with the reg_clk flops, and every chain gets the same number of flops.
 set reg_count [llength $reg_flops]
+puts "SCAN $reg_count reg_clk flops and [llength $core_flops] core_clk flops"
 set total [expr {$reg_count + [llength $core_flops]}]
 set chains {}
 set first 0
