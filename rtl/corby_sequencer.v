@@ -305,7 +305,9 @@ module corby_sequencer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= S_IDLE;
+      round <= 1'b0;
       round_end <= 1'b0;
+      last_round <= 1'b0;
       seq_map_ren <= 1'b0;
       issue_valid <= 1'b0;
     end else begin
