@@ -51,6 +51,7 @@ module corby_selector #(
   end
 
   // CONTROL
+  // sel_ready is its own register and is high exactly in S_IDLE, because it reaches the sequencer across the block.
   logic [2:0] state;
   logic [4:0] scan_index;
   logic       final_round;
@@ -66,7 +67,6 @@ module corby_selector #(
   logic       sol_valid_q;
   logic       handshake;
 
-  assign sel_ready = (state == S_IDLE);
   assign sol_valid = sol_valid_q && !rst;
   assign handshake = sol_valid && sol_ready;
 
@@ -76,6 +76,7 @@ module corby_selector #(
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= S_IDLE;
+      sel_ready <= 1'b1;
       probe_valid <= 1'b0;
       best_found <= 1'b0;
       sol_valid_q <= 1'b0;
@@ -96,6 +97,7 @@ module corby_selector #(
       case (state)
         S_IDLE: begin
           if (round_end) begin
+            sel_ready <= 1'b0;
             final_round <= last_round;
             fetch_needed <= 1'b0;
             scan_index <= '0;
@@ -123,6 +125,7 @@ module corby_selector #(
           if (final_round) begin
             state <= S_FORM;
           end else begin
+            sel_ready <= 1'b1;
             state <= S_IDLE;
           end
         end
@@ -138,6 +141,7 @@ module corby_selector #(
             sol_valid_q <= 1'b0;
             sol_taken <= 1'b1;
             sol_overflow <= (sol_data[1:0] == 2'd2);
+            sel_ready <= 1'b1;
             state <= S_IDLE;
           end
         end
