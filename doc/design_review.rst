@@ -150,7 +150,7 @@ The change in the analysis
 
 The subset evaluation of S1 changed the architecture. It replaced the binding by index and standing with a pass over
 the spare-line faults and a broadcast of all 64 subsets, and it added the 64-cycle evaluation to every round. The
-region time stays far inside the requirement (about 434 cycles a round against 2,100, by estimate).
+region time stays far inside the requirement (about 426 cycles a round against 2,100, by estimate).
 
 We checked the new rules in the reference model against an exhaustive optimum (``model/brute_force.tcl``). It tries
 all 64 sets of physical spares, adds the lines that the faults of the chosen spares force, and covers the remaining

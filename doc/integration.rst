@@ -30,8 +30,8 @@ crossing constraints on the block's internal paths.
 Outline and placement
 ---------------------
 
-The block is the bounding box less its northeast quarter. The box is square, about 180 by 180 um, and is set by the
-floorplan from the synthesized area at 54% utilization of the L. The northeast quarter is left to the pin-electronics
+The block is the bounding box less its northeast quarter. The box is square and is set by the floorplan from the
+synthesized area at 54% utilization of the L. The first floorplan run, at ANALYZERS = 10, gave a box of 192.24 um. The northeast quarter is left to the pin-electronics
 timing generator. It contains no rows, supply straps, pins or wires of ours, so the top may use it on every layer. In
 the block's own database the quarter is closed to placement and to every routing layer. Those blockages only keep our
 tools out, and the top must read the quarter as free space, not as an obstruction of the block.
@@ -107,8 +107,9 @@ The block has full scan in 12 chains with the same number of flops each, stitche
 all chains, and ``test_mode`` must be high in shift and in capture. Chain 0 starts with the ``reg_clk`` flops, and a
 lockup latch that is open while ``reg_clk`` is low hands them on to the ``core_clk`` flops. ``scan_in[0]`` is
 therefore timed on ``reg_clk`` and every other scan input and all scan outputs on ``core_clk``. The ASAP7 scan flop has
-only an inverted output, so every link in a chain inverts, and the test patterns must allow for it. Chain lengths are
-to be measured after stitching. The RTL ties ``scan_out`` low, and only the netlist after stitching drives
+only an inverted output, so every link in a chain inverts, and the test patterns must allow for it. The first stitch,
+at ANALYZERS = 10, gave 1,097 flops in every chain (59 of them on ``reg_clk``, all in chain 0), so a load takes 1,097
+shift cycles, about 11 us at 100 MHz. The RTL ties ``scan_out`` low, and only the netlist after stitching drives
 it, so an equivalence check of the top must hold ``scan_en`` low and leave ``scan_out`` out.
 
 BIST

@@ -165,7 +165,7 @@ Gather
 
 Once for each bank the sequencer builds two lists of the faults of usable spare lines, each at most nine entries long.
 A usable spare line has at most three faults, so the gather reads at most nine register-file entries and five scl
-words, in parallel, and takes at most about 50 cycles.
+words, in parallel, and takes at most about 46 cycles.
 
 - ``U_C``, columns that a used spare row forces. For each usable spare row *k* and each group *g* whose entry 16k+g is
   valid, each set bit *b* of the entry, in ascending order, merges column (*g*, *b*) into ``U_C`` with mask bit *k*,
@@ -295,23 +295,24 @@ Region time
 
 The requirement is at most 2,100 cycles a round, counted from the region end's handshake to ``sol_valid`` for the
 worst region, with the solution port ready and no region queued ahead. With 20 analyzers a region takes one round, so
-2,100 cycles in all, and with 10 to 19 it takes two, so 4,200. The estimate below is for a full region (256 words, nine
-entries in each fault list).
+2,100 cycles in all, and with 10 to 19 it takes two, so 4,200. The estimate below follows the sequencer's schedule
+for a full region (256 words, nine entries in each fault list). Records go out one a cycle with no gap between the
+phases of a round.
 
-===================================  ==================  ==================  ==================
-step                                 20 analyzers        19 analyzers        10 analyzers
-===================================  ==================  ==================  ==================
-gather (once a bank)                 at most 50          at most 50          at most 50
-round start                          2                   2 x 2               2 x 2
-pass 1 (words + 6)                   262                 2 x 262             2 x 262
-fault replay (18 + 6)                24                  2 x 24              2 x 24
-subset evaluation (64 + 6)           70                  2 x 70              2 x 70
-selection (about ANALYZERS + 6)      26                  2 x 25              2 x 16
-total                                about 434           about 816           about 798
-per round                            about 434           about 408           about 399
-===================================  ==================  ==================  ==================
+=========================================  ==============  ==============  ==============
+step                                       20 analyzers    19 analyzers    10 analyzers
+=========================================  ==============  ==============  ==============
+close and queue take after the region end  about 8         about 8         about 8
+gather (once a bank)                       at most 46      at most 46      at most 46
+start, words, faults, subsets, end         340             2 x 340         2 x 340
+pipeline to the round's end                7               2 x 7           2 x 7
+selection (ANALYZERS + 5)                  25              2 x 24          2 x 15
+wait before the second round's start                       1               1
+total                                      about 426       about 797       about 779
+per round                                  about 426       about 399       about 390
+=========================================  ==============  ==============  ==============
 
-The margin of almost five times covers the deeper pipelines that closure may need. The testbench times every region
+The margin of almost five times a round covers the deeper pipelines that closure may need. The testbench times every region
 of the workload run from its region end's handshake to the hand-over of its solution, with the solution port ready. A
 region that was queued behind another is timed from the hand-over of the solution ahead of it instead. It reports the
 worst (``FIGURE region_cycles``) and reads the analyzer count from the ID register (``FIGURE analyzers``), and
@@ -392,6 +393,12 @@ um, and a core of at least 176 um plus a margin of four rows (1.08 um) each side
 from the synthesized cell and macro area at 54% and takes the larger of the two. We start at about 180 by 180 um. The
 2,048 flops of the column counts and the 256-entry CAM are the largest fixed blocks, so the trial may set ANALYZERS
 below 20 to stay inside the L.
+
+The first full synthesis gave 54,270 cells at ANALYZERS = 10 and 76,804 at 20, about 2,260 cells an analyzer, with
+13,164 registers at 10 against the plan's 10,000. The CAM (256 keys of 15 bits and their valid bits) and the column
+counts (2,048 flops) alone hold about 6,100 of them, whatever the analyzer count. The first floorplan run at 10, with
+flops counted at the size of their scan twins, measured 9,051 um2 of cells and 5,501 um2 of macros, so an L of 26,948
+um2 in a box of 192.24 um.
 
 Regions
 ~~~~~~~
