@@ -547,17 +547,18 @@ RTL-freeze commit                      to be set by the trial
 Figures to be measured
 ----------------------
 
-Every figure above that is not a requirement is a plan or an estimate. These come from runs and are still open.
+Every figure above that is not a requirement is a plan, an estimate or a first trial. These come from runs and are
+still open.
 
 =========================================  ==============================================
 figure                                     from
 =========================================  ==============================================
-cell area, box side, utilization           trial synthesis and floorplan
-``ANALYZERS`` and the RTL-freeze commit     trial synthesis
+``ANALYZERS`` and the RTL-freeze commit     trial synthesis, fixed at RTL freeze
+final cell area, box side, utilization     synthesis and floorplan at RTL freeze
 worst region time (``region_cycles``)       workload run of the testbench
 BIST time (``bist_cycles``)                 bist run of the testbench
 setup and hold slack in each mode           routed timing (macro paths are estimates)
 power and static IR drop                    workload activity on the routed block
 clock insertion delays                      clock tree
-scan chain lengths                          scan stitching
+final scan chain lengths                   scan stitching of the frozen design
 =========================================  ==============================================
