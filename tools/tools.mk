@@ -7,6 +7,10 @@ EQUIV ?= eqcheck
 # The layout stages in flow/flow.mk run each script through PNR_RUN.
 PNR_RUN = $(PNR) -exit
 
+# Versions join the input stamps, so that a new release of a tool redoes its stages.
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -1)
+PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -1)
+
 # SETTINGS
 ANALYZERS ?= 10
 THREADS ?= 8
@@ -16,12 +20,16 @@ NETLIST ?= $(SYNTH_DIR)/corby_ra.v
 
 # SYNTHESIS
 # One run gives the netlist, its stages for the equivalence check, and the cell and area reports.
-SYNTH_INPUTS := tools/synth.tcl design.json $(wildcard rtl/*.v) $(wildcard constraints/*.sdc)
+# The netlist follows the stamp of its inputs, which flow/flow.mk keeps.
+RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_INPUTS := tools/synth.tcl design.json $(RTL_SOURCES) constraints/func.sdc constraints/clocks.sdc \
+    constraints/ports.sdc constraints/crossings.sdc /opt/signoff/sdc.tcl
+SYNTH_SETTINGS := ANALYZERS=$(ANALYZERS) $(SYNTH_VERSION)
 
 .PHONY: synth
 synth: $(NETLIST)
 
-$(NETLIST): $(SYNTH_INPUTS)
+$(NETLIST): $(SYNTH_DIR)/inputs.stamp
 	@mkdir -p $(SYNTH_DIR)
 	env ANALYZERS=$(ANALYZERS) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
 	    /usr/bin/time -f "%e s %M kB" -o $(SYNTH_DIR)/synth.time \
