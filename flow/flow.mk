@@ -1,13 +1,35 @@
 # LAYOUT STAGES
 # Every stage restarts from the database of the stage before and saves its own, with a DEF beside
-# it for pictures and the early sign-off run. PNR_RUN, NETLIST, FLOW_DIR, ANALYZERS and THREADS
-# come from tools/tools.mk.
+# it for pictures and the early sign-off run. PNR_RUN, PNR_VERSION, NETLIST, FLOW_DIR, ANALYZERS
+# and THREADS come from tools/tools.mk.
 OPENROAD ?= openroad
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc)
+STAMP_DIR := $(FLOW_DIR)/stamps
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) ANALYZERS=$(ANALYZERS) FLOW_THREADS=$(THREADS)
+FLOW_SETTINGS := ANALYZERS=$(ANALYZERS) NETLIST=$(NETLIST) $(PNR_VERSION)
 
+# CONTENT STAMPS
+# A stamp holds one hash over a line of settings and the contents of its input files. Its rule
+# runs on every call but rewrites the stamp only when the hash changes, and make looks at the
+# stamp's date again after the rule, so a stage is redone when its inputs' contents change and
+# never for a new date alone.
+.PHONY: FORCE
+FORCE:
+
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@hash=$$$$( { echo '$(3)'; sha256sum $(2); } | sha256sum | cut -d' ' -f1 ); \
+	if [ ! -f $$@ ] || [ "$$$$(cat $$@)" != "$$$$hash" ]; then echo "$$$$hash" > $$@; echo "inputs changed: $$@"; fi
+endef
+
+$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
+
+# flow_stage NAME, SCRIPT, INPUT: the stage's database follows the stamp of its script, the shared
+# settings and constraints, and the input netlist or database.
 define flow_stage
-$(FLOW_DIR)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_COMMON)
+$(eval $(call content_stamp,$(STAMP_DIR)/$(1).stamp,flow/$(2).tcl $(FLOW_COMMON) $(3),$(FLOW_SETTINGS)))
+$(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).stamp
 	@mkdir -p $(FLOW_DIR)
 	env $(FLOW_ENV) /usr/bin/time -f "%e s %M kB" -o $(FLOW_DIR)/$(1).time \
 	    $(PNR_RUN) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
@@ -25,10 +47,16 @@ $(eval $(call flow_stage,9_detail_place,detail_place,$(FLOW_DIR)/8_scan_stitch.o
 
 # TIMING AT PLACEMENT
 # One session a mode, at SS with the constraints' derates and uncertainty.
-$(FLOW_DIR)/place_timing_%.rpt: $(FLOW_DIR)/9_detail_place.odb flow/place_timing.tcl
-	env $(FLOW_ENV) MODE=$* $(PNR_RUN) flow/place_timing.tcl > $(FLOW_DIR)/place_timing_$*.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/place_timing_$*.log; exit 1; }
-	@head -4 $@
+define place_timing
+$(eval $(call content_stamp,$(STAMP_DIR)/place_timing_$(1).stamp,flow/place_timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_detail_place.odb,$(FLOW_SETTINGS) MODE=$(1)))
+$(FLOW_DIR)/place_timing_$(1).rpt: $(STAMP_DIR)/place_timing_$(1).stamp
+	env $(FLOW_ENV) MODE=$(1) $(PNR_RUN) flow/place_timing.tcl > $(FLOW_DIR)/place_timing_$(1).log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/place_timing_$(1).log; exit 1; }
+	@head -4 $$@
+endef
+
+$(eval $(call place_timing,func))
+$(eval $(call place_timing,bist))
 
 .PHONY: floorplan place place-timing early floorplan-check floorplan-check-test layout-picture
 floorplan: $(FLOW_DIR)/5_power.odb
