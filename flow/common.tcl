@@ -1,4 +1,5 @@
-proc read_libraries {} {
+# Setup is judged at SS and hold at SS and FF. The SRAMs have one view, which serves both corners.
+proc read_libraries {{corners slow}} {
     global platform tech_lef macros vts threads
     set_thread_count $threads
     read_lef $tech_lef
@@ -8,16 +9,23 @@ proc read_libraries {} {
     foreach macro $macros {
         read_lef $platform/lef/$macro.lef
     }
-    set lib_dir $platform/lib/NLDM
-    foreach vt $vts {
-        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    foreach macro $macros {
-        read_liberty $lib_dir/$macro.lib
+    set lib_dir $platform/lib/NLDM
+    foreach corner $corners {
+        set flag [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        set tag [dict get {slow SS fast FF} $corner]
+        foreach vt $vts {
+            read_liberty {*}$flag $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+            read_liberty {*}$flag $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty {*}$flag $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty {*}$flag $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty {*}$flag $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        }
+        foreach macro $macros {
+            read_liberty {*}$flag $lib_dir/$macro.lib
+        }
     }
 }
 
@@ -27,9 +35,9 @@ proc read_constraints {{mode func}} {
     source $platform/setRC.tcl
 }
 
-proc open_stage {name} {
+proc open_stage {name {corners slow}} {
     global build_dir
-    read_libraries
+    read_libraries $corners
     read_db $build_dir/$name.odb
     read_constraints
 }
@@ -46,4 +54,19 @@ proc microns {dbu} {
 
 proc dbu {microns} {
     expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# The specification allows at most 28% of the cells in SLVT.
+proc report_vt_share {} {
+    set all 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_* $master] || [string match TAPCELL* $master] || [string match FILLER* $master]} continue
+        incr all
+        if {[string match *_ASAP7_75t_SL $master]} {
+            incr slvt
+        }
+    }
+    puts [format "VT %d cells, %d SLVT (%.1f%%)" $all $slvt [expr {100.0 * $slvt / max($all, 1)}]]
 }

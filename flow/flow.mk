@@ -45,23 +45,26 @@ $(eval $(call flow_stage,7_global_place,global_place,$(FLOW_DIR)/6_scan_swap.odb
 $(eval $(call flow_stage,8_scan_stitch,scan_stitch,$(FLOW_DIR)/7_global_place.odb))
 $(eval $(call flow_stage,9_detail_place,detail_place,$(FLOW_DIR)/8_scan_stitch.odb))
 
-# TIMING AT PLACEMENT
-# One session a mode, at SS with the constraints' derates and uncertainty.
-define place_timing
-$(eval $(call content_stamp,$(STAMP_DIR)/place_timing_$(1).stamp,flow/place_timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_detail_place.odb,$(FLOW_SETTINGS) MODE=$(1)))
-$(FLOW_DIR)/place_timing_$(1).rpt: $(STAMP_DIR)/place_timing_$(1).stamp
-	env $(FLOW_ENV) MODE=$(1) $(PNR_RUN) flow/place_timing.tcl > $(FLOW_DIR)/place_timing_$(1).log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/place_timing_$(1).log; exit 1; }
-	@head -4 $$@
+$(eval $(call flow_stage,10_place_repair,place_repair,$(FLOW_DIR)/9_detail_place.odb))
+
+# STAGE TIMING
+# stage_timing REPORT, MODE, STAGE, WIRES, FLAGS: one session a mode, since each mode's constraints
+# replace the other's. Placement is timed at SS with ideal clocks, later stages at SS and FF.
+define stage_timing
+$(eval $(call content_stamp,$(STAMP_DIR)/$(1).stamp,flow/place_timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/$(3).odb,$(FLOW_SETTINGS) $(2) $(4) $(5)))
+$(FLOW_DIR)/$(1).rpt: $(STAMP_DIR)/$(1).stamp
+	env $(FLOW_ENV) MODE=$(2) STAGE=$(3) WIRES=$(4) REPORT=$(1) $(5) $(PNR_RUN) flow/place_timing.tcl \
+	    > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+	@sed -n 2,3p $$@
 endef
 
-$(eval $(call place_timing,func))
-$(eval $(call place_timing,bist))
+$(foreach mode,func bist,$(eval $(call stage_timing,place_timing_$(mode)_before,$(mode),9_detail_place,placement)))
+$(foreach mode,func bist,$(eval $(call stage_timing,place_timing_$(mode),$(mode),10_place_repair,placement)))
 
 .PHONY: floorplan place place-timing early floorplan-check floorplan-check-test layout-picture
 floorplan: $(FLOW_DIR)/5_power.odb
-place: $(FLOW_DIR)/9_detail_place.odb place-timing
-place-timing: $(FLOW_DIR)/place_timing_func.rpt $(FLOW_DIR)/place_timing_bist.rpt
+place: $(FLOW_DIR)/10_place_repair.odb place-timing
+place-timing: $(foreach mode,func bist,$(FLOW_DIR)/place_timing_$(mode)_before.rpt $(FLOW_DIR)/place_timing_$(mode).rpt)
 
 # CHECKS
 early: $(FLOW_DIR)/9_detail_place.odb

@@ -46,6 +46,9 @@ set tap_distance 25
 
 # PLACEMENT
 set place_density 0.62
+set slew_margin 10               ;# percent of each limit
+set cap_margin 10
+set place_setup_margin 20        ;# ps, for the wires and skew to come
 
 # SCAN
 set scan_chains 12
