@@ -31,10 +31,11 @@ Outline and placement
 ---------------------
 
 The block is the bounding box less its northeast quarter. The box is square and is set by the floorplan from the
-synthesized area at 54% utilization of the L. The first floorplan run, at ANALYZERS = 10, gave a box of 192.24 um. The northeast quarter is left to the pin-electronics
-timing generator. It contains no rows, supply straps, pins or wires of ours, so the top may use it on every layer. In
-the block's own database the quarter is closed to placement and to every routing layer. Those blockages only keep our
-tools out, and the top must read the quarter as free space, not as an obstruction of the block.
+synthesized area at 54% utilization of the L. The first floorplan run, at ANALYZERS = 10, gave a box of 192.24 um. The
+northeast quarter is left to the pin-electronics timing generator. It contains no rows, supply straps, pins or wires
+of ours, so the top may use it on every layer. In the block's own database the quarter is closed to placement and to
+every routing layer. Those blockages only keep our tools out, and the top must read the quarter as free space, not as
+an obstruction of the block.
 
 The block routes signals on M1 to M7. M8 and M9 above the block belong to the top.
 

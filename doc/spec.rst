@@ -372,7 +372,7 @@ Floorplan
 Area
 ~~~~
 
-The cell estimate is the plan's until the trial synthesis replaces it.
+We sized the block from a first estimate of its cells, which the trial synthesis then replaced.
 
 =================================  ====================  ==================
 item                               count                 area (um2)
@@ -395,7 +395,7 @@ from the synthesized cell and macro area at 54% and takes the larger of the two.
 below 20 to stay inside the L.
 
 The first full synthesis gave 54,270 cells at ANALYZERS = 10 and 76,804 at 20, about 2,260 cells an analyzer, with
-13,164 registers at 10 against the plan's 10,000. The CAM (256 keys of 15 bits and their valid bits) and the column
+13,164 registers at 10 against the 10,000 estimated. The CAM (256 keys of 15 bits and their valid bits) and the column
 counts (2,048 flops) alone hold about 6,100 of them, whatever the analyzer count. The first floorplan run at 10, with
 flops counted at the size of their scan twins, measured 9,051 um2 of cells and 5,501 um2 of macros, so an L of 26,948
 um2 in a box of 192.24 um.
@@ -533,7 +533,7 @@ spends that time on its own side. With 35 ps of uncertainty the ``fail_`` paths 
 Sizing parameter
 ----------------
 
-``ANALYZERS`` sets the number of analyzers and moves the size more than anything else. The plan is 20, one for every
+``ANALYZERS`` sets the number of analyzers and moves the size more than anything else. We planned 20, one for every
 order, and 10 to 19 are accepted at the cost of a second round. The trial synthesis sets it.
 
 =====================================  ==============================
