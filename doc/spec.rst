@@ -312,11 +312,11 @@ total                                      about 426       about 797       about
 per round                                  about 426       about 399       about 390
 =========================================  ==============  ==============  ==============
 
-The margin of almost five times a round covers the deeper pipelines that closure may need. The testbench times every region
-of the workload run from its region end's handshake to the hand-over of its solution, with the solution port ready. A
-region that was queued behind another is timed from the hand-over of the solution ahead of it instead. It reports the
-worst (``FIGURE region_cycles``) and reads the analyzer count from the ID register (``FIGURE analyzers``), and
-sign-off divides the first by the rounds. The measured figure is still to be filled in by the workload run.
+The margin of almost five times a round covers the deeper pipelines that closure may need. The testbench times every
+region of the workload run from its region end's handshake to the hand-over of its solution, with the solution port
+ready. A region that was queued behind another is timed from the hand-over of the solution ahead of it instead. It
+reports the worst (``FIGURE region_cycles``) and reads the analyzer count from the ID register (``FIGURE analyzers``),
+and sign-off divides the first by the rounds. The measured figure is still to be filled in by the workload run.
 
 BIST time
 ~~~~~~~~~
