@@ -51,20 +51,34 @@ module corby_capture #(
 
   localparam int QUEUE_DEPTH = 4;
 
-  // Saturating count of set bits, 0 to 4.
-  function automatic logic [2:0] count_to_four(input logic [63:0] bits);
-    logic [2:0] level [16];
-    logic [3:0] sum;
-    for (int n = 0; n < 16; n++) begin
-      level[n] = 3'(bits[4*n]) + 3'(bits[4*n+1]) + 3'(bits[4*n+2]) + 3'(bits[4*n+3]);
+  // Saturating count of set bits, 0 to 4. The tree merges thermometer codes (bit k set
+  // for more than k bits) with AND-OR terms, which is far shallower than an adder tree.
+  function automatic logic [3:0] at_least(input logic [63:0] bits);
+    logic [3:0] level [64];
+    logic [4:0] a;
+    logic [4:0] b;
+    for (int n = 0; n < 64; n++) begin
+      level[n] = {3'd0, bits[n]};
     end
-    for (int width = 8; width >= 1; width = width / 2) begin
+    for (int width = 32; width >= 1; width = width / 2) begin
       for (int n = 0; n < width; n++) begin
-        sum = 4'(level[2*n]) + 4'(level[2*n+1]);
-        level[n] = (sum > 4'd4) ? 3'd4 : sum[2:0];
+        a = {level[2*n], 1'b1};
+        b = {level[2*n+1], 1'b1};
+        for (int k = 1; k <= 4; k++) begin
+          level[n][k-1] = 1'b0;
+          for (int i = 0; i <= k; i++) begin
+            level[n][k-1] = level[n][k-1] | (a[i] & b[k-i]);
+          end
+        end
       end
     end
     return level[0];
+  endfunction
+
+  function automatic logic [2:0] count_to_four(input logic [63:0] bits);
+    logic [3:0] more;
+    more = at_least(bits);
+    return more[3] ? 3'd4 : (more[2] ? 3'd3 : (more[1] ? 3'd2 : 3'(more[0])));
   endfunction
 
   // INTAKE BUFFER
@@ -309,7 +323,9 @@ module corby_capture #(
   logic [7:0]  m_slot;
   logic        m_read;
   logic        m_bypass;
-  logic [63:0] m_bypass_data;
+  logic [63:0] m_bypass_data;   // zero without a bypass
+  logic        m_use_map;
+  logic        m_use_rf;
   logic        m_same_prev;
   logic        m_same_group;
   logic [127:0] m_count;
@@ -443,8 +459,16 @@ module corby_capture #(
   logic        w_from_s;
   logic        w_from_h1;
   logic        w_from_queue;
+  logic        w_bypass;
   logic [63:0] w_queue_data;
   logic [3:0]  w_group;
+  logic [5:0]  w_entry;
+  logic        w_rf_valid;
+
+  logic [47:0]  rf_valid;
+  logic [63:0]  rf_valid_word;   // rf_valid padded for the entry index
+
+  assign rf_valid_word = 64'(rf_valid);
 
   // column counts and must-repair columns
   logic [127:0] column_count [16];
@@ -462,7 +486,7 @@ module corby_capture #(
 
   always_comb begin
     w_from_queue = 1'b0;
-    w_queue_data = queue_data[0];
+    w_queue_data = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (3'(i) < queue_count && queue_key[i] == w_key && w_main) begin
         w_from_queue = 1'b1;
@@ -470,6 +494,14 @@ module corby_capture #(
       end
     end
   end
+
+  assign w_bypass = w_from_s || w_from_h1 || w_from_queue;
+
+  // The spare-row entry valid bit is read a stage early, so the merge mux in M has registered
+  // selects. The entry that the record in S sets needs no look here, since that record's
+  // word comes by the bypass.
+  assign w_entry = {w_key[1:0], w_key[14:11]};
+  assign w_rf_valid = rf_valid_word[w_entry];
 
   always_comb begin
     w_mr_mask = '0;
@@ -498,8 +530,10 @@ module corby_capture #(
     m_hit <= w_hit || w_alloc_s || w_alloc_h1;
     m_slot <= w_hit ? w_slot : (w_alloc_s ? s_slot : h1_slot);
     m_read <= w_read;
-    m_bypass <= w_from_s || w_from_h1 || w_from_queue;
+    m_bypass <= w_bypass;
     m_bypass_data <= w_from_s ? s_merged : (w_from_h1 ? h1_merged : w_queue_data);
+    m_use_map <= w_main && w_read && !w_bypass;
+    m_use_rf <= !w_main && w_rf_valid && !w_bypass;
     m_same_prev <= m_valid && (m_main == w_main) && (m_key == w_key);
     m_same_group <= m_valid && m_main && w_main && (m_key[14:11] == w_group);
     m_count <= column_count[w_group];
@@ -521,23 +555,15 @@ module corby_capture #(
   logic        store;
   logic [8:0]  word_count;
   logic        overflow;
-  logic [47:0] rf_valid;
-  logic [5:0]  m_entry;
-  logic [63:0] rf_valid_word;   // rf_valid padded for the entry index
+  logic [63:0] c3;              // column counts at three
 
-  assign m_entry = {m_key[1:0], m_key[14:11]};
-  assign rf_valid_word = 64'(rf_valid);
   assign take_prev = m_same_prev && s_write;
 
   always_comb begin
     if (take_prev) begin
       old_word = s_merged;
-    end else if (m_bypass) begin
-      old_word = m_bypass_data;
-    end else if (m_main) begin
-      old_word = m_read ? map_q : '0;
     end else begin
-      old_word = rf_valid_word[m_entry] ? rf_q : '0;
+      old_word = m_bypass_data | (map_q & {64{m_use_map}}) | (rf_q & {64{m_use_rf}});
     end
   end
 
@@ -549,15 +575,18 @@ module corby_capture #(
 
   always_comb begin
     for (int b = 0; b < 64; b++) begin
-      new_mr[b] = counted[b] && (count_now[2*b +: 2] == 2'd3);
+      c3[b] = (count_now[2*b +: 2] == 2'd3);
+      new_mr[b] = counted[b] && c3[b];
       count_new[2*b +: 2] = count_now[2*b +: 2] + 2'((counted[b] && !new_mr[b]));
     end
   end
 
   // A word wholly inside must-repair columns is not stored, counting the columns that this
   // word makes must-repair. If those overflow the list, the region is unrepairable and its
-  // list is never analysed, so the difference does not matter.
-  assign outside = |(m_map & ~mr_mask & ~new_mr);
+  // list is never analysed, so the difference does not matter. The test matters only for a
+  // miss, whose old word is zero, so it uses the counts at three instead of new_mr and stays
+  // clear of the RAM read.
+  assign outside = |(m_map & ~mr_mask & ~c3);
   assign hit_now = m_hit || take_prev;
   assign store = m_valid && m_main && !hit_now && outside && !word_count[8];
 
@@ -711,6 +740,7 @@ module corby_capture #(
     if (!rst) begin
       assert (!(queue_push && queue_count - 3'(queue_write) == 3'(QUEUE_DEPTH)));
       assert (!(m_valid && m_main && m_hit && !take_prev && !m_bypass && !m_read));
+      assert (!(m_valid && m_main && !hit_now && old_word != '0));
     end
   end
 
