@@ -30,9 +30,10 @@ proc read_libraries {{corners slow}} {
 }
 
 proc read_constraints {{mode func}} {
-    global platform
+    global platform clock_wire_layer
     read_sdc constraints/$mode.sdc
     source $platform/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
 }
 
 proc open_stage {name {corners slow}} {
@@ -69,4 +70,9 @@ proc report_vt_share {} {
         }
     }
     puts [format "VT %d cells, %d SLVT (%.1f%%)" $all $slvt [expr {100.0 * $slvt / max($all, 1)}]]
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

@@ -46,6 +46,7 @@ $(eval $(call flow_stage,8_scan_stitch,scan_stitch,$(FLOW_DIR)/7_global_place.od
 $(eval $(call flow_stage,9_detail_place,detail_place,$(FLOW_DIR)/8_scan_stitch.odb))
 
 $(eval $(call flow_stage,10_place_repair,place_repair,$(FLOW_DIR)/9_detail_place.odb))
+$(eval $(call flow_stage,11_cts,cts,$(FLOW_DIR)/10_place_repair.odb))
 
 # STAGE TIMING
 # stage_timing REPORT, MODE, STAGE, WIRES, FLAGS: one session a mode, since each mode's constraints
@@ -60,10 +61,25 @@ endef
 
 $(foreach mode,func bist,$(eval $(call stage_timing,place_timing_$(mode)_before,$(mode),9_detail_place,placement)))
 $(foreach mode,func bist,$(eval $(call stage_timing,place_timing_$(mode),$(mode),10_place_repair,placement)))
+$(foreach mode,func bist,$(eval $(call stage_timing,cts_timing_$(mode),$(mode),11_cts,placement,CLOCK_TREE=1)))
 
-.PHONY: floorplan place place-timing early floorplan-check floorplan-check-test layout-picture
+# CLOCK REPORT
+# clock_report STAGE, CORNER, FLAGS: skew and insertion delay at the flops and SRAM clock pins.
+define clock_report
+$(eval $(call content_stamp,$(STAMP_DIR)/clocks_$(1)_$(2).stamp,checks/clock_report.tcl $(FLOW_COMMON) $(FLOW_DIR)/$(1).odb,$(FLOW_SETTINGS) $(3)))
+$(FLOW_DIR)/clocks_$(1)_$(2).rpt: $(STAMP_DIR)/clocks_$(1)_$(2).stamp
+	env $(FLOW_ENV) STAGE=$(1) CORNER=$(2) REPORT=$$@ $(3) $(PNR_RUN) checks/clock_report.tcl \
+	    > $(FLOW_DIR)/clocks_$(1)_$(2).log 2>&1 || { cat $$@; exit 1; }
+	@grep "^registers\|^CLOCKS" $$@
+endef
+
+$(foreach corner,slow fast,$(eval $(call clock_report,11_cts,$(corner))))
+
+.PHONY: floorplan place place-timing cts early floorplan-check floorplan-check-test layout-picture
 floorplan: $(FLOW_DIR)/5_power.odb
 place: $(FLOW_DIR)/10_place_repair.odb place-timing
+cts: $(FLOW_DIR)/11_cts.odb $(FLOW_DIR)/cts_timing_func.rpt $(FLOW_DIR)/cts_timing_bist.rpt \
+    $(FLOW_DIR)/clocks_11_cts_slow.rpt $(FLOW_DIR)/clocks_11_cts_fast.rpt
 place-timing: $(foreach mode,func bist,$(FLOW_DIR)/place_timing_$(mode)_before.rpt $(FLOW_DIR)/place_timing_$(mode).rpt)
 
 # CHECKS

@@ -50,6 +50,18 @@ set slew_margin 10               ;# percent of each limit
 set cap_margin 10
 set place_setup_margin 20        ;# ps, for the wires and skew to come
 
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_macro_buffer BUFx8_ASAP7_75t_L
+set clock_wire_layer M5          ;# the platform's clock estimate is 51 ohm/um, M5 has 19
+set clock_max_skew 25            ;# ps, inside the 30 ps that port registers may spread
+set clock_sink_slew 50           ;# ps at SS, for 60 ps at TT
+set cts_setup_margin 10          ;# ps
+set hold_margin 10               ;# ps, for timing flat with the chip top
+set clock_report_skew 50         ;# ps over all flops of a clock, gated ones included
+set clock_report_macro 30        ;# ps between an SRAM clock pin and its capture flops
+
 # SCAN
 set scan_chains 12
 set chain_tolerance 0.05
