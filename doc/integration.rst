@@ -79,16 +79,18 @@ and clock, about 124 mA a rail at 0.63 V. These are estimates until the power fi
 Clocks
 ------
 
-============  ==========  ===========================================================  ==================
-clock         frequency   use                                                          insertion delay
-============  ==========  ===========================================================  ==================
-``core_clk``  850 MHz     every register but the register front end, and all macros    to be measured
-``reg_clk``   200 MHz     the register front end (``corby_reg_if``) only               to be measured
-============  ==========  ===========================================================  ==================
+============  ==========  =====================================================  ===============================
+clock         frequency   use                                                    insertion delay at SS
+============  ==========  =====================================================  ===============================
+``core_clk``  850 MHz     every register but the register front end, all macros  240 to 271 ps (first tree)
+``reg_clk``   200 MHz     the register front end (``corby_reg_if``) only         about 104 ps (first tree)
+============  ==========  =====================================================  ===============================
 
-The two clocks are asynchronous to each other, and the block synchronizes every crossing itself. In shift mode both
-clocks come from the tester at 100 MHz, in phase. The port budgets below count from the mean arrival of the clock at
-the port registers, so the top must balance its own tree to the insertion delays above once they are measured.
+The delays are those of the first clock tree on the placed block, with 30.5 ps of skew over all ``core_clk`` flops.
+The figures of the routed block are still to be measured and replace them. The two clocks are asynchronous to each
+other, and the block synchronizes every crossing itself. In shift mode both clocks come from the tester at 100 MHz, in
+phase. The port budgets below count from the mean arrival of the clock at the port registers, so the top must balance
+its own tree to these insertion delays.
 
 Resets
 ------

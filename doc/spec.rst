@@ -342,8 +342,9 @@ Clocks
 ------
 
 ``core_clk`` (850 MHz) clocks everything but the register front end. It enters on the south edge below the L's
-centroid, where its tree is rooted, so that both legs are reached with similar delay. Macro clock pins hang on the
-same tree as the registers, so a macro and its capture flop see about the same insertion delay.
+centroid, where its tree is rooted, so that both legs are reached with similar delay. Each macro clock pin has a buffer
+of its own, branched beside the leaf that drives the macro's capture flops, so the macro and its capture flop see
+about the same insertion delay. On the first clock tree the macro pins arrived 8 to 26 ps after their capture flops.
 
 ``reg_clk`` (200 MHz) clocks only ``corby_reg_if``, a small tree at the register front end on the south edge. It is
 asynchronous to ``core_clk``. Three signals cross between the domains: the request level into ``core_clk`` and the
@@ -559,6 +560,6 @@ worst region time (``region_cycles``)       workload run of the testbench
 BIST time (``bist_cycles``)                 bist run of the testbench
 setup and hold slack in each mode           routed timing (macro paths are estimates)
 power and static IR drop                    workload activity on the routed block
-clock insertion delays                      clock tree
+routed clock insertion delays               clock tree on the routed block
 final scan chain lengths                   scan stitching of the frozen design
 =========================================  ==============================================
