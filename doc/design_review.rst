@@ -159,9 +159,9 @@ cells by branching on row or column for each uncovered cell.
 =========================================================================  ===============  ======================
 regions                                                                    count            result
 =========================================================================  ===============  ======================
-random, 4 to 11 rows, 2 column groups, 5 bits, random spare faults         40,000           model equals optimum
-random, 3 to 14 rows, 1 to 3 groups, 3 to 8 bits, random spare faults      40,000           model equals optimum
-small directed regions                                                     53               model equals optimum
+random, 4 to 11 rows, 2 column groups, 5 bits, random spare faults         40,000           equal to optimum
+random, 3 to 14 rows, 1 to 3 groups, 3 to 8 bits, random spare faults      40,000           equal to optimum
+small directed regions                                                     53               equal to optimum
 =========================================================================  ===============  ======================
 
 No region gave the model more spares than the optimum, and none was reported unrepairable while a repair existed.
