@@ -352,8 +352,10 @@ acknowledge level back, each through a two-flop synchronizer, and the request fi
 qualified by those levels and held stable while they are high. Every crossing path is bounded to one core period
 (1.176 ns).
 
-Clock gates (ASAP7 ``ICGx1`` behind ``corby_clock_gate``, test enable on ``scan_en``) stop idle analyzers, the CAM
-entries and the BIST engine. In shift mode both clocks run at 100 MHz from the tester.
+Clock gates (ASAP7 ``ICGx1`` behind ``corby_clock_gate``, test enable on ``scan_en``) stop idle analyzers, each CAM
+entry, each group of column counts and the BIST engine. They all open during core reset, because every reset is
+synchronous, so ``core_clk`` must run while the reset is asserted. In shift mode both clocks run at 100 MHz from the
+tester.
 
 Resets
 ------
