@@ -1,0 +1,99 @@
+# EQUIVALENCE
+# The reference is the RTL as written by the synthesis tool, with scan_out taken off, because the
+# RTL ties it low and the chains drive it. Each job runs in the real path of its own folder with
+# every input copied into in/ below it, since eqcheck refuses a path through a symbolic link
+# (build is one) and inputs in its working folder. Only exit 0 passes; 2 is no answer.
+EQUIV_DIR ?= build/equiv
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 1200
+EQUIV_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_MACROS := fakeram_256x64 fakeram7_256x32 fakeram7_64x28 fakeregfile_64x64
+EQUIV_LIBS = $(foreach vt,RVT LVT SLVT, \
+    $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(EQUIV_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(foreach macro,$(EQUIV_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib)
+EQUIV_PLACED = $(FLOW_DIR)/9_detail_place.v
+
+# REFERENCE
+$(EQUIV_DIR)/ref/ref.v: design.json $(EQUIV_RTL)
+	@mkdir -p $(@D)
+	$(SYNTH) ref --top corby_ra --remove-port scan_out \
+	    --lib $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	    $(foreach macro,$(EQUIV_MACROS),--lib $(EQUIV_LIB_DIR)/$(macro).lib) \
+	    --findings $(@D)/findings.txt -o $@ $(EQUIV_RTL) > $(@D)/ref.log 2>&1 \
+	    || { tail -20 $(@D)/ref.log; exit 1; }
+	@! grep -q '^stop' $(@D)/findings.txt
+
+# ONE JOB
+# $(1) job folder, $(2) netlist. The netlist copy loses scan_out from its port list and keeps
+# it as a wire, so the chain ends stay but are not compared.
+define equiv_run
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(EQUIV_DIR)/ref/ref.v $(EQUIV_DIR)/ref/ref.v.boxes $(1)/in/
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	sed -E -e '1,/\);/ s/scan_out, *//' -e 's/^( *)output +\[11:0\] +scan_out;/\1wire [11:0] scan_out;/' \
+	    $(2) > $(1)/in/net.v
+	@grep -q '^ *wire \[11:0\] scan_out;' $(1)/in/net.v || { echo "scan_out not found in $(2)"; exit 1; }
+	sed -e "s|@LIBERTY@|$(shell echo $(EQUIV_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" \
+	    -e 's/@WALL_S@/$(EQUIV_WALL_S)/' -e 's/@THREADS@/$(EQUIV_THREADS)/' tools/equiv_job.yaml > $(1)/job.yaml
+	cd $$(realpath $(1)) && /usr/bin/time -f "%e s %M kB" -o time.txt \
+	    $(EQUIV) --config job.yaml > eqcheck.out 2>&1; echo $$? > exit
+	@grep -h "Verdict" $(1)/eqcheck.out | sed 's/.*\] //' | cut -c1-160
+	@echo "exit $$(cat $(1)/exit), $$(cat $(1)/time.txt)"
+endef
+
+# TARGETS
+# equiv proves the placed, scan-stitched netlist and, to tell a synthesis fault from a layout
+# one, the synthesized netlist.
+.PHONY: equiv equiv-synth equiv-place equiv-test
+equiv:
+	@passed=0; failed=0; \
+	for job in synth place; do \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-$$job; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "equiv-$$job FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+equiv-synth: $(NETLIST) $(EQUIV_DIR)/ref/ref.v
+	$(call equiv_run,$(EQUIV_DIR)/job_synth,$(NETLIST))
+	@[ "$$(cat $(EQUIV_DIR)/job_synth/exit)" = 0 ]
+
+equiv-place: $(FLOW_DIR)/9_detail_place.odb $(EQUIV_DIR)/ref/ref.v
+	$(call equiv_run,$(EQUIV_DIR)/job_place,$(EQUIV_PLACED))
+	@[ "$$(cat $(EQUIV_DIR)/job_place/exit)" = 0 ]
+
+# BAD NETLISTS
+# Each line of the list edits a copy of the placed netlist. A changed gate must end in exit 1
+# (not equivalent), a broken file in exit 3 (candidate refused).
+EQUIV_CASES := tests/cases/equiv_bad_netlists.list
+
+equiv-test: $(FLOW_DIR)/9_detail_place.odb $(EQUIV_DIR)/ref/ref.v $(EQUIV_CASES)
+	@passed=0; failed=0; \
+	while read -r name verdict edit; do \
+	  case "$$name" in ''|'#'*) continue ;; esac; \
+	  mkdir -p $(EQUIV_DIR)/test; \
+	  sed -e "$$edit" $(EQUIV_PLACED) > $(EQUIV_DIR)/test/$$name.v; \
+	  if cmp -s $(EQUIV_PLACED) $(EQUIV_DIR)/test/$$name.v; then \
+	    echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-case CASE=$$name < /dev/null; \
+	  code=$$(cat $(EQUIV_DIR)/test/$$name/exit 2>/dev/null || echo none); \
+	  case "$$verdict:$$code" in \
+	    differ:1|refused:3) echo "$$name: exit $$code as expected"; passed=$$((passed + 1)) ;; \
+	    *) echo "$$name: exit $$code, expected $$verdict"; failed=$$((failed + 1)) ;; \
+	  esac; \
+	done < $(EQUIV_CASES); \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+.PHONY: equiv-case
+equiv-case:
+	$(call equiv_run,$(EQUIV_DIR)/test/$(CASE),$(EQUIV_DIR)/test/$(CASE).v)
+
+# SIMULATION OF THE OWN CHECKS
+# Four-state, from X, with the cell models' timing blocks off. Usage: $(SIM_RUN) TOP -f FILES.
+SIM_RUN = $(SIM) sim -nospecify --top
