@@ -16,7 +16,7 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT, \
     $(EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
     $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
     $(foreach macro,$(EQUIV_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib)
-EQUIV_PLACED = $(FLOW_DIR)/9_detail_place.v
+EQUIV_PLACED ?= $(FLOW_DIR)/9_detail_place.v
 
 # REFERENCE
 $(EQUIV_DIR)/ref/ref.v: design.json $(EQUIV_RTL)
@@ -80,6 +80,7 @@ equiv-test: $(FLOW_DIR)/9_detail_place.odb $(EQUIV_DIR)/ref/ref.v $(EQUIV_CASES)
 	  sed -e "$$edit" $(EQUIV_PLACED) > $(EQUIV_DIR)/test/$$name.v; \
 	  if cmp -s $(EQUIV_PLACED) $(EQUIV_DIR)/test/$$name.v; then \
 	    echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
+	  rm -rf $(EQUIV_DIR)/test/$$name; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-case CASE=$$name < /dev/null; \
 	  code=$$(cat $(EQUIV_DIR)/test/$$name/exit 2>/dev/null || echo none); \
 	  case "$$verdict:$$code" in \
