@@ -2,7 +2,7 @@
 # The chains are traced from the scan-inserted netlist, then shifted in the simulator with
 # test_mode and scan_en high. SIM_RUN comes from tools/.
 SCAN_DIR ?= build/scan
-SCAN_NETLIST = $(FLOW_DIR)/9_detail_place.v
+SCAN_NETLIST ?= $(FLOW_DIR)/9_detail_place.v
 SCAN_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELLS = $(wildcard $(SCAN_CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
 SCAN_MACROS = tb/macros/corby_fault_pkg.sv $(wildcard tb/macros/fake*.v)
@@ -26,7 +26,7 @@ endef
 
 .PHONY: scan-shift scan-shift-test
 scan-shift: $(FLOW_DIR)/9_detail_place.odb $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
-	@mkdir -p $(SCAN_DIR)/run
+	@rm -rf $(SCAN_DIR)/run && mkdir -p $(SCAN_DIR)/run
 	@python3 checks/scan_shift.py $(SCAN_NETLIST) $(SCAN_DIR)/run/chains.svh > $(SCAN_DIR)/run/chains.txt; \
 	  trace=$$?; cat $(SCAN_DIR)/run/chains.txt; [ $$trace -eq 0 ] || { echo "0 passed, 1 failed"; exit 1; }
 	$(call scan_shift_run,$(SCAN_DIR)/run,$(SCAN_NETLIST),$(SCAN_DIR)/run/chains.svh)
@@ -57,6 +57,7 @@ scan-shift-test: $(FLOW_DIR)/9_detail_place.odb $(SCAN_DIR)/cells_L.v $(SCAN_DIR
 	  else \
 	    echo "$$name: trace failed as expected: $$(grep -m1 ERROR $(SCAN_DIR)/test/$$name/chains.txt)"; passed=$$((passed + 1)); \
 	  fi; \
+	  rm -f $(SCAN_DIR)/test/$$name/shift.log; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-shift-case CASE=$$name < /dev/null; \
 	  if grep -qE '^[0-9]+ passed, [1-9][0-9]* failed' $(SCAN_DIR)/test/$$name/shift.log; then \
 	    echo "$$name: shift failed as expected"; passed=$$((passed + 1)); \

@@ -23,6 +23,7 @@ endef
 xprop:
 	@passed=0; failed=0; \
 	for run in rtl synth; do \
+	  rm -f $(XPROP_DIR)/$$run/xprop.log; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory xprop-$$run; \
 	  log=$(XPROP_DIR)/$$run/xprop.log; \
 	  counts=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log 2>/dev/null | tail -1); \
@@ -56,6 +57,7 @@ xprop-test: $(XPROP_CASES)
 	  sed -e "$$edit" $$file > $$copy; \
 	  if cmp -s $$file $$copy; then echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
 	  files=$$(echo " $(XPROP_RTL) " | sed "s| $$file | $$copy |"); \
+	  rm -f $(XPROP_DIR)/test/$$name/xprop.log; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory xprop-case CASE=$$name CASE_FILES="$$files" < /dev/null; \
 	  if grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$' $(XPROP_DIR)/test/$$name/xprop.log; then \
 	    echo "$$name: unknown output found as expected"; passed=$$((passed + 1)); \
