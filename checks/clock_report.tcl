@@ -10,24 +10,7 @@ set limit_skew $clock_report_skew
 set limit_macro $clock_report_macro
 
 # DESIGN
-set platform_tag [dict get {slow SS fast FF typical TT} $corner]
-read_lef $tech_lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macros {
-    read_lef $platform/lef/$macro.lef
-}
-set lib_dir $platform/lib/NLDM
-foreach vt $vts {
-    foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz
-                   OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-        read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $platform_tag]
-    }
-}
-foreach macro $macros {
-    read_liberty $lib_dir/$macro.lib
-}
+read_libraries $corner
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 read_constraints func

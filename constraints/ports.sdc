@@ -34,10 +34,14 @@ if {$sdc_mode eq "shift"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell $fail_driver -pin Y $fail_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $sol_inputs
-set_driving_cell -lib_cell $reg_driver -pin Y [concat $reg_inputs $reg_side]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $core_side $test_inputs $core_scan_inputs $reg_scan_inputs]
+# The block's timing views are written without the drivers, since the model would count the
+# clock port's driver into every arc and the chip top adds its own.
+if {![info exists ::block_views] || !$::block_views} {
+    set_driving_cell -lib_cell $fail_driver -pin Y $fail_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $sol_inputs
+    set_driving_cell -lib_cell $reg_driver -pin Y [concat $reg_inputs $reg_side]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $core_side $test_inputs $core_scan_inputs $reg_scan_inputs]
+}
 set_load $fail_load $fail_outputs
 set_load 5 [concat $sol_outputs $reg_outputs $scan_outputs]
 

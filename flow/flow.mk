@@ -3,9 +3,11 @@
 # it for pictures and the early sign-off run. PNR_RUN, PNR_VERSION, NETLIST, FLOW_DIR, ANALYZERS
 # and THREADS come from tools/tools.mk.
 OPENROAD ?= openroad
+LAYOUT_DIR ?= build/layout
 STAMP_DIR := $(FLOW_DIR)/stamps
+PIN_CPUS ?= 7-14
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) ANALYZERS=$(ANALYZERS) FLOW_THREADS=$(THREADS)
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) ANALYZERS=$(ANALYZERS) FLOW_THREADS=$(THREADS)
 FLOW_SETTINGS := ANALYZERS=$(ANALYZERS) NETLIST=$(NETLIST) $(PNR_VERSION)
 
 # CONTENT STAMPS
@@ -26,13 +28,13 @@ endef
 $(eval $(call content_stamp,$(SYNTH_DIR)/inputs.stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
 
 # flow_stage NAME, SCRIPT, INPUT: the stage's database follows the stamp of its script, the shared
-# settings and constraints, and the input netlist or database.
+# settings and constraints, and the input netlist or database. Each run keeps to the same cores.
 define flow_stage
 $(eval $(call content_stamp,$(STAMP_DIR)/$(1).stamp,flow/$(2).tcl $(FLOW_COMMON) $(3),$(FLOW_SETTINGS)))
 $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).stamp
 	@mkdir -p $(FLOW_DIR)
 	env $(FLOW_ENV) /usr/bin/time -f "%e s %M kB" -o $(FLOW_DIR)/$(1).time \
-	    $(PNR_RUN) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+	    taskset -c $(PIN_CPUS) $(PNR_RUN) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
 
 $(eval $(call flow_stage,1_floorplan,floorplan,$(NETLIST)))
@@ -47,6 +49,9 @@ $(eval $(call flow_stage,9_detail_place,detail_place,$(FLOW_DIR)/8_scan_stitch.o
 
 $(eval $(call flow_stage,10_place_repair,place_repair,$(FLOW_DIR)/9_detail_place.odb))
 $(eval $(call flow_stage,11_cts,cts,$(FLOW_DIR)/10_place_repair.odb))
+$(eval $(call flow_stage,12_global_route,global_route,$(FLOW_DIR)/11_cts.odb))
+$(eval $(call flow_stage,13_route,route,$(FLOW_DIR)/12_global_route.odb))
+$(LAYOUT_DIR)/final.def: $(FLOW_DIR)/13_route.odb
 
 # STAGE TIMING
 # stage_timing REPORT, MODE, STAGE, WIRES, FLAGS: one session a mode, since each mode's constraints
@@ -62,6 +67,8 @@ endef
 $(foreach mode,func bist,$(eval $(call stage_timing,place_timing_$(mode)_before,$(mode),9_detail_place,placement)))
 $(foreach mode,func bist,$(eval $(call stage_timing,place_timing_$(mode),$(mode),10_place_repair,placement)))
 $(foreach mode,func bist,$(eval $(call stage_timing,cts_timing_$(mode),$(mode),11_cts,placement,CLOCK_TREE=1)))
+$(foreach mode,func bist,$(eval $(call stage_timing,grt_timing_$(mode),$(mode),12_global_route,global_routing,CLOCK_TREE=1)))
+$(foreach mode,func bist,$(eval $(call stage_timing,route_timing_$(mode),$(mode),13_route,extracted,CLOCK_TREE=1)))
 
 # CLOCK REPORT
 # clock_report STAGE, CORNER, FLAGS: skew and insertion delay at the flops and SRAM clock pins.
@@ -74,12 +81,16 @@ $(FLOW_DIR)/clocks_$(1)_$(2).rpt: $(STAMP_DIR)/clocks_$(1)_$(2).stamp
 endef
 
 $(foreach corner,slow fast,$(eval $(call clock_report,11_cts,$(corner))))
+$(foreach corner,slow fast,$(eval $(call clock_report,13_route,$(corner),EXTRACTED=1)))
 
-.PHONY: floorplan place place-timing cts early floorplan-check floorplan-check-test layout-picture
+.PHONY: floorplan place place-timing cts global-route route early floorplan-check floorplan-check-test layout-picture
 floorplan: $(FLOW_DIR)/5_power.odb
 place: $(FLOW_DIR)/10_place_repair.odb place-timing
 cts: $(FLOW_DIR)/11_cts.odb $(FLOW_DIR)/cts_timing_func.rpt $(FLOW_DIR)/cts_timing_bist.rpt \
     $(FLOW_DIR)/clocks_11_cts_slow.rpt $(FLOW_DIR)/clocks_11_cts_fast.rpt
+global-route: $(FLOW_DIR)/12_global_route.odb $(FLOW_DIR)/grt_timing_func.rpt $(FLOW_DIR)/grt_timing_bist.rpt
+route: $(LAYOUT_DIR)/final.def $(FLOW_DIR)/route_timing_func.rpt $(FLOW_DIR)/route_timing_bist.rpt \
+    $(FLOW_DIR)/clocks_13_route_slow.rpt $(FLOW_DIR)/clocks_13_route_fast.rpt
 place-timing: $(foreach mode,func bist,$(FLOW_DIR)/place_timing_$(mode)_before.rpt $(FLOW_DIR)/place_timing_$(mode).rpt)
 
 # CHECKS
@@ -92,7 +103,51 @@ floorplan-check: $(FLOW_DIR)/9_detail_place.odb
 floorplan-check-test: $(FLOW_DIR)/9_detail_place.odb
 	python3 checks/test_floorplan_check.py $(FLOW_DIR)/9_detail_place.def flow/settings.tcl $(FLOW_DIR)/check_cases
 
-# PICTURE
+# GDS
+# The kit's cell layouts are merged under the routed DEF by KLayout, cells kept as instances.
+$(eval $(call content_stamp,$(STAMP_DIR)/gds.stamp,flow/gds_merge.py $(LAYOUT_DIR)/final.def,$(FLOW_HOME)))
+$(LAYOUT_DIR)/final.gds: $(STAMP_DIR)/gds.stamp
+	klayout -zz -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ -r flow/gds_merge.py \
+	    > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/gds.log
+
+# HAND-OFF VIEWS
+# view NAME, FLAGS, OUTPUT: one session of flow/views.tcl on the routed database.
+VIEW_DIR ?= build/views
+define view
+$(eval $(call content_stamp,$(STAMP_DIR)/view_$(1).stamp,flow/views.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/final.def,$(FLOW_SETTINGS) $(2)))
+$(3): $(STAMP_DIR)/view_$(1).stamp
+	@mkdir -p $(VIEW_DIR)
+	env $(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) CORNER=slow $(2) taskset -c $(PIN_CPUS) $(PNR_RUN) flow/views.tcl \
+	    > $(VIEW_DIR)/$(1).log 2>&1 || { tail -20 $(VIEW_DIR)/$(1).log; exit 1; }
+endef
+
+$(foreach corner,slow fast,$(eval $(call view,model_$(corner),VIEW=model CORNER=$(corner),$(VIEW_DIR)/corby_ra_$(corner).lib)))
+$(foreach mode,func bist shift capture,$(eval $(call view,sdc_$(mode),VIEW=constraints MODE=$(mode),$(VIEW_DIR)/corby_ra_$(mode).sdc)))
+$(eval $(call view,abstract,VIEW=abstract,$(VIEW_DIR)/corby_ra.lef))
+
+$(VIEW_DIR)/corby_ra.gds: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+.PHONY: views gds
+gds: $(LAYOUT_DIR)/final.gds
+views: $(VIEW_DIR)/corby_ra.gds $(VIEW_DIR)/corby_ra.lef $(VIEW_DIR)/corby_ra_slow.lib $(VIEW_DIR)/corby_ra_fast.lib \
+    $(foreach mode,func bist shift capture,$(VIEW_DIR)/corby_ra_$(mode).sdc)
+
+# PICTURES
+# picture NAME, DEF, KIND: a PNG of a placed or routed DEF, drawn by OpenROAD without a display.
+define picture
+$(1): $(2) flow/picture.tcl
+	@mkdir -p $$(@D)
+	env $(FLOW_ENV) PICTURE_DEF=$(2) PICTURE=$(1) PICTURE_KIND=$(3) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
+	    > $$(basename $(1)).log 2>&1 || { tail -20 $$(basename $(1)).log; exit 1; }
+endef
+
+$(eval $(call picture,$(FLOW_DIR)/corby_ra_placed.png,$(FLOW_DIR)/10_place_repair.def,placed))
+$(eval $(call picture,$(LAYOUT_DIR)/corby_ra_placed.png,$(FLOW_DIR)/10_place_repair.def,placed))
+$(eval $(call picture,$(LAYOUT_DIR)/corby_ra_routed.png,$(LAYOUT_DIR)/final.def,routed))
+
+.PHONY: layout-picture pictures
 layout-picture: $(FLOW_DIR)/corby_ra_placed.png
-$(FLOW_DIR)/corby_ra_placed.png: $(FLOW_DIR)/9_detail_place.odb flow/picture.tcl
-	env $(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+pictures: $(LAYOUT_DIR)/corby_ra_placed.png $(LAYOUT_DIR)/corby_ra_routed.png

@@ -62,6 +62,17 @@ set hold_margin 10               ;# ps, for timing flat with the chip top
 set clock_report_skew 50         ;# ps over all flops of a clock, gated ones included
 set clock_report_macro 30        ;# ps between an SRAM clock pin and its capture flops
 
+# ROUTING
+set route_adjustment 0.25        ;# share of each layer's tracks held back at global route
+set route_time_limit 2400        ;# s of detailed routing before the router gives up
+set route_hold_margin 30         ;# ps, the estimates put port registers' clocks up to 25 ps off
+set fill_cells {}                ;# each threshold, so that fill can match the implant beside it
+foreach vt {R L SL} {
+    foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${fill}_ASAP7_75t_$vt
+    }
+}
+
 # SCAN
 set scan_chains 12
 set chain_tolerance 0.05
