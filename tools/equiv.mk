@@ -4,7 +4,7 @@
 # every input copied into in/ below it, since eqcheck refuses a path through a symbolic link
 # (build is one) and inputs in its working folder. Only exit 0 passes; 2 is no answer.
 EQUIV_DIR ?= build/equiv
-EQUIV_THREADS ?= 4
+EQUIV_THREADS ?= 2
 EQUIV_WALL_S ?= 1200
 EQUIV_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
