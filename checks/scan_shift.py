@@ -15,6 +15,12 @@ def read_netlist(path):
     body = text[text.index(");") + 2:]
     drivers = {}
     flops = set()
+    for declaration in re.findall(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", body, re.M):
+        high, low, port = declaration
+        bits = range(int(low), int(high) + 1) if high else [None]
+        for bit in bits:
+            net = port if bit is None else f"{port}[{bit}]"
+            drivers[net] = ("input", port, {})
     for cell, name, pins in INSTANCE.findall(body):
         if cell in ("module", "input", "output", "wire"):
             continue
@@ -39,6 +45,8 @@ def trace(drivers, chain):
         if net not in drivers:
             return None, members[::-1], inversions, f"net {net} has no driver"
         cell, name, pins = drivers[net]
+        if cell == "input":
+            return None, members[::-1], inversions, f"{net} is an input port, not a chain link"
         if cell.startswith(("BUF", "HB")):
             net = pins["A"]
         elif cell.startswith("INV"):
