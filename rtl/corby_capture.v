@@ -81,10 +81,30 @@ module corby_capture #(
     return more[3] ? 3'd4 : (more[2] ? 3'd3 : (more[1] ? 3'd2 : 3'(more[0])));
   endfunction
 
+  function automatic logic malformed(input logic [95:0] record);
+    logic [63:0] map;
+    logic [3:0]  group;
+    logic [10:0] row;
+    logic        bad;
+    map = record[63:0];
+    group = record[67:64];
+    row = record[78:68];
+    case (record[88:87])
+      KIND_MAIN: bad = (map == '0);
+      KIND_ROW:  bad = (row > 11'd2) || (map == '0);
+      KIND_COL:  bad = (group != '0) || (map[63:4] != '0) || (map[2:0] == '0) || (map[3] && row > 11'd2);
+      default:   bad = (map != '0) || (group != '0) || (row != '0);
+    endcase
+    return bad || (record[95:90] != '0);
+  endfunction
+
   // INTAKE BUFFER
   // Two entries behind a registered ready, so a record that must wait at the head
-  // never loses the one already on its way.
+  // never loses the one already on its way. The format check is made on the way in,
+  // because the region close that depends on it fans out to all per-region state.
   logic [95:0] buffer_data [2];
+  logic        buffer_bad [2];
+  logic        fail_bad;
   logic [1:0]  buffer_count;
   logic        ready_q;
   logic        accept;
@@ -105,14 +125,19 @@ module corby_capture #(
     end
   end
 
+  assign fail_bad = malformed(fail_data);
+
   always_ff @(posedge clk) begin
     if (take && buffer_count == 2'd2) begin
       buffer_data[0] <= buffer_data[1];
+      buffer_bad[0] <= buffer_bad[1];
     end else if (accept && (buffer_count == 2'd0 || (buffer_count == 2'd1 && take))) begin
       buffer_data[0] <= fail_data;
+      buffer_bad[0] <= fail_bad;
     end
     if (accept && buffer_count == 2'd1 && !take) begin
       buffer_data[1] <= fail_data;
+      buffer_bad[1] <= fail_bad;
     end
   end
 
@@ -133,17 +158,7 @@ module corby_capture #(
   assign head_tag = buffer_data[0][86:79];
   assign head_kind = buffer_data[0][88:87];
   assign head_mark = buffer_data[0][89];
-
-  always_comb begin
-    case (head_kind)
-      KIND_MAIN: head_bad = (head_map == '0);
-      KIND_ROW:  head_bad = (head_row > 11'd2) || (head_map == '0);
-      KIND_COL:  head_bad = (head_group != '0) || (head_map[63:4] != '0) || (head_map[2:0] == '0) ||
-                            (head_map[3] && head_row > 11'd2);
-      default:   head_bad = (head_map != '0) || (head_group != '0) || (head_row != '0);
-    endcase
-    head_bad = head_bad || (buffer_data[0][95:90] != '0);
-  end
+  assign head_bad = buffer_bad[0];
 
   // REGION RULES
   // A record that closes a region waits at the head until every earlier record has left
@@ -155,13 +170,16 @@ module corby_capture #(
   logic       stall_q;       // a map read was issued last cycle
   logic       drained;
   logic       close_needed;
+  logic       same_tag;      // the head record carries the region's tag
+  logic [7:0] next_head_tag;
+  logic [7:0] next_region_tag;
   logic       head_end;
   logic       do_close;
   logic       do_open;
   logic       wipe;
   logic       enter;         // head record moves into the merge pipeline
 
-  assign close_needed = region_open && ((head_tag != region_tag) || (head_mark && !head_opened));
+  assign close_needed = region_open && (!same_tag || (head_mark && !head_opened));
   assign head_end = (head_kind == KIND_END) && !head_bad;
   assign do_close = head_valid && drained && (close_needed || (region_open && head_end));
   assign do_open = head_valid && alloc_ok && (!region_open || (close_needed && drained));
@@ -193,6 +211,23 @@ module corby_capture #(
       end
       drop_pulse <= take && head_bad;
     end
+  end
+
+  // The tag comparison is made a cycle early on the next head and region tag, because
+  // take waits on it and fans out to the whole intake.
+  always_comb begin
+    if (take && buffer_count == 2'd2) begin
+      next_head_tag = buffer_data[1][86:79];
+    end else if (accept && (buffer_count == 2'd0 || (buffer_count == 2'd1 && take))) begin
+      next_head_tag = fail_data[86:79];
+    end else begin
+      next_head_tag = head_tag;
+    end
+    next_region_tag = do_open ? head_tag : region_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    same_tag <= (next_head_tag == next_region_tag);
   end
 
   logic dropped;
@@ -556,6 +591,8 @@ module corby_capture #(
   logic [8:0]  word_count;
   logic        overflow;
   logic [63:0] c3;              // column counts at three
+  logic [63:0] m_three;
+  logic [63:0] s_three;
 
   assign take_prev = m_same_prev && s_write;
 
@@ -575,7 +612,9 @@ module corby_capture #(
 
   always_comb begin
     for (int b = 0; b < 64; b++) begin
-      c3[b] = (count_now[2*b +: 2] == 2'd3);
+      m_three[b] = (m_count[2*b +: 2] == 2'd3);
+      s_three[b] = (s_count[2*b +: 2] == 2'd3);
+      c3[b] = m_same_group ? s_three[b] : m_three[b];
       new_mr[b] = counted[b] && c3[b];
       count_new[2*b +: 2] = count_now[2*b +: 2] + 2'((counted[b] && !new_mr[b]));
     end
@@ -584,9 +623,10 @@ module corby_capture #(
   // A word wholly inside must-repair columns is not stored, counting the columns that this
   // word makes must-repair. If those overflow the list, the region is unrepairable and its
   // list is never analysed, so the difference does not matter. The test matters only for a
-  // miss, whose old word is zero, so it uses the counts at three instead of new_mr and stays
-  // clear of the RAM read.
-  assign outside = |(m_map & ~mr_mask & ~c3);
+  // miss, whose old word is zero. Every must-repair column, listed or just found, holds a
+  // count of three, so the counts at three alone decide. Both count sources are tested
+  // before the select to keep the RAM read and the mask out of the store path.
+  assign outside = m_same_group ? |(m_map & ~s_three) : |(m_map & ~m_three);
   assign hit_now = m_hit || take_prev;
   assign store = m_valid && m_main && !hit_now && outside && !word_count[8];
 
@@ -651,7 +691,8 @@ module corby_capture #(
   logic [5:0] new_low;
   logic [5:0] new_high;
   logic [5:0] new_middle;
-  logic [63:0] new_rest;
+  logic [63:0] set_below;     // a bit of s_bits is set below this one
+  logic [63:0] set_above;
   logic [5:0] new_sorted [3];
   logic       s_column_update;
   logic       unrepairable;
@@ -659,25 +700,22 @@ module corby_capture #(
   assign s_bit_count = count_to_four(s_bits);
   assign s_column_update = s_valid && s_main && (s_bit_count != '0);
 
+  // The lowest, highest and middle bits are found from prefix ORs, so no step waits on a
+  // priority chain. The middle one is used only when exactly three bits are set.
   always_comb begin
+    set_below = s_bits << 1;
+    set_above = s_bits >> 1;
+    for (int d = 1; d < 64; d = 2 * d) begin
+      set_below = set_below | (set_below << d);
+      set_above = set_above | (set_above >> d);
+    end
     new_low = '0;
     new_high = '0;
-    for (int b = 63; b >= 0; b--) begin
-      if (s_bits[b]) begin
-        new_low = 6'(b);
-      end
-    end
-    for (int b = 0; b < 64; b++) begin
-      if (s_bits[b]) begin
-        new_high = 6'(b);
-      end
-    end
-    new_rest = s_bits;
-    new_rest[new_low] = 1'b0;
-    new_rest[new_high] = 1'b0;
     new_middle = '0;
     for (int b = 0; b < 64; b++) begin
-      new_middle = new_middle | ({6{new_rest[b]}} & 6'(b));
+      new_low = new_low | ({6{s_bits[b] && !set_below[b]}} & 6'(b));
+      new_high = new_high | ({6{s_bits[b] && !set_above[b]}} & 6'(b));
+      new_middle = new_middle | ({6{s_bits[b] && set_below[b] && set_above[b]}} & 6'(b));
     end
     new_sorted[0] = new_low;
     new_sorted[1] = (s_bit_count == 3'd3) ? new_middle : new_high;
@@ -741,6 +779,7 @@ module corby_capture #(
       assert (!(queue_push && queue_count - 3'(queue_write) == 3'(QUEUE_DEPTH)));
       assert (!(m_valid && m_main && m_hit && !take_prev && !m_bypass && !m_read));
       assert (!(m_valid && m_main && !hit_now && old_word != '0));
+      assert (!(m_valid && m_main && (mr_mask & ~c3) != '0));
     end
   end
 
