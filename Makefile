@@ -5,7 +5,10 @@ SIGNOFF := signoff run -j 8 signoff/corby_ra.toml
 export ANALYZERS
 
 include tools/tools.mk
+include tools/equiv.mk
 include flow/flow.mk
+include checks/scan_shift.mk
+include checks/xprop.mk
 
 .PHONY: all help model cases check-cases bench bench-signoff mutants ci ci-steps signoff views clean
 
@@ -39,7 +42,7 @@ mutants:
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when one before it fails, and the last line counts them.
-CI_STEPS := model bench synth place equiv early floorplan-check floorplan-check-test
+CI_STEPS := model mutants synth place equiv early floorplan-check floorplan-check-test
 
 ci:
 	@passed=0; failed=0; failures=""; \
