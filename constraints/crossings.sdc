@@ -1,9 +1,12 @@
 # RESETS
-# Both resets are asynchronous pins that enter through a two-flop synchronizer, or go straight to
-# the registers in test mode. They are bounded to one core period instead of a port budget.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
-# The synchronizer, not the clock, decides when a reset pin is seen, so there is no hold check.
-set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+# In func and bist both resets are asynchronous pins that enter through a two-flop synchronizer.
+# They are bounded to one core period instead of a port budget. The test modes bypass the
+# synchronizers, and the tester drives the pins like its other inputs (ports.sdc).
+if {$sdc_mode in {func bist}} {
+    set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+    # The synchronizer, not the clock, decides when a reset pin is seen, so there is no hold check.
+    set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+}
 
 # REGISTER PORT CROSSING
 # core_clk and reg_clk are asynchronous outside shift. The request and acknowledge levels cross
