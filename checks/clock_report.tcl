@@ -15,8 +15,7 @@ read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 read_constraints func
 if {[info exists env(EXTRACTED)]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    read_extracted_parasitics $build_dir/clocks_${stage}_$corner.spef
 } else {
     estimate_parasitics -placement
 }

@@ -76,3 +76,23 @@ proc centre_of {inst} {
     set box [$inst getBBox]
     list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# Setup and hold repair in every mode. Each mode's constraints are read over the last one's, and
+# each mode in this order holds every case value of the one before, so none is left behind.
+proc repair_modes {setup_margin hold_margin} {
+    foreach mode {shift capture bist func} {
+        read_constraints $mode
+        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -hold -hold_margin $hold_margin
+    }
+}
+
+# Extracted parasitics are written out and read back, because the timer then takes the loads and
+# the port budgets as sign-off does; timed straight from extraction, slack read up to 100 ps apart.
+proc read_extracted_parasitics {spef} {
+    global platform
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}

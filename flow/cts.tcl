@@ -85,13 +85,7 @@ report_clock_latency
 
 # TIMING REPAIR
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-# The BIST mode times the collar muxes' BIST side, which the function never uses.
-read_constraints bist
-repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_modes $cts_setup_margin $hold_margin
 report_vt_share
 
 # LEGAL PLACEMENT

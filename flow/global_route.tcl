@@ -16,14 +16,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
-# Repairs in both modes, as after the tree; the routes of every changed net are redone.
+# Repairs in every mode, as after the tree, with the port budgets taken again on the routes; the
+# routes of every changed net are redone.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $route_hold_margin
-read_constraints bist
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $route_hold_margin
+repair_modes 0 $route_hold_margin
 detailed_placement
 global_route -end_incremental
 report_vt_share

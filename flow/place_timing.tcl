@@ -15,22 +15,11 @@ read_db $build_dir/$stage.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PARASITICS
-# Extracted wires come first, so that the port budgets' mean clock arrival is taken on them, as
-# sign-off does.
+read_constraints $mode
 switch $wires {
-    placement {
-        read_constraints $mode
-        estimate_parasitics -placement
-    }
-    global_routing {
-        read_constraints $mode
-        estimate_parasitics -global_routing
-    }
-    extracted {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        read_constraints $mode
-    }
+    placement      { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    extracted      { read_extracted_parasitics $build_dir/$env(REPORT).spef }
 }
 
 # REPORTS

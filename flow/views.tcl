@@ -20,9 +20,7 @@ switch $kind {
         # Timing model and parasitics of one corner, in the functional mode.
         set ::block_views 1
         read_constraints func
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $view_dir/corby_ra_$corner.spef
+        read_extracted_parasitics $view_dir/corby_ra_$corner.spef
         write_timing_model -library_name corby_ra_$corner $view_dir/corby_ra_$corner.lib
     }
     constraints {
