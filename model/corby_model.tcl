@@ -1,6 +1,7 @@
 namespace eval corby {
     variable analyzer_counts {10 20}
     variable orders {}
+    variable fail_reason {}
     variable open 0
     variable solutions {}
     variable dropped_count 0
@@ -316,8 +317,11 @@ proc corby::allowed {subset} {
     return 1
 }
 
+# A failed pass leaves its cause in fail_reason: rows, mr_rows, steps or columns_N (N columns needed).
+# A pass without a valid subset leaves subsets.
 proc corby::pass_one {order} {
     variable region
+    variable fail_reason {}
     set rows {}
     set cols $region(mrcols)
     set steps 0
@@ -338,6 +342,7 @@ proc corby::pass_one {order} {
         if {$mr} {
             set step R
         } elseif {$steps == 6} {
+            set fail_reason steps
             return {}
         } else {
             set step [lindex $order $steps]
@@ -345,11 +350,13 @@ proc corby::pass_one {order} {
         }
         if {$step eq "R"} {
             if {[llength $rows] == 3} {
+                set fail_reason [expr {$mr ? "mr_rows" : "rows"}]
                 return {}
             }
             lappend rows $row
         } else {
             if {[llength $cols] + [popcount $uncovered] > 3} {
+                set fail_reason columns_[popcount $uncovered]
                 return {}
             }
             foreach b [bits_of $uncovered] {
@@ -406,6 +413,9 @@ proc corby::run_analyzer {order urows ucols} {
         if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $subset $need_rows $need_cols]
         }
+    }
+    if {$best eq ""} {
+        set corby::fail_reason subsets
     }
     return $best
 }

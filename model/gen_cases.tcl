@@ -120,9 +120,193 @@ proc pick {list} {
     return [lindex $list [expr {int(rand() * [llength $list])}]]
 }
 
+proc distinct {count low high {taken {}}} {
+    set values {}
+    while {[llength $values] < $count} {
+        set value [random_int $low $high]
+        if {$value ni $values && $value ni $taken} {
+            lappend values $value
+        }
+    }
+    return $values
+}
+
+proc emit_items {items} {
+    foreach item $items {
+        lassign $item kind row group map
+        raw $kind $row $group $map [take_mark]
+    }
+}
+
+# ANALYZER ORDERS
+
+# Runs the items of one region through capture and returns {result reason} for every order.
+proc order_results {items} {
+    corby::reset
+    corby::open_region 0 1
+    foreach item $items {
+        lassign $item kind row group map
+        corby::capture [corby::encode $kind 0 $row $group $map]
+    }
+    set corby::open 0
+    if {$corby::region(unrepairable) || $corby::region(overflow)} {
+        return {}
+    }
+    lassign [corby::gather] urows ucols
+    set results {}
+    foreach order $corby::orders {
+        set result [corby::run_analyzer $order $urows $ucols]
+        lappend results [list $result $corby::fail_reason]
+    }
+    return $results
+}
+
+# Winner and solution of the selection without one order (-1 keeps all).
+proc selection {results exclude} {
+    set best -1
+    for {set order 0} {$order < 20} {incr order} {
+        set result [lindex $results $order 0]
+        if {$order != $exclude && $result ne "" &&
+            ($best < 0 || [lindex $result 0] < [lindex $results $best 0 0])} {
+            set best $order
+        }
+    }
+    if {$best < 0} {
+        return {-1 none}
+    }
+    return [list $best [corby::encode_repair {*}[lrange [lindex $results $best 0] 1 3]]]
+}
+
+# A small region over five rows and six columns, so that the orders part ways early.
+proc dense_region {} {
+    set rows [distinct 5 0 2047]
+    set groups [distinct 2 0 15]
+    set columns {}
+    foreach group $groups {
+        foreach b [distinct 3 0 63] {
+            lappend columns [list $group $b]
+        }
+    }
+    set items {}
+    for {set k 0} {$k < 3} {incr k} {
+        if {rand() < 0.25} {
+            lassign [pick $columns] group b
+            lappend items [list 1 $k $group [expr {1 << $b}]]
+        }
+    }
+    for {set j 0} {$j < 3} {incr j} {
+        if {rand() < 0.25} {
+            lappend items [list 2 [pick $rows] 0 [expr {1 << $j}]]
+        }
+    }
+    if {rand() < 0.1} {
+        lappend items [list 2 [random_int 0 2] 0 [expr {8 | [random_int 1 7]}]]
+    }
+    for {set n [random_int 3 9]} {$n > 0} {incr n -1} {
+        set group [pick $groups]
+        set count [pick {1 1 1 2 2 3 3 4}]
+        set pool {}
+        foreach column $columns {
+            if {[lindex $column 0] == $group} {
+                lappend pool [lindex $column 1]
+            }
+        }
+        if {$count == 4} {
+            lappend pool {*}[distinct 3 0 63]
+        }
+        set map 0
+        while {[corby::popcount $map] < $count} {
+            set map [expr {$map | (1 << [pick $pool])}]
+        }
+        lappend items [list 0 [pick $rows] $group $map]
+    }
+    return $items
+}
+
+# Keeps the dense regions that add a goal: an order that decides the solution on its own, or an order that
+# fails for a given cause while every order ahead of it fails too.
+proc search_orders {tries} {
+    expr {srand(5)}
+    set found {}
+    set kept {}
+    for {set n 0} {$n < $tries} {incr n} {
+        set items [dense_region]
+        set results [order_results $items]
+        if {$results eq ""} {
+            continue
+        }
+        set goals {}
+        lassign [selection $results -1] winner solution
+        if {$winner >= 0 && [lindex [selection $results $winner] 1] ne $solution} {
+            lappend goals "order $winner decides"
+        }
+        for {set order 0} {$order < 20} {incr order} {
+            lassign [lindex $results $order] result reason
+            if {$result ne ""} {
+                break
+            }
+            lappend goals "order $order fails on $reason"
+        }
+        set fresh {}
+        foreach goal $goals {
+            if {![dict exists $found $goal]} {
+                dict set found $goal 1
+                lappend fresh $goal
+            }
+        }
+        if {[llength $fresh]} {
+            lappend kept [list $fresh $items]
+        }
+    }
+    return $kept
+}
+
+# Six single-bit words take the six steps of the order, and a later word in the line that each step chose
+# needs that same choice. Any other order spends a step elsewhere and runs out, so this order alone succeeds.
+proc order_region {order ahead} {
+    set steps [lindex $corby::orders $order]
+    set rows [distinct 12 0 2047]
+    set bits [distinct 18 0 63]
+    set group [expr {(3 * $order + $ahead) % 16}]
+    set items {}
+    set witnesses {}
+    foreach step $steps i {0 1 2 3 4 5} {
+        set row [lindex $rows $i]
+        set b [lindex $bits $i]
+        lappend items [list 0 $row $group [expr {1 << $b}]]
+        if {$step eq "R"} {
+            set map [mask [lrange $bits [expr {6 + 2 * $i}] [expr {7 + 2 * $i}]]]
+            set witness [list 0 $row $group $map]
+        } else {
+            set witness [list 0 [lindex $rows [expr {6 + $i}]] $group [expr {1 << $b}]]
+        }
+        if {$ahead} {
+            lappend items $witness
+        } else {
+            lappend witnesses $witness
+        }
+    }
+    lappend items {*}$witnesses
+    set results [order_results $items]
+    for {set other 0} {$other < 20} {incr other} {
+        if {([lindex $results $other 0] ne "") != ($other == $order)} {
+            error "order region $order: order $other does not behave as planned"
+        }
+    }
+    return $items
+}
+
 # DIRECTED
 
 proc directed {} {
+    set searched [search_orders 3000]
+    set order_regions {}
+    foreach ahead {0 1} {
+        for {set order 0} {$order < 20} {incr order} {
+            lappend order_regions [list $order $ahead [order_region $order $ahead]]
+        }
+    }
+
     file_begin directed.txt
 
     case empty_region
@@ -516,6 +700,190 @@ proc directed {} {
     word 600 2 {2}
     word 601 2 {3}
     finish
+
+    # analyzer orders
+    foreach item $order_regions {
+        lassign $item order ahead items
+        case order_${order}_alone[expr {$ahead ? "_line_word_next" : ""}]
+        region
+        emit_items $items
+        finish
+    }
+
+    foreach item $searched {
+        lassign $item goals items
+        case dense_region
+        comment [join $goals ", "]
+        region
+        emit_items $items
+        finish
+    }
+
+    # One C step takes three columns, so every bit position is seen as the first, second and third new column.
+    for {set p 0} {$p < 64} {incr p} {
+        set bits [lrange [list $p [expr {$p + 1}] [expr {$p + 2}]] 0 [expr {min(2, 63 - $p)}]]
+        set group [expr {$p % 16}]
+        case column_step_from_bit_$p
+        region
+        word [expr {64 + $p}] $group $bits
+        foreach b $bits row [lrange {1100 1200 1300} 0 [llength $bits]-1] {
+            word [expr {$row + $p}] $group [list $b]
+        }
+        if {[llength $bits] == 1} {
+            word [expr {1400 + $p}] $group $bits
+        }
+        finish
+    }
+
+    # must-repair columns found together
+    for {set g 0} {$g < 16} {incr g} {
+        set bits [list [expr {(5 * $g) % 21}] [expr {21 + (3 * $g) % 21}] [expr {42 + (7 * $g) % 22}]]
+        case three_new_must_repair_columns_in_group_$g
+        region
+        foreach row {40 41 42 43} {
+            word [expr {$row + 16 * $g}] $g $bits
+        }
+        finish
+    }
+
+    # A word wholly in must-repair columns is not stored, so the next word of that row and group is a miss.
+    case unstored_word_then_new_bit
+    region
+    must_column 3 12 {1 2 3 4}
+    word 100 3 {12}
+    word 100 3 {30}
+    finish
+
+    case unstored_word_then_new_bit_later
+    region
+    must_column 3 12 {1 2 3 4}
+    word 100 3 {12}
+    word 7 9 {9}
+    word 100 3 {30}
+    finish
+
+    # CAM keys
+    comment "256 single-bit words in distinct columns fill the list, then every word comes again and must hit"
+    comment "keys have even parity in the first region and odd parity in the second, so no key is one bit from another"
+    foreach invert {0 1} {
+        case full_list_repeats[expr {$invert ? "_inverted_keys" : ""}]
+        region
+        set keys {}
+        for {set s 0} {$s < 256} {incr s} {
+            set group [expr {$s % 16}]
+            set row [expr {($s >> 4) << 1}]
+            set row [expr {$row | ([corby::popcount [expr {($group << 11) | $row}]] & 1)}]
+            if {$invert} {
+                set group [expr {15 - $group}]
+                set row [expr {2047 - $row}]
+            }
+            lappend keys [list $row $group [expr {1 << ($s >> 4)}]]
+        }
+        foreach pass {0 1} {
+            foreach key $keys {
+                word_map {*}$key
+            }
+        }
+        finish
+    }
+
+    # U lists of earlier regions
+    comment "each spare-column fault row of the first region comes back at list index 0 of a later one, while"
+    comment "the sequencer still holds the old row at its own index"
+    set fault_rows {1601 1602 1603 1604 1605 1606 1607 1608 1609}
+    case nine_spare_column_fault_rows
+    region
+    foreach row $fault_rows j {0 0 0 1 1 1 2 2 2} {
+        spare_column $row [list $j]
+    }
+    must_row 1700 6
+    finish
+    foreach i {8 7 6 5 4 3 2 1 0} {
+        case spare_column_fault_row_of_index_$i
+        region
+        foreach j {1 2} {
+            foreach row {1 2 3 4} {
+                spare_column [expr {$row + 10 * $j}] [list $j]
+            }
+        }
+        spare_column [lindex $fault_rows [expr {max($i, 1)}]] {0}
+        must_column 6 6 {30 31 32 33}
+        finish
+    }
+
+    set fault_cols {{2 1} {2 2} {2 3} {4 10} {4 11} {4 12} {9 60} {9 61} {9 62}}
+    case nine_spare_row_fault_columns
+    region
+    foreach column $fault_cols k {0 0 0 1 1 1 2 2 2} {
+        lassign $column group b
+        spare_row $k $group [list $b]
+    }
+    must_column 7 7 {1 2 3 4}
+    finish
+    foreach i {8 7 6 5 4 3 2 1 0} {
+        case spare_row_fault_column_of_index_$i
+        region
+        foreach k {1 2} {
+            spare_row $k 0 {0 1 2 3}
+        }
+        lassign [lindex $fault_cols [expr {max($i, 1)}]] group b
+        spare_row 0 $group [list $b]
+        must_row 1800 6
+        finish
+    }
+
+    # stale spare state
+    comment "a region with every spare line faulty, then four regions that need all six spares, one of them on its bank"
+    case every_spare_line_faulty
+    region
+    foreach k {0 1 2} {
+        spare_row $k [expr {5 + $k}] {1 2 3}
+    }
+    foreach j {0 1 2} {
+        foreach row {11 12 13} {
+            spare_column [expr {$row + 10 * $j}] [list $j]
+        }
+    }
+    foreach spare {0 1 2} {
+        crossing $spare {0 1 2}
+    }
+    must_row 900 1
+    finish
+    for {set n 0} {$n < 4} {incr n} {
+        case six_spares_after_faulty_spares_$n
+        region
+        foreach row {910 911 912} {
+            must_row [expr {$row + 10 * $n}] $n
+        }
+        must_column 14 [expr {20 + $n}] {1 2 3 4}
+        must_column 14 [expr {30 + $n}] {1 2 3 4}
+        must_column 15 [expr {40 + $n}] {1 2 3 4}
+        finish
+    }
+
+    case usable_spare_faults_then_six_spares
+    region
+    foreach k {0 1 2} {
+        spare_row $k [expr {5 + $k}] {1 2}
+    }
+    foreach j {0 1 2} {
+        foreach row {11 12} {
+            spare_column [expr {$row + 10 * $j}] [list $j]
+        }
+    }
+    must_row 920 1
+    finish
+    for {set n 4} {$n < 8} {incr n} {
+        case six_spares_after_faulty_spares_$n
+        region
+        foreach row {910 911 912} {
+            must_row [expr {$row + 10 * $n}] $n
+        }
+        must_column 14 [expr {20 + $n}] {1 2 3 4}
+        must_column 14 [expr {30 + $n}] {1 2 3 4}
+        must_column 15 [expr {40 + $n}] {1 2 3 4}
+        finish
+    }
 
     file_end
 }
