@@ -91,12 +91,13 @@ module corby_analyzer #(
   end
 
   // INPUT REGISTER
-  logic [82:0] in_body;
+  // Map bits above 32 carry nothing once the broadcast has encoded the word maps.
+  logic [51:0] in_body;
   logic [2:0]  in_kind;
   logic        in_mr;
   logic [10:0] in_row;
   logic [3:0]  in_group;
-  logic [63:0] in_map;
+  logic [32:0] in_map;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -107,14 +108,14 @@ module corby_analyzer #(
   end
 
   always_ff @(posedge gclk) begin
-    in_body <= rec[82:0];
+    in_body <= {rec[82:64], rec[32:0]};
   end
 
-  assign in_kind = in_body[82:80];
-  assign in_mr = in_body[79];
-  assign in_row = in_body[78:68];
-  assign in_group = in_body[67:64];
-  assign in_map = in_body[63:0];
+  assign in_kind = in_body[51:49];
+  assign in_mr = in_body[48];
+  assign in_row = in_body[47:37];
+  assign in_group = in_body[36:33];
+  assign in_map = in_body[32:0];
 
   // COVER STATE
   logic [2:0][10:0] rr_row;
@@ -138,9 +139,9 @@ module corby_analyzer #(
   logic [3:0]  cmp_group;
   logic        cmp_row_held;
   logic        cmp_row_ahead;
-  logic [3:0]  cmp_count; // open bits as a thermometer: at least 1, 2, 3, 4
-  logic [17:0] cmp_pos;   // first three open bits
-  logic [2:0]  cmp_ahead; // open bit also added by the record ahead
+  logic [2:0]  cmp_open;  // failing bit k not in a held column
+  logic [17:0] cmp_pos;   // failing bits k = 0 to 2, ascending
+  logic [2:0]  cmp_ahead; // failing bit k also in a column of the record ahead
 
   // COMPARE: ROWS
   // The record ahead is decided in this cycle, so its row and columns are compared here as well and the
@@ -162,64 +163,28 @@ module corby_analyzer #(
 
   assign row_ahead = ahead_main && (cmp_row == in_row);
 
-  // COMPARE: COLUMN MASKS
-  logic [63:0] held_mask;
-  logic [63:0] ahead_mask;
-  logic [2:0]  ahead_added;
-  logic [63:0] open_bits;
+  // COMPARE: COLUMNS
+  // A word without its must-repair flag has at most three failing bits, which the broadcast hands over as
+  // positions (map[17:0]) with a presence mask (map[20:18]). A must-repair word can never be covered by
+  // three columns, so its bits are not looked at.
+  logic [2:0] ahead_added;
+  logic [2:0] bit_open;
+  logic [2:0] bit_ahead;
+
+  assign ahead_added = cmp_open & ~(last_cols ? cmp_ahead : 3'b000);
 
   always_comb begin
-    held_mask = '0;
     for (int k = 0; k < 3; k++) begin
-      if ((2'(k) < cc_count) && (cc_col[k][9:6] == in_group)) begin
-        held_mask[cc_col[k][5:0]] = 1'b1;
+      bit_open[k] = in_map[18 + k];
+      bit_ahead[k] = 1'b0;
+      for (int j = 0; j < 3; j++) begin
+        if ((2'(j) < cc_count) && (cc_col[j] == {in_group, in_map[6*k +: 6]})) begin
+          bit_open[k] = 1'b0;
+        end
+        if (ahead_added[j] && (cmp_pos[6*j +: 6] == in_map[6*k +: 6])) begin
+          bit_ahead[k] = 1'b1;
+        end
       end
-    end
-  end
-
-  assign ahead_added = cmp_count[2:0] & ~(last_cols ? cmp_ahead : 3'b000);
-
-  always_comb begin
-    ahead_mask = '0;
-    for (int k = 0; k < 3; k++) begin
-      if (ahead_main && (cmp_group == in_group) && ahead_added[k]) begin
-        ahead_mask[cmp_pos[6*k +: 6]] = 1'b1;
-      end
-    end
-  end
-
-  assign open_bits = in_map & ~held_mask;
-
-  // COMPARE: FIRST THREE OPEN BITS
-  // Binary tree in heap order, leaves 64 to 127. A node keeps a saturating thermometer count and the first
-  // three open bits of its range, each with a flag for the record ahead adding it.
-  logic [3:0] node_count [1:127];
-  logic [5:0] node_pos   [1:127][3];
-  logic       node_ahead [1:127][3];
-
-  always_comb begin
-    for (int leaf = 0; leaf < 64; leaf++) begin
-      node_count[64 + leaf] = {3'b000, open_bits[leaf]};
-      for (int e = 0; e < 3; e++) begin
-        node_pos[64 + leaf][e] = 6'(leaf);
-        node_ahead[64 + leaf][e] = ahead_mask[leaf];
-      end
-    end
-    for (int n = 63; n >= 1; n--) begin
-      logic [3:0] low;
-      logic [3:0] high;
-      low = node_count[2*n];
-      high = node_count[2*n + 1];
-      node_count[n][0] = low[0] | high[0];
-      node_count[n][1] = low[1] | high[1] | (low[0] & high[0]);
-      node_count[n][2] = low[2] | high[2] | (low[1] & high[0]) | (low[0] & high[1]);
-      node_count[n][3] = low[3] | high[3] | (low[2] & high[0]) | (low[1] & high[1]) | (low[0] & high[2]);
-      node_pos[n][0] = low[0] ? node_pos[2*n][0] : node_pos[2*n + 1][0];
-      node_ahead[n][0] = low[0] ? node_ahead[2*n][0] : node_ahead[2*n + 1][0];
-      node_pos[n][1] = low[1] ? node_pos[2*n][1] : low[0] ? node_pos[2*n + 1][0] : node_pos[2*n + 1][1];
-      node_ahead[n][1] = low[1] ? node_ahead[2*n][1] : low[0] ? node_ahead[2*n + 1][0] : node_ahead[2*n + 1][1];
-      node_pos[n][2] = low[2] ? node_pos[2*n][2] : low[1] ? node_pos[2*n + 1][0] : low[0] ? node_pos[2*n + 1][1] : node_pos[2*n + 1][2];
-      node_ahead[n][2] = low[2] ? node_ahead[2*n][2] : low[1] ? node_ahead[2*n + 1][0] : low[0] ? node_ahead[2*n + 1][1] : node_ahead[2*n + 1][2];
     end
   end
 
@@ -239,14 +204,15 @@ module corby_analyzer #(
     cmp_group <= in_group;
     cmp_row_held <= row_held;
     cmp_row_ahead <= row_ahead;
-    cmp_count <= node_count[1];
-    cmp_ahead <= {node_ahead[1][2], node_ahead[1][1], node_ahead[1][0]};
+    cmp_open <= bit_open;
+    cmp_ahead <= (ahead_main && (cmp_group == in_group)) ? bit_ahead : 3'b000;
+    cmp_pos <= in_map[17:0];
     if (in_kind == KIND_SUBSET) begin
       cmp_row <= in_map[28:18];
-      cmp_pos <= in_map[17:0];
+    end else if (in_kind == KIND_FROW) begin
+      cmp_row <= {7'd0, in_map[3:0]};
     end else begin
-      cmp_row <= (in_kind == KIND_FROW) ? {7'd0, in_map[3:0]} : in_row;
-      cmp_pos <= {node_pos[1][2], node_pos[1][1], node_pos[1][0]};
+      cmp_row <= in_row;
     end
   end
 
@@ -265,10 +231,10 @@ module corby_analyzer #(
 
   assign decide_main = cmp_valid && (cmp_kind == KIND_MAIN);
   assign row_covered = cmp_row_held || (last_row && cmp_row_ahead);
-  assign new_cols = cmp_count[2:0] & ~(last_cols ? cmp_ahead : 3'b000);
-  assign open_word = cmp_count[3] || (new_cols != 3'b000);
+  assign new_cols = cmp_open & ~(last_cols ? cmp_ahead : 3'b000);
+  assign open_word = cmp_mr || (new_cols != 3'b000);
   assign new_count = 2'(new_cols[0]) + 2'(new_cols[1]) + 2'(new_cols[2]);
-  assign cols_fit = !cmp_count[3] && ({1'b0, cc_count} + {1'b0, new_count} <= 3'd3);
+  assign cols_fit = ({1'b0, cc_count} + {1'b0, new_count} <= 3'd3);
   assign step_column = round ? STEPS1[steps] : STEPS0[steps];
 
   always_comb begin
@@ -415,6 +381,9 @@ module corby_analyzer #(
 
   main_decided: assert property (@(posedge clk) disable iff (rst)
     $past(load_main, 2) |-> (clock_enable && decide_main && (cmp_row == $past(rec[78:68], 2))));
+
+  upper_map_zero: assert property (@(posedge clk) disable iff (rst)
+    rec[83] |-> (rec[63:33] == 31'd0));
 
   start_follows_quiet: assert property (@(posedge clk) disable iff (rst)
     (clock_enable && load_start) |-> !(cmp_valid && (cmp_kind >= KIND_MAIN) && (cmp_kind <= KIND_SUBSET)));
