@@ -262,7 +262,7 @@ proc search_orders {tries} {
 }
 
 # Six single-bit words take the six steps of the order, and a later word in the line that each step chose
-# needs that same choice. Any other order spends a step elsewhere and runs out, so this order alone succeeds.
+# needs that same choice (a row's later word is in the next group, so that it stays a word of its own). Any other order spends a step elsewhere and runs out, so this order alone succeeds.
 proc order_region {order ahead} {
     set steps [lindex $corby::orders $order]
     set rows [distinct 12 0 2047]
@@ -276,7 +276,7 @@ proc order_region {order ahead} {
         lappend items [list 0 $row $group [expr {1 << $b}]]
         if {$step eq "R"} {
             set map [mask [lrange $bits [expr {6 + 2 * $i}] [expr {7 + 2 * $i}]]]
-            set witness [list 0 $row $group $map]
+            set witness [list 0 $row [expr {($group + 1) % 16}] $map]
         } else {
             set witness [list 0 [lindex $rows [expr {6 + $i}]] $group [expr {1 << $b}]]
         }
@@ -287,6 +287,22 @@ proc order_region {order ahead} {
         }
     }
     lappend items {*}$witnesses
+
+    # Spare row k fails in the k-th step column and spare column j in the j-th step row, so the six-spare
+    # subset holds only while the fault pass finds every one of these lines covered.
+    set spares {}
+    set row_spare 0
+    set column_spare 0
+    foreach step $steps i {0 1 2 3 4 5} {
+        if {$step eq "R"} {
+            lappend spares [list 2 [lindex $rows $i] 0 [expr {1 << $column_spare}]]
+            incr column_spare
+        } else {
+            lappend spares [list 1 $row_spare $group [expr {1 << [lindex $bits $i]}]]
+            incr row_spare
+        }
+    }
+    set items [concat $spares $items]
     set results [order_results $items]
     for {set other 0} {$other < 20} {incr other} {
         if {([lindex $results $other 0] ne "") != ($other == $order)} {
