@@ -84,6 +84,6 @@ set_output_delay {*}$core_edge -min 0 $scan_outputs
 if {$sdc_mode in {shift capture}} {
     set_input_delay {*}$core_edge -max $test_budget [get_ports core_rst_n]
     set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
-    set_input_delay {*}$reg_edge -max $reg_test_budget [get_ports reg_rst_n]
+    set_input_delay {*}$reg_edge -max $reg_budget [get_ports reg_rst_n]
     set_input_delay {*}$reg_edge -min 0 [get_ports reg_rst_n]
 }
