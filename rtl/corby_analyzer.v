@@ -261,12 +261,14 @@ module corby_analyzer #(
     end
   end
 
-  // New columns in bit order, without those that the record ahead already added
-  logic [2:0][5:0] append_pos;
+  // New columns in bit order, without those that the record ahead already added. Entry 3 is never written
+  // and only keeps the slot select in range.
+  logic [3:0][5:0] append_pos;
 
   assign append_pos[0] = new_cols[0] ? cmp_pos[5:0] : new_cols[1] ? cmp_pos[11:6] : cmp_pos[17:12];
   assign append_pos[1] = (new_cols[0] && new_cols[1]) ? cmp_pos[11:6] : cmp_pos[17:12];
   assign append_pos[2] = cmp_pos[17:12];
+  assign append_pos[3] = cmp_pos[17:12];
 
   // DECISION: SUBSET
   logic [5:0] subset;
