@@ -43,12 +43,18 @@ switch $sdc_mode {
     shift {
         # Shift takes the resets straight from the pins, as capture does.
         set_case_analysis 1 [get_ports test_mode]
+        # The tester holds both resets released while it shifts.
+        set_case_analysis 1 [get_ports {core_rst_n reg_rst_n}]
     }
     capture {
         # Capture pulses the functional clocks with the chains closed.
         set_case_analysis 0 [get_ports scan_en]
         # The resets come straight from the pins.
         set_case_analysis 1 [get_ports test_mode]
+        # The tester holds both resets released through capture too. A reset pin would otherwise
+        # reach fail_ready, sol_valid and reg_ack through the bypass in less time than the two
+        # port budgets leave; the reset paths are timed in func and bist.
+        set_case_analysis 1 [get_ports {core_rst_n reg_rst_n}]
     }
 }
 

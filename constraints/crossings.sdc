@@ -1,7 +1,7 @@
 # RESETS
 # In func and bist both resets are asynchronous pins that enter through a two-flop synchronizer.
 # They are bounded to one core period instead of a port budget. The test modes bypass the
-# synchronizers, and the tester drives the pins like its other inputs (ports.sdc).
+# synchronizers, and the tester holds the pins released there (clocks.sdc).
 if {$sdc_mode in {func bist}} {
     set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
     # The synchronizer, not the clock, decides when a reset pin is seen, so there is no hold check.

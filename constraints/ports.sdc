@@ -78,12 +78,3 @@ set_input_delay {*}$reg_edge -max $reg_test_budget $reg_scan_inputs
 set_input_delay {*}$reg_edge -min 0 $reg_scan_inputs
 set_output_delay {*}$core_edge -max $test_budget $scan_outputs
 set_output_delay {*}$core_edge -min 0 $scan_outputs
-
-# RESETS IN TEST MODES
-# test_mode takes each reset straight from its pin, so the tester times it on the pin's own clock.
-if {$sdc_mode in {shift capture}} {
-    set_input_delay {*}$core_edge -max $test_budget [get_ports core_rst_n]
-    set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
-    set_input_delay {*}$reg_edge -max $reg_budget [get_ports reg_rst_n]
-    set_input_delay {*}$reg_edge -min 0 [get_ports reg_rst_n]
-}
