@@ -77,14 +77,15 @@ proc centre_of {inst} {
     list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Setup and hold repair in every mode. Each mode's constraints are read over the last one's, and
-# each mode in this order holds every case value of the one before, so none is left behind.
-proc repair_modes {setup_margin hold_margin} {
-    foreach mode {shift capture bist func} {
+# Setup and hold repair in func, then in bist, whose constraints differ only in the collar select's
+# case value, so one can be read over the other. The session ends in func.
+proc repair_main_modes {setup_margin hold_margin} {
+    foreach mode {func bist} {
         read_constraints $mode
         repair_timing -setup -setup_margin $setup_margin
         repair_timing -hold -hold_margin $hold_margin
     }
+    read_constraints func
 }
 
 # Extracted parasitics are written out and read back, because the timer then takes the loads and

@@ -85,7 +85,7 @@ report_clock_latency
 
 # TIMING REPAIR
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_modes $cts_setup_margin $hold_margin
+repair_main_modes $cts_setup_margin $hold_margin
 report_vt_share
 
 # LEGAL PLACEMENT

@@ -19,6 +19,21 @@ foreach port {scan_en test_mode} {
     insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_port -net_name ${port}_port \
         -location [list [microns $x] [microns $y]]
 }
+
+# Later repairs would size or take out the port buffers, and sign-off wants a buffer at each port.
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend port_buffers [$inst getName]
+        }
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "PORTS [llength $port_buffers] port buffers kept"
 repair_design
 
 # LEGAL PLACEMENT

@@ -27,13 +27,14 @@ endef
 
 $(eval $(call content_stamp,$(SYNTH_DIR)/inputs.stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
 
-# flow_stage NAME, SCRIPT, INPUT: the stage's database follows the stamp of its script, the shared
-# settings and constraints, and the input netlist or database. Each run keeps to the same cores.
+# flow_stage NAME, SCRIPT, INPUT, FLAGS: the stage's database follows the stamp of its script, the
+# shared settings and constraints, the input netlist or database and its own flags. Each run keeps
+# to the same cores.
 define flow_stage
-$(eval $(call content_stamp,$(STAMP_DIR)/$(1).stamp,flow/$(2).tcl $(FLOW_COMMON) $(3),$(FLOW_SETTINGS)))
+$(eval $(call content_stamp,$(STAMP_DIR)/$(1).stamp,flow/$(2).tcl $(FLOW_COMMON) $(3),$(FLOW_SETTINGS) $(4)))
 $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).stamp
 	@mkdir -p $(FLOW_DIR)
-	env $(FLOW_ENV) /usr/bin/time -f "%e s %M kB" -o $(FLOW_DIR)/$(1).time \
+	env $(FLOW_ENV) $(4) /usr/bin/time -f "%e s %M kB" -o $(FLOW_DIR)/$(1).time \
 	    taskset -c $(PIN_CPUS) $(PNR_RUN) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
 
@@ -49,9 +50,12 @@ $(eval $(call flow_stage,9_detail_place,detail_place,$(FLOW_DIR)/8_scan_stitch.o
 
 $(eval $(call flow_stage,10_place_repair,place_repair,$(FLOW_DIR)/9_detail_place.odb))
 $(eval $(call flow_stage,11_cts,cts,$(FLOW_DIR)/10_place_repair.odb))
-$(eval $(call flow_stage,12_global_route,global_route,$(FLOW_DIR)/11_cts.odb))
+$(eval $(call flow_stage,11_capture,test_repair,$(FLOW_DIR)/11_cts.odb,MODE=capture INPUT=11_cts))
+$(eval $(call flow_stage,11_shift,test_repair,$(FLOW_DIR)/11_capture.odb,MODE=shift INPUT=11_capture))
+$(eval $(call flow_stage,12_global_route,global_route,$(FLOW_DIR)/11_shift.odb))
 $(eval $(call flow_stage,13_route,route,$(FLOW_DIR)/12_global_route.odb))
 $(LAYOUT_DIR)/final.def: $(FLOW_DIR)/13_route.odb
+	@test -f $@
 
 # STAGE TIMING
 # stage_timing REPORT, MODE, STAGE, WIRES, FLAGS: one session a mode, since each mode's constraints
@@ -66,7 +70,7 @@ endef
 
 $(foreach mode,func bist,$(eval $(call stage_timing,place_timing_$(mode)_before,$(mode),9_detail_place,placement)))
 $(foreach mode,func bist,$(eval $(call stage_timing,place_timing_$(mode),$(mode),10_place_repair,placement)))
-$(foreach mode,func bist,$(eval $(call stage_timing,cts_timing_$(mode),$(mode),11_cts,placement,CLOCK_TREE=1)))
+$(foreach mode,func bist,$(eval $(call stage_timing,cts_timing_$(mode),$(mode),11_shift,placement,CLOCK_TREE=1)))
 $(foreach mode,func bist,$(eval $(call stage_timing,grt_timing_$(mode),$(mode),12_global_route,global_routing,CLOCK_TREE=1)))
 $(foreach mode,func bist,$(eval $(call stage_timing,route_timing_$(mode),$(mode),13_route,extracted,CLOCK_TREE=1)))
 
@@ -80,14 +84,14 @@ $(FLOW_DIR)/clocks_$(1)_$(2).rpt: $(STAMP_DIR)/clocks_$(1)_$(2).stamp
 	@grep "^registers\|^CLOCKS" $$@
 endef
 
-$(foreach corner,slow fast,$(eval $(call clock_report,11_cts,$(corner))))
+$(foreach corner,slow fast,$(eval $(call clock_report,11_shift,$(corner))))
 $(foreach corner,slow fast,$(eval $(call clock_report,13_route,$(corner),EXTRACTED=1)))
 
 .PHONY: floorplan place place-timing cts global-route route early floorplan-check floorplan-check-test layout-picture
 floorplan: $(FLOW_DIR)/5_power.odb
 place: $(FLOW_DIR)/10_place_repair.odb place-timing
-cts: $(FLOW_DIR)/11_cts.odb $(FLOW_DIR)/cts_timing_func.rpt $(FLOW_DIR)/cts_timing_bist.rpt \
-    $(FLOW_DIR)/clocks_11_cts_slow.rpt $(FLOW_DIR)/clocks_11_cts_fast.rpt
+cts: $(FLOW_DIR)/11_shift.odb $(FLOW_DIR)/cts_timing_func.rpt $(FLOW_DIR)/cts_timing_bist.rpt \
+    $(FLOW_DIR)/clocks_11_shift_slow.rpt $(FLOW_DIR)/clocks_11_shift_fast.rpt
 global-route: $(FLOW_DIR)/12_global_route.odb $(FLOW_DIR)/grt_timing_func.rpt $(FLOW_DIR)/grt_timing_bist.rpt
 route: $(LAYOUT_DIR)/final.def $(FLOW_DIR)/route_timing_func.rpt $(FLOW_DIR)/route_timing_bist.rpt \
     $(FLOW_DIR)/clocks_13_route_slow.rpt $(FLOW_DIR)/clocks_13_route_fast.rpt

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/common.tcl
 
 set ::clock_tree_built 1
-open_stage 11_cts {slow fast}
+open_stage 11_shift {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
 
@@ -16,11 +16,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
-# Repairs in every mode, as after the tree, with the port budgets taken again on the routes; the
-# routes of every changed net are redone.
+# Repairs in func and bist, as after the tree; the routes of every changed net are redone. The
+# test modes were repaired after the tree and are left to sign-off here.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_modes 0 $route_hold_margin
+repair_main_modes 0 $route_hold_margin
 detailed_placement
 global_route -end_incremental
 report_vt_share

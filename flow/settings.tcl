@@ -46,7 +46,7 @@ set tap_distance 25
 
 # PLACEMENT
 set place_density 0.62
-set slew_margin 10               ;# percent of each limit
+set slew_margin 20               ;# percent of each limit
 set cap_margin 10
 set place_setup_margin 20        ;# ps, for the wires and skew to come
 
@@ -65,7 +65,7 @@ set clock_report_macro 30        ;# ps between an SRAM clock pin and its capture
 # ROUTING
 set route_adjustment 0.25        ;# share of each layer's tracks held back at global route
 set route_time_limit 2400        ;# s of detailed routing before the router gives up
-set route_hold_margin 30         ;# ps, the estimates put port registers' clocks up to 25 ps off
+set route_hold_margin 20         ;# ps, global-route estimates read FF hold about 8 ps high
 set fill_cells {}                ;# each threshold, so that fill can match the implant beside it
 foreach vt {R L SL} {
     foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
