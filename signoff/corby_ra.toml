@@ -46,3 +46,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode takes each reset straight from its pin, and the tester times it on that pin's clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+reason = "each reset is synchronized on assertion and on release in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.req_level", "u_reg_file.ack_level"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.req_we", "u_reg_if.req_addr", "u_reg_if.req_wdata"]
+reason = "held by the reg_clk side while the request level is high, and read by the core only after the synchronized level rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.rdata"]
+reason = "held by the core while the acknowledge level is high, and copied by the reg_clk side only after the synchronized level rises"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch between the reg_clk flops at the head of chain 0 and the core_clk flops behind them"
