@@ -10,7 +10,7 @@ include flow/flow.mk
 include checks/scan_shift.mk
 include checks/xprop.mk
 
-.PHONY: all help model cases check-cases bench bench-signoff mutants ci ci-steps signoff views clean
+.PHONY: all help model cases check-cases bench mutants ci signoff clean ir-sources
 
 all: views
 
@@ -57,3 +57,8 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff
+
+# IR FEED POINTS
+# The sign-off IR analysis feeds each rail where the top's M8 straps would cross the M7 straps.
+ir-sources: $(LAYOUT_DIR)/final.def
+	python3 flow/ir_sources.py $(LAYOUT_DIR)/final.def signoff/corby_ra.sources.toml

@@ -1,4 +1,4 @@
-include = "signoff/corby_ra.limits.toml"
+include = ["signoff/corby_ra.limits.toml", "signoff/corby_ra.sources.toml"]
 design = "design.json"
 
 [files]
