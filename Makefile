@@ -62,3 +62,12 @@ clean:
 # The sign-off IR analysis feeds each rail where the top's M8 straps would cross the M7 straps.
 ir-sources: $(LAYOUT_DIR)/final.def
 	python3 flow/ir_sources.py $(LAYOUT_DIR)/final.def signoff/corby_ra.sources.toml
+
+# OWN TARGET CHECKS
+# Placed cells and the SLVT share of the routed layout; the test input must fail both.
+targets-check: $(LAYOUT_DIR)/final.def
+	python3 checks/targets_check.py $(LAYOUT_DIR)/final.def
+
+targets-check-test:
+	! python3 checks/targets_check.py tests/cases/targets_bad.def
+	@echo "1 passed, 0 failed"
