@@ -10,7 +10,7 @@ include flow/flow.mk
 include checks/scan_shift.mk
 include checks/xprop.mk
 
-.PHONY: all help model cases check-cases bench mutants ci signoff clean ir-sources
+.PHONY: all help model cases check-cases bench mutants ci signoff signoff-run clean ir-sources targets-check targets-check-test
 
 all: views
 
@@ -71,3 +71,22 @@ targets-check: $(LAYOUT_DIR)/final.def
 targets-check-test:
 	! python3 checks/targets_check.py tests/cases/targets_bad.def
 	@echo "1 passed, 0 failed"
+
+# SIGN-OFF
+# Every stage from a clean checkout to GDS and the views, the whole sign-off, then the project's own checks.
+# Each step runs even when one before it fails, and the last line counts them.
+SIGNOFF_STEPS := route gds views ir-sources signoff-run equiv scan-shift xprop floorplan-check targets-check
+
+signoff:
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-run:
+	$(SIGNOFF)
