@@ -57,10 +57,10 @@ foreach iterm $macro_clock_pins {
     if {$parent eq "NULL" || $parent eq ""} {
         error "the clock of [$best getName] has no buffer to branch from"
     }
-    set name "clock_tap_${bank}_${collar}"
+    set name "clock_tap_${bank}_${collar}_$pin_name"
     set buffer [odb::dbInst_create $block $macro_buffer $name]
     [$buffer findITerm A] connect [$parent getNet]
-    set net [odb::dbNet_create $block "${name}_$pin_name"]
+    set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $iterm connect $net
