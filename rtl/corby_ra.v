@@ -1,6 +1,6 @@
 // Redundancy analyzer of one DUT site, with its fail-list banks, memory BIST and register port.
 module corby_ra #(
-  parameter int ANALYZERS = 13
+  parameter int ANALYZERS = 11
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
