@@ -28,7 +28,7 @@ clocks                 ``core_clk`` 850 MHz (1.176 ns), ``reg_clk`` 200 MHz and 
 resets                 ``core_rst_n``, ``reg_rst_n``, active low
 modes                  ``func`` (main), ``bist``, ``shift``, ``capture``
 port prefixes          ``fail_``, ``sol_``, ``reg_``, ``scan_``, and ``test_mode``
-sizing parameter       ``ANALYZERS``, legal 10 to 20, set by the trial synthesis
+sizing parameter       ``ANALYZERS``, legal 10 to 20, set to 11 at RTL freeze
 =====================  =====================================================================================
 
 DUT geometry
@@ -537,14 +537,18 @@ Sizing parameter
 ----------------
 
 ``ANALYZERS`` sets the number of analyzers and moves the size more than anything else. We planned 20, one for every
-order, and 10 to 19 are accepted at the cost of a second round. The trial synthesis sets it.
+order, and 10 to 19 are accepted at the cost of a second round. After the analyzer compare was reduced to three bit
+positions an analyzer costs about 1,000 cells, and the layout repairs add about 15% to the synthesized count. Routed
+layouts gave 49,050 placed cells at 10 analyzers, 49,993 at 11 and 53,733 at 13 (runs ``r05`` and ``r06``), so we set
+11, the nearest to the planned 50,000. The RTL is frozen at that commit, and a later change needs a reason from a
+report, a review or a failing test.
 
 =====================================  ==============================
 item                                   value
 =====================================  ==============================
-``ANALYZERS``                          to be set by the trial
-rounds                                 to be set by the trial
-RTL-freeze commit                      to be set by the trial
+``ANALYZERS``                          11
+rounds                                 2
+RTL-freeze commit                      7d3d7e1
 =====================================  ==============================
 
 Figures to be measured
@@ -556,7 +560,6 @@ still open.
 =========================================  ==============================================
 figure                                     from
 =========================================  ==============================================
-``ANALYZERS`` and the RTL-freeze commit     trial synthesis, fixed at RTL freeze
 final cell area, box side, utilization     synthesis and floorplan at RTL freeze
 worst region time (``region_cycles``)       workload run of the testbench
 BIST time (``bist_cycles``)                 bist run of the testbench
