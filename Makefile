@@ -38,7 +38,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when one before it fails, and the last line counts them.
