@@ -13,6 +13,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
 estimate_parasitics -placement
 
+# ELECTRICAL REPAIR
+# The collar select from u_mbist is constant in func and bist, so only here is its fan-out
+# seen switching and buffered for slew.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
 # TIMING REPAIR
 report_worst_slack -max
 report_worst_slack -min
