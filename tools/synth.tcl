@@ -53,6 +53,9 @@ link_design corby_ra
 # Instantiated clock gates stay, including any that a parameter leaves always enabled.
 set_dont_touch [get_cells -hierarchical -quiet *u_icg*]
 
+# The reset bypass muxes are kit cells kept as written, so that no consensus term passes the raw reset.
+set_dont_touch [get_cells -hierarchical -quiet *u_bypass*]
+
 # CONSTRAINTS
 # The functional mode sets the clocks for mapping.
 read_sdc -read_dir constraints -read_dir /opt/signoff constraints/func.sdc
