@@ -49,12 +49,6 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 
 # CROSSINGS
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode takes each reset straight from its pin, and the tester times it on that pin's clock"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 reason = "each reset is synchronized on assertion and on release in its own domain"
@@ -79,3 +73,8 @@ reason = "held by the core while the acknowledge level is high, and copied by th
 what = "latch"
 names = ["scan_lockup"]
 reason = "lockup latch between the reg_clk flops at the head of chain 0 and the core_clk flops behind them"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "CONTROL bit 0 is the only writable register bit, so the other write data bits have no register behind them"
