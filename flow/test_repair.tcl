@@ -21,7 +21,11 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # TIMING REPAIR
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -setup_margin $cts_setup_margin
+# Against shift's 10 ns clock, setup repair would size every cell down for area and undo the
+# functional repair, so shift gets hold repair alone.
+if {$mode ne "shift"} {
+    repair_timing -setup -setup_margin $cts_setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 report_vt_share
 
