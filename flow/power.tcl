@@ -29,7 +29,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # The SRAM supply pins are M4 bars across the macro. M5 straps cross them and meet the core M6.
 # Its halo stays small, because the core straps must still reach the rails that end at the row cut.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} -halo 0.5
-add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing 0.072 -pitch [expr {$m5_pitch / 2}] -offset 0.6
+add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing 0.072 -pitch [expr {$m5_pitch / 4}] -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

@@ -39,7 +39,7 @@ set rail_pitch 0.54
 set m5_width 0.12
 set m5_pitch 5.4
 set m6_width 0.288
-set m6_pitch 5.4
+set m6_pitch 2.7
 set m7_width 0.544
 set m7_pitch 10.8
 set tap_distance 25
