@@ -15,7 +15,7 @@ r03   9a8d5b2           10          placement     +19.2       0          n/a    
 r04   7796b8a           10          routed        +157.9      0          +24.7      0         0            see record
 r05   f70f072           13 to 16    clock tree    see record  n/a        n/a        n/a       n/a          see record
 r06   7c87388           10, 11, 13  routed        +111.9      0          +14.8      n/a       n/a          see record
-r07   7d3d7e1           11          sign-off      +77.6       0          +11.5      15 edges  0            8,627 cells
+r07   7d3d7e1           11          sign-off      +77.6       0          +11.5      n/a       0            8,627
 ====  ================  ==========  ============  ==========  =========  =========  ========  ===========  ===============
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_capture_depth.rst``,
