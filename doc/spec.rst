@@ -478,11 +478,14 @@ The macro figures are the stated ones with every macro active, which only BIST d
 a time. The logic figure is our budget until the workload run's power figure replaces it. Spread over the L the load
 averages about 5 uA/um2, and over a 256-word macro about 9 uA/um2.
 
-The grid has M7 straps 0.544 um wide every 10.8 um, M6 and M5 straps every 5.4 um, and M1 and M2 rails on every row.
+The grid has M7 straps 0.544 um wide every 10.8 um, M6 straps every 2.7 um, M5 straps every 5.4 um (every 1.35 um
+over the macros), and M1 and M2 rails on every row.
 We assume that the top's M8 straps cross our M7 straps every 20 um and feed them at each crossing. With the kit's M7
 wire resistance of about 0.4 ohm a square (0.74 ohm/um at that width) and 9 uA/um2, a strap carries about 97 uA for
 each um of its length and drops j r L^2 / 8, about 3.6 mV, midway between two feeds. That leaves about 15 mV for M6,
-M5, the rails and the vias. These are estimates until the IR run measures the drop. The assumption is passed to the
+M5, the rails and the vias. The first sign-off run (``r07``) measured 3.33% at the 64x28 macros, which a single M6
+pair crossed, so the M6 pitch was halved and the macro M5 straps made four times denser. The drop in the sign-off
+run named in the README replaces these estimates. The assumption is passed to the
 chip integrator with the hand-off, and the IR analysis feeds the rails at those points. The drop in the top's own M8
 and M9 adds to ours and comes out of the chip's budget, not this one.
 
