@@ -6,6 +6,8 @@ XPROP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 XPROP_MACROS = tb/macros/corby_fault_pkg.sv $(wildcard tb/macros/fake*.v)
 XPROP_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 XPROP_CELLS = $(wildcard $(XPROP_CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
+# The RTL instantiates the clock gate (SEQ) and the reset bypass (AO) cells of the kit.
+XPROP_RTL_CELLS = $(XPROP_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(XPROP_CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v
 
 # $(1) folder, $(2) design files. Leaves the exit code in $(1)/xprop.exit.
 define xprop_run
@@ -39,7 +41,7 @@ xprop:
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 xprop-rtl:
-	$(call xprop_run,$(XPROP_DIR)/rtl,$(XPROP_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(XPROP_RTL))
+	$(call xprop_run,$(XPROP_DIR)/rtl,$(XPROP_RTL_CELLS) $(XPROP_RTL))
 
 xprop-synth: $(NETLIST) $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
 	$(call xprop_run,$(XPROP_DIR)/synth,$(XPROP_CELLS) $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v $(NETLIST))
@@ -70,4 +72,4 @@ xprop-test: $(XPROP_CASES)
 
 .PHONY: xprop-case
 xprop-case:
-	$(call xprop_run,$(XPROP_DIR)/test/$(CASE),$(XPROP_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CASE_FILES))
+	$(call xprop_run,$(XPROP_DIR)/test/$(CASE),$(XPROP_RTL_CELLS) $(CASE_FILES))
