@@ -23,6 +23,7 @@ $(EQUIV_DIR)/ref/ref.v: design.json $(EQUIV_RTL)
 	@mkdir -p $(@D)
 	$(SYNTH) ref --top corby_ra --remove-port scan_out \
 	    --lib $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	    --lib $(EQUIV_LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
 	    $(foreach macro,$(EQUIV_MACROS),--lib $(EQUIV_LIB_DIR)/$(macro).lib) \
 	    --findings $(@D)/findings.txt -o $@ $(EQUIV_RTL) > $(@D)/ref.log 2>&1 \
 	    || { tail -20 $(@D)/ref.log; exit 1; }
