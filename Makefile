@@ -90,3 +90,9 @@ signoff:
 
 signoff-run:
 	$(SIGNOFF)
+
+# README PICTURE
+# A small copy of the routed layout for the README and runs/.
+readme-picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	env $(FLOW_ENV) PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE=runs/corby_ra_layout.png PICTURE_KIND=routed PICTURE_RESOLUTION=0.5 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(LAYOUT_DIR)/readme_picture.log 2>&1

@@ -22,4 +22,6 @@ if {$env(PICTURE_KIND) eq "placed"} {
         lappend options -display_option [list "Nets/$nets" false]
     }
 }
-save_image -resolution 0.25 {*}$options $env(PICTURE)
+# Microns a pixel; the README's small picture uses a coarser one.
+set resolution [expr {[info exists env(PICTURE_RESOLUTION)] ? $env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$options $env(PICTURE)
