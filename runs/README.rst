@@ -16,7 +16,8 @@ r04   7796b8a           10          routed        +157.9      0          +24.7  
 r05   f70f072           13 to 16    clock tree    see record  n/a        n/a        n/a       n/a          see record
 r06   7c87388           10, 11, 13  routed        +111.9      0          +14.8      n/a       n/a          see record
 r07   7d3d7e1           11          sign-off      +77.6       0          +11.5      n/a       0            8,627
+r08   74eccdc           11          sign-off      +141.5      0          +5.4       n/a       0            8,794
 ====  ================  ==========  ============  ==========  =========  =========  ========  ===========  ===============
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_capture_depth.rst``,
-``r04_first_route.rst``, ``r05_sizing.rst``, ``r06_final_sizing.rst``, ``r07_first_signoff.rst``.
+``r04_first_route.rst``, ``r05_sizing.rst``, ``r06_final_sizing.rst``, ``r07_first_signoff.rst``, ``r08_signoff_pass.rst``.
