@@ -82,12 +82,12 @@ Clocks
 ============  ==========  =====================================================  ===============================
 clock         frequency   use                                                    insertion delay at SS
 ============  ==========  =====================================================  ===============================
-``core_clk``  850 MHz     every register but the register front end, all macros  240 to 271 ps (first tree)
-``reg_clk``   200 MHz     the register front end (``corby_reg_if``) only         about 104 ps (first tree)
+``core_clk``  850 MHz     every register but the register front end, all macros  226 ps (mean at the registers)
+``reg_clk``   200 MHz     the register front end (``corby_reg_if``) only         84 ps (mean at the registers)
 ============  ==========  =====================================================  ===============================
 
-The delays are those of the first clock tree on the placed block, with 30.5 ps of skew over all ``core_clk`` flops.
-The figures of the routed block are still to be measured and replace them. The two clocks are asynchronous to each
+The delays are the routed block's mean clock arrivals at SS from the sign-off run ``r08`` (130 ps and 46 ps at FF),
+with 25.7 ps of skew over the registers and 18.8 ps at the port registers. The two clocks are asynchronous to each
 other, and the block synchronizes every crossing itself. In shift mode both clocks come from the tester at 100 MHz, in
 phase. The port budgets below count from the mean arrival of the clock at the port registers, so the top must balance
 its own tree to these insertion delays.
