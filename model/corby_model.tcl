@@ -9,7 +9,7 @@ namespace eval corby {
     array set region {}
 }
 
-# HELPERS
+# SHARED PROCEDURES
 
 proc corby::popcount {value} {
     set count 0

@@ -21,4 +21,4 @@ commit      WNS (ps)    TNS (ps)   failing endpoints
 
 The whole block was at +19.2 ps at detailed placement in the last run. The function was held by a cycle-by-cycle
 comparison of the old and new capture on all case files and about 70,000 generated records a seed (three seeds),
-and by all testbench runs. eqcheck was not run on this change alone.
+and by all testbench runs. The equivalence check was not run on this change alone.

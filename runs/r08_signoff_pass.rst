@@ -37,5 +37,5 @@ The project's own checks then ran in the same worktree: scan shift (12 chains of
 correctly), floorplan check, target check (51,131 placed cells, 1.1% SLVT) passed. The equivalence check and the
 RTL X check failed at first, because neither read a model of the kit cell that the reset bypass now instantiates.
 Both make fragments were mended (commits after 74eccdc) and then passed on this same layout: equivalence of the
-synthesized and of the placed, scan-inserted netlist against the RTL (eqcheck, exit 0 for both), and no unknown
+synthesized and of the placed, scan-inserted netlist against the RTL (both proved), and no unknown
 control output after reset in RTL and netlist.
