@@ -39,3 +39,15 @@ RTL X check failed at first, because neither read a model of the kit cell that t
 Both make fragments were mended (commits after 74eccdc) and then passed on this same layout: equivalence of the
 synthesized and of the placed, scan-inserted netlist against the RTL (both proved), and no unknown
 control output after reset in RTL and netlist.
+
+Clock report of the routed layout (``checks/clock_report.tcl``, SS, extracted wires), registers and SRAM clock pins::
+
+    registers core_clk  12896 pins  insertion  235.6  242.3  262.4 ps  skew  26.8 ps
+    registers reg_clk      60 pins  insertion   89.8   91.1   91.9 ps  skew   2.2 ps
+    macro_pin                                       arrival    flops   offset
+    u_bank0.u_map.g_sram.g_map.u_sram.u_macro/clk     264.7    256.1     +8.6
+    u_bank1.u_rf.g_rf.u_rf.u_macro/rclk               270.6    244.2    +26.4
+    u_bank2.u_map.g_sram.g_map.u_sram.u_macro/clk     256.1    248.4     +7.7
+
+Every SRAM clock pin arrives 7 to 27 ps after the capture flops of its own collar, since each has a tap buffer
+branched beside that leaf.
