@@ -49,5 +49,5 @@ Clock report of the routed layout (``checks/clock_report.tcl``, SS, extracted wi
     u_bank1.u_rf.g_rf.u_rf.u_macro/rclk               270.6    244.2    +26.4
     u_bank2.u_map.g_sram.g_map.u_sram.u_macro/clk     256.1    248.4     +7.7
 
-Every SRAM clock pin arrives 7 to 27 ps after the capture flops of its own collar, since each has a tap buffer
+Every SRAM clock pin arrives 4 to 27 ps after the capture flops of its own collar, since each has a tap buffer
 branched beside that leaf.
