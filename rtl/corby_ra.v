@@ -28,7 +28,6 @@ module corby_ra #(
   input  logic        test_mode
 );
 
-  localparam int ROUNDS = (20 + ANALYZERS - 1) / ANALYZERS;
   localparam int LEG0 = ANALYZERS / 2;
 
   // RESETS
@@ -231,7 +230,6 @@ module corby_ra #(
 
   // CAPTURE
   logic         alloc_ok;
-  logic [1:0]   alloc_bank;
   logic         alloc;
   logic         close;
   logic [118:0] close_meta;
@@ -308,7 +306,7 @@ module corby_ra #(
     .rst           (core_reset),
     .bist_mode     (bist_mode),
     .alloc_ok      (alloc_ok),
-    .alloc_bank    (alloc_bank),
+    .alloc_bank    (),
     .alloc         (alloc),
     .close         (close),
     .close_meta    (close_meta),
