@@ -38,8 +38,8 @@ Closed: the specification, the reference model and its cases, the full RTL, the 
 modes, the flow from synthesis to GDS and the hand-off views, and the whole sign-off (`SIGNOFF PASS` in `r08`). The
 project's own checks pass on that layout: scan shift through all 12 chains, no unknown control output after reset,
 equivalence of the synthesized and of the placed, scan-inserted netlist with the RTL, the floorplan check and the
-placed-cell and SLVT check. Flat timing across a hierarchy does not apply, since the block is one flat level. The RTL is frozen at 7d3d7e1; the one change since (55bf20a, the reset bypass as a kit
-cell) was asked for by the sign-off crossings report.
+placed-cell and SLVT check. Flat timing across a hierarchy does not apply, since the block is one flat level. The RTL is frozen at 7d3d7e1. Since then 55bf20a made the reset bypass a kit cell, as the sign-off crossings
+report asked, and 7f89de4 removed an unused localparam and wire of the top level without changing its logic.
 
 Open or weak:
 
