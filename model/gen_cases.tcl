@@ -314,6 +314,21 @@ proc order_region {order ahead} {
 
 # DIRECTED
 
+# Six-spare regions behind a region with faulty spares
+proc six_spares_after_faulty_spares {first last} {
+    for {set n $first} {$n < $last} {incr n} {
+        case six_spares_after_faulty_spares_$n
+        region
+        foreach row {910 911 912} {
+            must_row [expr {$row + 10 * $n}] $n
+        }
+        must_column 14 [expr {20 + $n}] {1 2 3 4}
+        must_column 14 [expr {30 + $n}] {1 2 3 4}
+        must_column 15 [expr {40 + $n}] {1 2 3 4}
+        finish
+    }
+}
+
 proc directed {} {
     set searched [search_orders 3000]
     set order_regions {}
@@ -865,17 +880,7 @@ proc directed {} {
     }
     must_row 900 1
     finish
-    for {set n 0} {$n < 4} {incr n} {
-        case six_spares_after_faulty_spares_$n
-        region
-        foreach row {910 911 912} {
-            must_row [expr {$row + 10 * $n}] $n
-        }
-        must_column 14 [expr {20 + $n}] {1 2 3 4}
-        must_column 14 [expr {30 + $n}] {1 2 3 4}
-        must_column 15 [expr {40 + $n}] {1 2 3 4}
-        finish
-    }
+    six_spares_after_faulty_spares 0 4
 
     case usable_spare_faults_then_six_spares
     region
@@ -889,17 +894,7 @@ proc directed {} {
     }
     must_row 920 1
     finish
-    for {set n 4} {$n < 8} {incr n} {
-        case six_spares_after_faulty_spares_$n
-        region
-        foreach row {910 911 912} {
-            must_row [expr {$row + 10 * $n}] $n
-        }
-        must_column 14 [expr {20 + $n}] {1 2 3 4}
-        must_column 14 [expr {30 + $n}] {1 2 3 4}
-        must_column 15 [expr {40 + $n}] {1 2 3 4}
-        finish
-    }
+    six_spares_after_faulty_spares 4 8
 
     file_end
 }
