@@ -40,13 +40,11 @@ bench:
 mutants:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
 
-# CONTINUOUS INTEGRATION
+# STEP RUNNER
 # Each step runs even when one before it fails, and the last line counts them.
-CI_STEPS := model mutants synth place equiv early floorplan-check floorplan-check-test
-
-ci:
+define run_steps
 	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
+	for step in $(1); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
@@ -54,6 +52,13 @@ ci:
 	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+# CONTINUOUS INTEGRATION
+CI_STEPS := model mutants synth place equiv early floorplan-check floorplan-check-test
+
+ci:
+	$(call run_steps,$(CI_STEPS))
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff
@@ -74,19 +79,10 @@ targets-check-test:
 
 # SIGN-OFF
 # Every stage from a clean checkout to GDS and the views, the whole sign-off, then the project's own checks.
-# Each step runs even when one before it fails, and the last line counts them.
 SIGNOFF_STEPS := route gds views ir-sources signoff-run equiv scan-shift xprop floorplan-check targets-check
 
 signoff:
-	@passed=0; failed=0; failures=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	$(call run_steps,$(SIGNOFF_STEPS))
 
 signoff-run:
 	$(SIGNOFF)
