@@ -7,6 +7,7 @@ export ANALYZERS
 include tools/tools.mk
 include tools/equiv.mk
 include flow/flow.mk
+include flow/views.mk
 include checks/scan_shift.mk
 include checks/xprop.mk
 
