@@ -9,6 +9,7 @@ include tools/equiv.mk
 include flow/flow.mk
 include flow/views.mk
 include checks/scan_shift.mk
+include checks/bist_record.mk
 include checks/xprop.mk
 
 .PHONY: all help model cases check-cases bench mutants ci signoff signoff-run clean ir-sources targets-check targets-check-test
