@@ -4,8 +4,8 @@ corby-ra design review
 The plan was reviewed before any design work by readers who had only the requirements and the plan. They worked
 concrete cases through it and recomputed its budgets, and each finding below was shown with its failing case. The plan
 was fixed for all ten. A second review of the fixed plan found four more cases (S1 to S4). The fix of S1 changed the
-architecture of the analysis, and we checked it against the reference model and an exhaustive optimum, as given at the
-end.
+architecture of the analysis, and we checked it against the reference model and an exhaustive optimum, as given below.
+The changed architecture was then reviewed in the same way, and its result is the last section.
 
 The bench runs named below are the plusargs of the testbench (``+test=directed``, ``random``, ``workload``, ``bist``,
 ``stall``, ``core_reset``, ``reg_reset`` and ``regport``). Directed cases are in ``tests/cases/directed.txt`` under the
@@ -168,3 +168,144 @@ No region gave the model more spares than the optimum, and none was reported unr
 Every repaired solution of the model was also checked cell by cell against the raw fails. The check ran on the model
 only. The RTL is held to the model by the testbench, which compares every solution of the directed, random and
 workload cases with the model's.
+
+Review of the changed architecture
+----------------------------------
+
+A review of the changed architecture (S1 to S4), made from the requirements, the specification and the interface
+notes alone, worked the five cases W1 to W5 through it. It found one fault (F1) and five points that the documents
+left unclear (U1 to U5). We read each of them against the RTL. The five cases pass as worked, so the design was left
+alone. F1 is closed by a rule in the interface notes, and U1 to U5 by clearer text in the specification and the
+interface notes, which now state what the RTL does. Entries marked "proposed" are checks that no run makes yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - id
+     - failing case or case worked
+     - severity
+     - fix or reason for none
+     - covered by
+   * - W1
+     - A full region through both rounds at 11 analyzers. Spare row 2 fails at column (7, 3), spare column 1 at DUT
+       row 500, and the crossing of spare row 0 and spare column 0 fails. Main fails are row 100 group 0 bits 0 to 3,
+       column (5, 17) in rows 1 to 4, (500, 2, 1) and (800, 7, 3). Order 4 ends pass 1 with rows 100 and 500 and
+       columns (5, 17) and (7, 3), and subset 30 (spare rows 1 and 2, spare columns 0 and 1) is valid at cost 4, the
+       optimum. Round 2 does not beat it, and analyzers 9 and 10 are idle there.
+     - none
+     - None needed. The case passes, and the design was left alone. The analyzer tests the counts for equality and
+       keeps only a strictly cheaper subset, and the selector keeps a round-1 winner unless round 2 is strictly
+       cheaper.
+     - proposed: directed case with the records of the failing case (mark on the first, then one spare-row word row 2
+       group 7 map bit 3, spare-column records row 500 map 0x2 and row 0 map 0x9, the main words, a region end).
+       Expected status 0, bit 2 clear, spare rows 1 and 2 on rows 100 and 500, spare columns 0 and 1 on (5, 17) and
+       (7, 3), equal to the model. A round-2 winner alone is covered by directed ``order_11_alone`` to
+       ``order_19_alone``.
+   * - W2
+     - Region A is in the round-1 subset broadcast on bank 0 when B's region end arrives on bank 1. Capture closes B
+       and queues bank 1, and the sequencer takes it after A. The worst wait from B's region end is three full
+       regions, about 2,343 cycles against 4,200.
+     - none
+     - None needed. The case passes, and the design was left alone. How long B waits is U1.
+     - run ``workload`` for back-to-back full regions and the time of a queued region. Proposed: a full workload
+       region A, then a region B whose region end moves 361 cycles after A's (8 + 46 + 1 + 256 + 18 + 32, midway
+       through A's round-1 subsets), port ready. Expected: A's solution, then B's, both equal to the model, and B's
+       hand-over within 4,200 cycles of A's.
+   * - W3
+     - A core reset falls during the fault pass or the subset broadcast. The ports stop from the third edge, banks,
+       STATUS and counters are cleared, the analysed region's solution is lost, and a pending register access is
+       served once after the reset. The rest of a cut region, without bit 89, gives a flagged solution.
+     - none
+     - None needed. The case passes, and the design was left alone.
+     - run ``core_reset`` covers the access during the reset and the record and access in the first cycle after
+       it. Its reset falls only once a solution is on the port, when the sequencer is idle (U1), so proposed: with
+       the port ready, send a workload full region and drop ``core_rst_n`` for five core periods at the first
+       falling edge at which ``dut.u_sequencer.state`` is 4 (fault pass), and in a second pass 5 (subsets). Expected:
+       ``fail_ready`` and ``sol_valid`` low from the third edge, no solution for that region, STATUS and REGIONS
+       read 0, ``fail_ready`` high in the first cycle after the reset, and the next region's model solution.
+   * - W4
+     - Region A on bank 0 stores 256 words and overflows. The bank goes to the selector without analysis and stays
+       analysing until its solution moves. Four regions later the bank is reused, and only the new stored count,
+       scl count and valid register-file entries are read.
+     - none
+     - None needed. The case passes, and the design was left alone. What is cleared at a close is U3.
+     - directed ``overflow`` (status 2) and ``overflow_then_merges_make_four_columns`` (status 1). The directed run
+       plays every case in one stream after the power-up reset, so these take banks 1 and 2, which are next used by
+       ``malformed_main_empty_map`` and ``malformed_spare_row_index``, four regions later, each compared with the
+       model.
+   * - W5
+     - Cycle budget of a full region at 11 analyzers with the 64-cycle subset broadcast: about 8 + 46 + 2 x 340 +
+       2 x 7 + 2 x 16 + 1 = 781 cycles, against 4,200 for two rounds. The six-cycle path from a list read to a
+       decision is unchanged.
+     - none
+     - None needed. The case passes, and the design was left alone.
+     - run ``workload`` (``FIGURE region_cycles`` over twelve back-to-back regions, four of them with 256 stored words
+       and nine entries in each fault list, port ready), and the RTL assertions of R5
+   * - F1
+     - Both reset pins are low from power-up, with ``sol_ready``, ``fail_valid`` (a legal record) and ``reg_req``
+       high. The synchronized resets are flops without a reset, so they are unknown until two edges have sampled the
+       pin, and so are ``fail_ready``, ``sol_valid`` and ``reg_ack``. A garbage solution or record can move, or
+       ``reg_ack`` rise with no access, while the pins hold the block in reset.
+     - medium
+     - The design keeps S2. The interface notes require each reset pin to be held low for three periods of its clock
+       with the clock running, state that the three outputs are undefined at the first two edges after power-up, and
+       require the partners to keep their handshakes idle through them. Setting the synchronizers asynchronously
+       from the pin would let a reset drop an output between edges, which S2 removed. Three periods give two clean
+       samples in any phase, and the RTL needs two edges of reset (U4).
+     - every bench run: from time zero the testbench holds ``fail_valid``, ``sol_ready`` and ``reg_req`` low until
+       both resets have taken hold, and its reset monitors check ``fail_ready``, ``sol_valid`` and ``reg_ack`` low
+       from the third edge with the pin low
+   * - U1
+     - The sequencer keeps one pair of fault lists, and the selector reads them while it forms a solution. The
+       documents did not say whether the next bank's gather waits for it.
+     - low
+     - Documents clarified. The next bank is taken only at the first edge after the solution ahead has moved, so a
+       stalled port also stalls analysis.
+     - proposed: in run ``stall``, while the first solution waits with ``sol_ready`` low and the stream has stopped,
+       expect STATUS bits 15:8 to read 0xAB (bank 0 analysing, banks 1 to 3 full) with bits 4 and 3 clear, where the
+       run now accepts any later bank that is full or analysing.
+   * - U2
+     - The documents did not say which bank the first region after a core reset takes, so STATUS 15:8 could not be
+       predicted.
+     - low
+     - Documents clarified. A core reset restarts the rotation at bank 0, and BIST leaves it where it was.
+     - proposed: in run ``core_reset``, after the five-period reset, send only the first record (bit 89 set) of the
+       next region, wait 20 core cycles and expect STATUS 15:8 to read 0x01 with bit 3 set. In run ``bist``, after
+       one region on bank 0 and a BIST run, the next region's first record gives 0x04.
+   * - U3
+     - Clearing at region open was stated for the register-file valid bits only.
+     - low
+     - Documents clarified. Capture's region state is one set of registers, cleared at every close and by core reset,
+       and the specification lists it. The macros are never cleared and are read only below the stored counts and
+       at valid entries.
+     - directed ``bank_reuse`` for the valid bits and spare-row totals, and ``list_full_without_overflow``, which
+       follows ``overflow_then_merges_make_four_columns`` and would give status 2 with a kept word count or overflow
+       flag. Proposed: regions A, B1, A, B2 back to back. A has a failing crossing of spare row 0 and spare column 0,
+       spare column 0 failing in rows 700 to 703, column (7, 7) in rows 40 to 42, must-repair columns (1, 1), (2, 2),
+       (3, 3) and (4, 4) in rows 10 to 13, and word (20, 6) bit 0, so status 1. B1 has words (20, 6) bits 0 and 1
+       and (30, 7) bit 7, expected spare rows 0 and 1 on rows 20 and 30. B2 has words (20, 6) bits 0 and 1, (10, 1)
+       bit 1 and (11, 1) bit 1, expected spare row 0 on row 20 and spare column 0 on (1, 1). Every solution must
+       equal the model's.
+   * - U4
+     - No minimum width was given for a reset pulse.
+     - low
+     - Documents clarified. Each pin is held low for three periods of its clock. The RTL needs two edges of internal
+       reset, because the stage A registers of the broadcast and the collars' BIST fail flags clear one edge behind
+       it.
+     - every core reset in the testbench lasts four periods or more. Two register-port resets are shorter than the
+       rule and check the register side beyond it: the one-period case of run ``reg_reset`` and the reset of both
+       pins in run ``regport`` (12 core periods, about 2.8 register periods). Proposed: after a
+       ``bist`` run that leaves BIST_FAIL non-zero, raise a read of BIST_FAIL and hold ``core_rst_n`` low for exactly
+       three core periods while the request crosses, expecting 0. The same check with one period must fail.
+   * - U5
+     - A region closed by a mark or a tag change had no start for its region time, and the specification (close, then
+       wait for a bank) and the interface (close and next open share a cycle) read differently.
+     - low
+     - Documents clarified. The close never waits for a bank and queues the bank at once, and the open follows in the
+       same cycle only when the next bank is free. Such a region is timed from the handshake of the record that
+       closes it, which is where the testbench starts its time.
+     - directed ``tag_change_closes_region`` and ``mark_with_same_tag`` for the solutions. Proposed: with
+       ``sol_ready`` low, send four regions, the fourth without a region end, then the fifth region's first record
+       with bit 89. After 50 cycles expect STATUS 15:8 to read 0xAB with bit 3 clear and ``fail_ready`` low, then
+       raise ``sol_ready`` and expect the five solutions in order.

@@ -97,10 +97,10 @@ Resets
 
 ``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted and released at any time, each alone or both. Each
 is synchronized inside the block on assertion and on release, so the block acts on it two edges of its own clock after
-the pin changes. A reset pin must stay low across at least two rising edges of its clock to be seen for certain, and
-the clock must run while the reset is asserted, because every reset in the block is synchronous and the clock gates
-open for it. The
-behaviour of each reset alone, at the ports and in the registers, is given in the interface notes. In test mode the
+the pin changes. A reset pin must stay low for at least three periods of its clock, with the clock running, because
+every reset in the block is synchronous and the clock gates open for it. At power-up ``fail_ready``, ``sol_valid`` and
+``reg_ack`` are undefined until two edges have sampled the pin low, so the partners keep their handshakes idle through
+that time. The behaviour of each reset alone, at the ports and in the registers, is given in the interface notes. In test mode the
 reset is taken straight from the pin.
 
 Scan

@@ -52,7 +52,7 @@ one a cycle. The buffer holds its head record for these:
   unless one of the three records just ahead has the same word (so the second and third of consecutive hits on one
   word cost nothing)
 - a few cycles for a record that closes a region, until the merge pipeline and the map RAM's write queue are empty
-  (about 6 in all for a region end, about 7 for a mark or tag change, whose close and next open share a cycle)
+  (about 6 in all for a region end, about 7 for a mark or tag change)
 - one cycle for a record that opens a region, and until a bank is free
 - the whole of BIST
 
@@ -83,7 +83,8 @@ bits     field
   spare columns 0 to 2 fail.
 - Region end. It carries no fails, and group, row and map are zero.
 
-The comparators set bit 89 on the first record of every region.
+The comparators must set bit 89 on the first record of every region. A region whose first record lacks it is flagged
+with bit 2 of its solution, so a source that never sets bit 89 gets bit 2 in every solution.
 
 Malformed records
 ~~~~~~~~~~~~~~~~~
@@ -119,8 +120,14 @@ A region is the run of records with one tag, opened by its first record and clos
 - A region that closes without a region end is analysed like any other, and its solution is not flagged for that.
 
 A record that opens a region needs a free bank. Banks are used in the fixed rotation 0, 1, 2, 3, so the free bank
-is the next one in turn. If it is not free, the record waits at the head of the intake buffer, ``fail_ready`` falls
-once the buffer is full, and the stream resumes when the bank is freed. Nothing is dropped for lack of a bank.
+is the next one in turn. A core reset restarts the rotation, so the first region after it takes bank 0. BIST leaves
+the rotation where it was. If the next bank is not free, the record waits at the head of the intake buffer,
+``fail_ready`` falls once the buffer is full, and the stream resumes when the bank is freed. Nothing is dropped for
+lack of a bank.
+
+A record that closes the open region by its mark or its tag does not wait for a bank. The region closes as soon as the
+records ahead have been merged, and its bank is queued for analysis at once. The record then opens its own region in
+the same cycle if the next bank is free, and otherwise waits as above.
 
 Solution port
 -------------
@@ -130,6 +137,10 @@ A solution moves on a rising edge of ``core_clk`` at which ``sol_valid`` and ``s
 drops it. There is exactly one solution for every region, in region order, except that a core reset loses the
 solutions of every region not yet handed over. ``sol_ready`` may be held low for any time, and the block then stops
 taking records once every bank is in use.
+
+Analysis of the next region starts only at the first edge after the solution ahead has moved. While a solution waits
+with ``sol_ready`` low, STATUS shows analysis idle (bit 4 clear), the bank of the waiting solution analysing and the
+bank of every later closed region full.
 
 Solution format
 ~~~~~~~~~~~~~~~
@@ -234,6 +245,22 @@ requirement of 3,000. The bist run of the testbench measures it.
 
 Resets
 ------
+
+Power-up and reset width
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset pin must be held low for at least three periods of its own clock (three rising edges), with that clock
+running. This holds at power-up as well as for a reset in operation.
+
+At power-up each synchronized reset is unknown until its pin has been sampled low at two rising edges of its clock.
+The values of ``fail_ready``, ``sol_valid`` and ``reg_ack`` at those first two edges are undefined, and from the third
+edge on they are low as given below. The partners must keep their own handshakes idle through the first two edges:
+
+- the comparators hold ``fail_valid`` low
+- the host holds ``sol_ready`` low
+- the tester holds ``reg_req`` low and ignores ``reg_ack``
+
+The partners' own resets do this when they last at least as long as ours.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

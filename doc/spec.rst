@@ -98,9 +98,9 @@ word merge is a read-modify-write on the single-port map RAM (read, capture, wri
 the slot of a pending merge takes the pending merged word by a bypass, never the stale read. Spare-row words merge
 through the register file's two ports with the same kind of bypass.
 
-Each bank keeps a valid bit for each of its 48 register-file entries. The bits are cleared when the bank opens and by
-core reset. An invalid entry merges as zero and is never gathered, because the macro keeps whatever an earlier region,
-BIST or scan shift left in it.
+Capture keeps a valid bit for each of the 48 register-file entries of the filling bank, and the close copies them into
+the bank's metadata. An invalid entry merges as zero and is never gathered, because the macro keeps whatever an earlier
+region, BIST or scan shift left in it.
 
 Read timing is the same for every collar. A read requested in cycle *t* (``ren`` sampled at the edge that ends *t*) is
 in the collar's capture flop during cycle *t+2*.
@@ -114,10 +114,12 @@ RTL follows them, and the testbench compares the RTL's solutions with the model'
 Capture handles every accepted record in this order.
 
 1. Region rules come first. If a region is open and the record's tag differs from it or the record carries the
-   first-record mark, the open region is closed. If no region is open, one is opened with this record's tag on a free
-   bank. The record waits at the head of the intake buffer until a bank is free. A region opened by a record without
-   the mark has its dropped flag set. A well-formed region end then closes the region, so a lone region end gives an
-   empty region.
+   first-record mark, the open region is closed. The close waits only until the records ahead have left the merge
+   pipeline, never for a free bank, so the closed bank joins the analysis queue at once. If no region is open, one is
+   opened with this record's tag on the next bank in turn. When that bank is free, the close and the open fall in the
+   same cycle. Otherwise the record waits at the head of the intake buffer until the bank is freed. A region opened by
+   a record without the mark has its dropped flag set. A well-formed region end then closes the region, so a lone
+   region end gives an empty region.
 2. A malformed record (rules in the interface notes) is dropped, counted and sets the open region's dropped flag.
    Nothing else happens, so a malformed region end leaves its region open.
 3. A main word (row *R*, group *g*, map *M*) looks up (*R*, *g*) in the CAM. The old map is the slot's merged map, or
@@ -142,6 +144,19 @@ Capture handles every accepted record in this order.
    crossings of spare row *k* and spare column *j*.
 8. A well-formed region end closes the region. At the close the region's metadata goes to its bank and the bank joins
    the analysis queue, which is served in region order.
+
+Capture holds the state of the region being filled in one set of registers, which the four banks share. Every close
+and every core reset clears it, so each region opens with the following state:
+
+- no CAM entry valid, a stored word count of zero and the overflow flag clear
+- every column count at zero, no must-repair column and the unrepairable flag clear
+- every register-file valid bit clear and every spare-row failing-bit total at zero
+- no spare-column failing row, no unusable spare column, no failing crossing and an scl entry count of zero
+
+The tag and the dropped flag are loaded by the record that opens the region. The close copies the state into the
+bank's metadata, which the sequencer reads when it takes the bank. The macros themselves are never cleared. The
+sequencer reads only the slots below the stored word count, the scl entries below their count and the valid
+register-file entries, so nothing that an earlier region, BIST or scan shift left in a macro is read.
 
 A word with more than three failing bits is must-repair because three spare columns can never cover it. A column
 with four failing rows is must-repair because three spare rows can never cover it. The two unusable rules are exact
@@ -172,6 +187,11 @@ words, in parallel, and takes at most about 46 cycles.
   or appends it.
 - ``U_R``, rows that a used spare column forces. For each scl list entry in order and each bit *j* of its mask in
   ascending order with spare column *j* usable, DUT row *R* merges into ``U_R`` with mask bit *j*, or is appended.
+
+The sequencer keeps one pair of lists, and the selector reads them again while it forms the solution after the last
+round. The sequencer therefore takes the next bank from the queue only once the selector is free, which is at the first
+edge after the solution ahead has moved on the solution port. The next bank's gather starts there. While a solution
+waits on a stalled port, no other bank is analysed.
 
 A subset *s* = {Sc[2:0], Sr[2:0]} of physical spares is allowed when it uses no unusable spare row or column and no
 failing crossing of a spare row in Sr with a spare column in Sc.
@@ -293,11 +313,12 @@ figures are estimates.
 Region time
 ~~~~~~~~~~~
 
-The requirement is at most 2,100 cycles a round, counted from the region end's handshake to ``sol_valid`` for the
-worst region, with the solution port ready and no region queued ahead. With 20 analyzers a region takes one round, so
-2,100 cycles in all, and with 10 to 19 it takes two, so 4,200. The estimate below follows the sequencer's schedule
-for a full region (256 words, nine entries in each fault list). Records go out one a cycle with no gap between the
-phases of a round.
+The requirement is at most 2,100 cycles a round, counted from the region end's handshake to ``sol_valid`` for the worst
+region, with the solution port ready and no region queued ahead. A region closed by the next region's first record (a
+mark or a tag change) has no region end, and it is timed from the handshake of that record. With 20 analyzers a region
+takes one round, so 2,100 cycles in all, and with 10 to 19 it takes two, so 4,200. The estimate below follows the
+sequencer's schedule for a full region (256 words, nine entries in each fault list). Records go out one a cycle with no
+gap between the phases of a round.
 
 =========================================  ==============  ==============  ==============
 step                                       20 analyzers    19 analyzers    10 analyzers
@@ -368,6 +389,22 @@ have no reset. In test mode (``test_mode`` high) the synchronizer is bypassed an
 The handshake outputs of each port (``fail_ready``, ``sol_valid``, ``reg_ack``) are gated by their domain's
 registered reset, so they change only after a clock edge and no port accepts a transfer while the logic behind it is
 in reset. The behaviour of each reset alone is given in the interface notes.
+
+The synchronizer flops have no reset of their own. At power-up they hold no known value until the pin has been
+sampled at two edges, and neither do the three handshake outputs. We keep it that way and do not set the
+synchronizers asynchronously from the pin, because that path would let a reset drop an output between clock edges
+again. The interface notes therefore ask the partners to keep their handshakes idle through those two edges.
+
+The core logic needs its internal reset high at two edges at least. Two things clear one edge behind the reset:
+
+- the stage A registers of ``corby_broadcast``, which have no reset and take the sequencer's cleared valid bit, so the
+  analyzers must still be in reset when a stale record leaves stage A
+- the BIST fail flags of the collars, which are cleared by a registered copy of the reset (``bist_clear``), so a
+  register read served in the first cycle after a one-edge reset would return the old BIST_FAIL
+
+A pin held low for three periods of its clock spans three rising edges, and at most one of them can fall inside the
+synchronizer's setup and hold window, so at least two sample it cleanly whatever its phase. That is the minimum width
+given in the interface notes. The register side would work with one edge, and the same rule is kept for both pins.
 
 Floorplan
 ---------
