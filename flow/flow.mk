@@ -54,8 +54,26 @@ $(eval $(call flow_stage,11_capture,test_repair,$(FLOW_DIR)/11_cts.odb,MODE=capt
 $(eval $(call flow_stage,11_shift,test_repair,$(FLOW_DIR)/11_capture.odb,MODE=shift INPUT=11_capture))
 $(eval $(call flow_stage,12_global_route,global_route,$(FLOW_DIR)/11_shift.odb))
 $(eval $(call flow_stage,13_route,route,$(FLOW_DIR)/12_global_route.odb))
-$(LAYOUT_DIR)/final.def: $(FLOW_DIR)/13_route.odb
+
+# POST-ROUTE ECO
+# eco_extract STAGE: parasitics of a routed database, from a session that saves nothing. Each ECO
+# session repairs one mode's misses on the parasitics of the database before it.
+define eco_extract
+$(eval $(call content_stamp,$(STAMP_DIR)/$(1)_spef.stamp,flow/eco.tcl $(FLOW_COMMON) $(FLOW_DIR)/$(1).odb,$(FLOW_SETTINGS) STEP=extract))
+$(FLOW_DIR)/$(1).spef: $(STAMP_DIR)/$(1)_spef.stamp
+	env $(FLOW_ENV) STEP=extract MODE=func INPUT=$(1) OUTPUT=$(1) taskset -c $(PIN_CPUS) $(PNR_RUN) flow/eco.tcl \
+	    > $(FLOW_DIR)/$(1)_spef.log 2>&1 || { tail -20 $(FLOW_DIR)/$(1)_spef.log; exit 1; }
+endef
+
+$(eval $(call eco_extract,13_route))
+$(eval $(call flow_stage,14_eco_shift,eco,$(FLOW_DIR)/13_route.odb $(FLOW_DIR)/13_route.spef,STEP=repair MODE=shift INPUT=13_route OUTPUT=14_eco_shift))
+$(eval $(call eco_extract,14_eco_shift))
+$(eval $(call flow_stage,14_eco_capture,eco,$(FLOW_DIR)/14_eco_shift.odb $(FLOW_DIR)/14_eco_shift.spef,STEP=repair MODE=capture INPUT=14_eco_shift OUTPUT=14_eco_capture))
+$(eval $(call eco_extract,14_eco_capture))
+$(eval $(call flow_stage,14_eco,eco,$(FLOW_DIR)/14_eco_capture.odb $(FLOW_DIR)/14_eco_capture.spef,STEP=repair MODE=main INPUT=14_eco_capture OUTPUT=14_eco FINAL=1))
+$(LAYOUT_DIR)/final.def: $(FLOW_DIR)/14_eco.odb
 	@test -f $@
+	@grep -h "^ECO" $(FLOW_DIR)/14_eco_shift.log $(FLOW_DIR)/14_eco_capture.log $(FLOW_DIR)/14_eco.log
 
 # STAGE TIMING
 # stage_timing REPORT, MODE, STAGE, WIRES, FLAGS: one session a mode, since each mode's constraints
@@ -72,7 +90,7 @@ $(foreach mode,func bist,$(eval $(call stage_timing,place_timing_$(mode)_before,
 $(foreach mode,func bist,$(eval $(call stage_timing,place_timing_$(mode),$(mode),10_place_repair,placement)))
 $(foreach mode,func bist,$(eval $(call stage_timing,cts_timing_$(mode),$(mode),11_shift,placement,CLOCK_TREE=1)))
 $(foreach mode,func bist,$(eval $(call stage_timing,grt_timing_$(mode),$(mode),12_global_route,global_routing,CLOCK_TREE=1)))
-$(foreach mode,func bist,$(eval $(call stage_timing,route_timing_$(mode),$(mode),13_route,extracted,CLOCK_TREE=1)))
+$(foreach mode,func bist shift capture,$(eval $(call stage_timing,route_timing_$(mode),$(mode),14_eco,extracted,CLOCK_TREE=1)))
 
 # CLOCK REPORT
 # clock_report STAGE, CORNER, FLAGS: skew and insertion delay at the flops and SRAM clock pins.
@@ -85,7 +103,7 @@ $(FLOW_DIR)/clocks_$(1)_$(2).rpt: $(STAMP_DIR)/clocks_$(1)_$(2).stamp
 endef
 
 $(foreach corner,slow fast,$(eval $(call clock_report,11_shift,$(corner))))
-$(foreach corner,slow fast,$(eval $(call clock_report,13_route,$(corner),EXTRACTED=1)))
+$(foreach corner,slow fast,$(eval $(call clock_report,14_eco,$(corner),EXTRACTED=1)))
 
 .PHONY: floorplan place place-timing cts global-route route early floorplan-check floorplan-check-test layout-picture
 floorplan: $(FLOW_DIR)/5_power.odb
@@ -93,8 +111,8 @@ place: $(FLOW_DIR)/10_place_repair.odb place-timing
 cts: $(FLOW_DIR)/11_shift.odb $(FLOW_DIR)/cts_timing_func.rpt $(FLOW_DIR)/cts_timing_bist.rpt \
     $(FLOW_DIR)/clocks_11_shift_slow.rpt $(FLOW_DIR)/clocks_11_shift_fast.rpt
 global-route: $(FLOW_DIR)/12_global_route.odb $(FLOW_DIR)/grt_timing_func.rpt $(FLOW_DIR)/grt_timing_bist.rpt
-route: $(LAYOUT_DIR)/final.def $(FLOW_DIR)/route_timing_func.rpt $(FLOW_DIR)/route_timing_bist.rpt \
-    $(FLOW_DIR)/clocks_13_route_slow.rpt $(FLOW_DIR)/clocks_13_route_fast.rpt
+route: $(LAYOUT_DIR)/final.def $(foreach mode,func bist shift capture,$(FLOW_DIR)/route_timing_$(mode).rpt) \
+    $(FLOW_DIR)/clocks_14_eco_slow.rpt $(FLOW_DIR)/clocks_14_eco_fast.rpt
 place-timing: $(foreach mode,func bist,$(FLOW_DIR)/place_timing_$(mode)_before.rpt $(FLOW_DIR)/place_timing_$(mode).rpt)
 
 # CHECKS

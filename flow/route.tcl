@@ -18,11 +18,3 @@ detailed_route -output_drc $build_dir/13_route_drc.rpt -droute_time_limit $route
 check_antennas -report_file $build_dir/13_route_antenna.rpt
 
 save_stage 13_route
-
-# HAND-OFF DATABASE
-# Written before any extraction, which would drop the router's patches.
-set layout_dir $env(LAYOUT_DIR)
-file mkdir $layout_dir
-write_db $layout_dir/final.odb
-write_def $layout_dir/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $layout_dir/final.v
