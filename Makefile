@@ -89,8 +89,7 @@ signoff:
 signoff-run:
 	$(SIGNOFF)
 
-# README PICTURE
-# A small copy of the routed layout for the README and runs/.
-readme-picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
-	env $(FLOW_ENV) PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE=runs/corby_ra_layout.png PICTURE_KIND=routed PICTURE_RESOLUTION=0.5 \
-	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(LAYOUT_DIR)/readme_picture.log 2>&1
+# README PICTURES
+# The placed picture (before fill, so that the density shows) heads the README; both go to runs/.
+readme-picture: pictures
+	cp $(LAYOUT_DIR)/corby_ra_placed.png $(LAYOUT_DIR)/corby_ra_routed.png runs/

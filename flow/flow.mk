@@ -143,7 +143,7 @@ $(1): $(2) flow/picture.tcl
 endef
 
 $(eval $(call picture,$(FLOW_DIR)/corby_ra_placed.png,$(FLOW_DIR)/10_place_repair.def,placed))
-$(eval $(call picture,$(LAYOUT_DIR)/corby_ra_placed.png,$(FLOW_DIR)/10_place_repair.def,placed))
+$(eval $(call picture,$(LAYOUT_DIR)/corby_ra_placed.png,$(FLOW_DIR)/12_global_route.def,placed))
 $(eval $(call picture,$(LAYOUT_DIR)/corby_ra_routed.png,$(LAYOUT_DIR)/final.def,routed))
 
 .PHONY: layout-picture pictures

@@ -9,19 +9,20 @@ foreach macro $macros {
 }
 read_def $env(PICTURE_DEF)
 
-# The placed picture shows cells, macros, pins and the M7 straps, with the rails and lower straps
-# left out, since at this scale they cover everything. The routed one shows the signal wires on
-# every layer and leaves out the supply nets.
+# The placed picture keeps M4 alone, where the macros' obstructions fill their outlines and the
+# west and east pins sit, so the cells' density shows between them. The routed one keeps M4, M6
+# and M7, one colour each; with every layer drawn, M5 covers the rest at this scale.
+set shown [dict get {placed {M4} routed {M4 M6 M7}} $env(PICTURE_KIND)]
 set options {}
-if {$env(PICTURE_KIND) eq "placed"} {
-    foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5 V6} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    if {$layer ni $shown} {
         lappend options -display_option [list "Layers/$layer" false]
     }
-} else {
-    foreach nets {Power Ground} {
-        lappend options -display_option [list "Nets/$nets" false]
-    }
 }
-# Microns a pixel; the README's small picture uses a coarser one.
+foreach control {"Nets/Power" "Nets/Ground" "Misc/Instances/Names" "Blockages/Placement" "Blockages/Routing"} {
+    lappend options -display_option [list $control false]
+}
+
+# Standard cells are drawn only at 0.25 um a pixel or finer.
 set resolution [expr {[info exists env(PICTURE_RESOLUTION)] ? $env(PICTURE_RESOLUTION) : 0.25}]
 save_image -resolution $resolution {*}$options $env(PICTURE)

@@ -7,7 +7,7 @@ itself, and the search accounts for that. A shared March C- BIST tests the block
 full scan covers the logic. The block is one flat level, `corby_ra`, in ASAP7 at 850 MHz, placed inside an L-shaped
 outline whose northeast quarter belongs to the pin-electronics timing generator.
 
-![routed layout](runs/corby_ra_layout.png)
+![placed layout: macros filled, standard cells grey, the northeast quarter left free](runs/corby_ra_placed.png)
 
 ## Targets and results
 
