@@ -1,8 +1,15 @@
 # EQUIVALENCE
-# The reference is the RTL as written by the synthesis tool, with scan_out taken off, because the
-# RTL ties it low and the chains drive it. Each job runs in the real path of its own folder with
-# every input copied into in/ below it, since eqcheck refuses a path through a symbolic link
-# (build is one) and inputs in its working folder. Only exit 0 passes; 2 is no answer.
+# Each netlist gets two proofs. The free proof is against the RTL as written by the synthesis tool
+# (gatesyn ref), with registers free. The paired proof matches registers one to one by name against
+# the word-level reference that the synthesis writes beside its netlist (words.v), which holds the
+# RTL logic and the netlist's flip-flops. A paired proof against gatesyn ref is not possible, because
+# that reference names its registers after generated cells, which eqcheck pairs with almost none of
+# the netlist's, and because it has x where the RTL reads past the end of a vector, which eqcheck
+# takes as any value only with free registers.
+# The reference drops scan_out, because the RTL ties it low and the chains drive it. Each job runs
+# in the real path of its own folder with every input copied into in/ below it, since eqcheck
+# refuses a path through a symbolic link (build is one) and inputs in its working folder. Only
+# exit 0 passes; 2 is no answer.
 EQUIV_DIR ?= build/equiv
 EQUIV_THREADS ?= 2
 EQUIV_WALL_S ?= 1200
@@ -17,8 +24,9 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT, \
     $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
     $(foreach macro,$(EQUIV_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib)
 EQUIV_PLACED ?= $(FLOW_DIR)/9_detail_place.v
+EQUIV_WORDS ?= $(SYNTH_DIR)/words.v
 
-# REFERENCE
+# REFERENCES
 $(EQUIV_DIR)/ref/ref.v: design.json $(EQUIV_RTL)
 	@mkdir -p $(@D)
 	$(SYNTH) ref --top corby_ra --remove-port scan_out \
@@ -29,22 +37,47 @@ $(EQUIV_DIR)/ref/ref.v: design.json $(EQUIV_RTL)
 	    || { tail -20 $(@D)/ref.log; exit 1; }
 	@! grep -q '^stop' $(@D)/findings.txt
 
-# ONE JOB
-# $(1) job folder, $(2) netlist. The netlist copy loses scan_out from its port list and keeps
-# it as a wire, so the chain ends stay but are not compared.
-define equiv_run
-	rm -rf $(1) && mkdir -p $(1)/in
+# The synthesis run writes words.v with its netlist.
+$(EQUIV_WORDS): $(NETLIST)
+	@[ -f $@ ] || { echo "$@ is missing: the synthesis wrote no word-level reference"; exit 1; }
+
+# JOB KEYS
+# The free reference has x where a read can pass the end of a vector (SV-276 in its findings), and
+# the netlist may hold any value there.
+EQUIV_KEYS_free := "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+    "mode: replace" "golden_x: dont_care" "coarse_cells: true" "hints: ['in/stages']"
+EQUIV_KEYS_paired := "input_paths: ['in/words.v', 'in/net.v']" "mode: strict" "coarse_cells: words"
+
+define equiv_inputs_free
 	cp $(EQUIV_DIR)/ref/ref.v $(EQUIV_DIR)/ref/ref.v.boxes $(1)/in/
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
-	sed -E -e '1,/\);/ s/scan_out, *//' -e 's/^( *)output +\[11:0\] +scan_out;/\1wire [11:0] scan_out;/' \
-	    $(2) > $(1)/in/net.v
+endef
+
+define equiv_inputs_paired
+	sed -E -e '1,/\);/ s/scan_out, *//' -e '/^ *output +\[11:0\] +scan_out;/d' $(EQUIV_WORDS) > $(1)/in/words.v
+	@grep -q '^ *wire \[11:0\] scan_out;' $(1)/in/words.v || { echo "scan_out not found in $(EQUIV_WORDS)"; exit 1; }
+endef
+
+# ONE JOB
+# $(1) job folder, $(2) netlist, $(3) free or paired. The netlist copy loses scan_out from its port
+# list and keeps it as a wire, so the chain ends stay but are not compared. The scan lockup latch
+# has no register of the RTL to pair with, so the copy puts a wire in its place. It lies on the
+# shift path alone, which scan_en held at 0 closes.
+define equiv_run
+	rm -rf $(1) && mkdir -p $(1)/in
+	sed -E -e '1,/\);/ s/scan_out, *//' -e 's/^( *)output +\[11:0\] +scan_out;/\1wire [11:0] scan_out;/' $(2) \
+	    | perl -0777 -pe 's/\n\s*DLL\w+\s+scan_lockup\s*\(\s*\.CLK\([^)]*\),\s*\.D\(([^)]*)\),\s*\.Q\(([^)]*)\)\);/\n assign $$2 = $$1;/' \
+	    > $(1)/in/net.v
 	@grep -q '^ *wire \[11:0\] scan_out;' $(1)/in/net.v || { echo "scan_out not found in $(2)"; exit 1; }
+	@! grep -q ' scan_lockup ' $(1)/in/net.v || { echo "the lockup latch in $(2) was not replaced"; exit 1; }
+	$(call equiv_inputs_$(3),$(1))
 	sed -e "s|@LIBERTY@|$(shell echo $(EQUIV_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" \
 	    -e 's/@WALL_S@/$(EQUIV_WALL_S)/' -e 's/@THREADS@/$(EQUIV_THREADS)/' tools/equiv_job.yaml > $(1)/job.yaml
+	printf '%s\n' $(EQUIV_KEYS_$(3)) >> $(1)/job.yaml
 	cd $$(realpath $(1)) && /usr/bin/time -f "%e s %M kB" -o time.txt \
 	    $(EQUIV) --config job.yaml > eqcheck.out 2>&1; echo $$? > exit
 	@grep -h "Verdict" $(1)/eqcheck.out | sed 's/.*\] //' | cut -c1-160
-	@echo "exit $$(cat $(1)/exit), $$(cat $(1)/time.txt)"
+	@echo "exit $$(cat $(1)/exit), $$(tail -1 $(1)/time.txt)"
 endef
 
 # TARGETS
@@ -60,20 +93,23 @@ equiv:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-equiv-synth: $(NETLIST) $(EQUIV_DIR)/ref/ref.v
-	$(call equiv_run,$(EQUIV_DIR)/job_synth,$(NETLIST))
-	@[ "$$(cat $(EQUIV_DIR)/job_synth/exit)" = 0 ]
+equiv-synth: $(NETLIST) $(EQUIV_DIR)/ref/ref.v $(EQUIV_WORDS)
+	$(call equiv_run,$(EQUIV_DIR)/job_synth,$(NETLIST),free)
+	$(call equiv_run,$(EQUIV_DIR)/job_synth_paired,$(NETLIST),paired)
+	@[ "$$(cat $(EQUIV_DIR)/job_synth/exit)$$(cat $(EQUIV_DIR)/job_synth_paired/exit)" = 00 ]
 
-equiv-place: $(FLOW_DIR)/9_detail_place.odb $(EQUIV_DIR)/ref/ref.v
-	$(call equiv_run,$(EQUIV_DIR)/job_place,$(EQUIV_PLACED))
-	@[ "$$(cat $(EQUIV_DIR)/job_place/exit)" = 0 ]
+equiv-place: $(FLOW_DIR)/9_detail_place.odb $(EQUIV_DIR)/ref/ref.v $(EQUIV_WORDS)
+	$(call equiv_run,$(EQUIV_DIR)/job_place,$(EQUIV_PLACED),free)
+	$(call equiv_run,$(EQUIV_DIR)/job_place_paired,$(EQUIV_PLACED),paired)
+	@[ "$$(cat $(EQUIV_DIR)/job_place/exit)$$(cat $(EQUIV_DIR)/job_place_paired/exit)" = 00 ]
 
 # BAD NETLISTS
-# Each line of the list edits a copy of the placed netlist. A changed gate must end in exit 1
-# (not equivalent), a broken file in exit 3 (candidate refused).
+# Each line of the list edits a copy of the placed netlist, which then gets the paired proof. A
+# changed gate or a misnamed register must end in exit 1 (not equivalent), a broken file in exit 3
+# (candidate refused).
 EQUIV_CASES := tests/cases/equiv_bad_netlists.list
 
-equiv-test: $(FLOW_DIR)/9_detail_place.odb $(EQUIV_DIR)/ref/ref.v $(EQUIV_CASES)
+equiv-test: $(FLOW_DIR)/9_detail_place.odb $(EQUIV_WORDS) $(EQUIV_CASES)
 	@passed=0; failed=0; \
 	while read -r name verdict edit; do \
 	  case "$$name" in ''|'#'*) continue ;; esac; \
@@ -94,7 +130,7 @@ equiv-test: $(FLOW_DIR)/9_detail_place.odb $(EQUIV_DIR)/ref/ref.v $(EQUIV_CASES)
 
 .PHONY: equiv-case
 equiv-case:
-	$(call equiv_run,$(EQUIV_DIR)/test/$(CASE),$(EQUIV_DIR)/test/$(CASE).v)
+	$(call equiv_run,$(EQUIV_DIR)/test/$(CASE),$(EQUIV_DIR)/test/$(CASE).v,paired)
 
 # SIMULATION OF THE OWN CHECKS
 # Four-state, from X, with the cell models' timing blocks off. Usage: $(SIM_RUN) TOP -f FILES.

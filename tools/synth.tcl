@@ -47,7 +47,7 @@ set_dont_use {DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-read_rtl -top corby_ra -parameter ANALYZERS=$analyzers {*}$sources
+read_rtl -top corby_ra -parameter ANALYZERS=$analyzers -undefined fixed {*}$sources
 link_design corby_ra
 
 # Instantiated clock gates stay, including any that a parameter leaves always enabled.
@@ -61,7 +61,7 @@ set_dont_touch [get_cells -hierarchical -quiet *u_bypass*]
 read_sdc -read_dir constraints -read_dir /opt/signoff constraints/func.sdc
 
 # MAPPING
-synthesize -stages $out_dir/stages
+synthesize -stages $out_dir/stages -words $out_dir/words.v
 
 # RESULTS
 write_netlist $out_dir/corby_ra.v
