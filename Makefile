@@ -81,7 +81,7 @@ targets-check-test:
 
 # SIGN-OFF
 # Every stage from a clean checkout to GDS and the views, the whole sign-off, then the project's own checks.
-SIGNOFF_STEPS := route gds views ir-sources signoff-run equiv scan-shift xprop floorplan-check targets-check
+SIGNOFF_STEPS := route gds ir-sources views views-check signoff-run equiv scan-shift xprop floorplan-check targets-check
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))

@@ -1,0 +1,204 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+# The views as the chip top reads them. PART top looks at every file, then puts the abstract and
+# both timing models under a small top netlist and times its ports at SS and FF. PART database
+# opens the routed database. PART netlist links the scan-inserted netlist with the kit's libraries
+# and reads the constraints and parasitics onto it.
+set view_dir $env(VIEW_DIR)
+set part $env(PART)
+set failures 0
+set checks 0
+
+proc check {condition text} {
+    incr ::checks
+    if {[uplevel 1 [list expr $condition]]} {
+        puts "PASS  $text"
+    } else {
+        incr ::failures
+        puts "FAIL  $text"
+    }
+}
+
+proc lef_pins {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^\s*PIN\s+(\S+)} $text] {
+        if {$name ni {VDD VSS}} {
+            lappend names $name
+        }
+    }
+    lsort $names
+}
+
+proc finish {} {
+    puts "$::checks checks, $::failures failed"
+    if {$::failures} {
+        puts "VIEWS CHECK FAIL"
+        exit 1
+    }
+    puts "VIEWS CHECK PASS"
+}
+
+proc bytes {file offset count} {
+    set channel [open $file rb]
+    seek $channel $offset [expr {$offset < 0 ? "end" : "start"}]
+    set data [read $channel $count]
+    close $channel
+    binary encode hex $data
+}
+
+if {$part eq "top"} {
+    # FILES
+    # A GDS opens with a HEADER record and ends with ENDLIB, and a DEF ends with END DESIGN.
+    set views {corby_ra.odb corby_ra.def corby_ra.gds corby_ra.lef corby_ra.v corby_ra_slow.lib corby_ra_fast.lib
+        corby_ra_slow.spef corby_ra_fast.spef corby_ra_func.sdc corby_ra_bist.sdc corby_ra_shift.sdc corby_ra_capture.sdc}
+    foreach view $views {
+        set file $view_dir/$view
+        check {[file exists $file] && [file size $file] > 0} "$view is there ([expr {[file exists $file] ? [file size $file] : 0}] bytes)"
+    }
+    if {$failures} {
+        finish
+    }
+    set gds $view_dir/corby_ra.gds
+    check {[bytes $gds 0 4] eq "00060002" && [bytes $gds -4 4] eq "00040400"} "corby_ra.gds has its header and end records"
+    check {[string match "*\nEND DESIGN" [string trim [exec tail -c 64 $view_dir/corby_ra.def]]]} "corby_ra.def ends with END DESIGN"
+
+    # LIBRARIES AND VIEWS
+    read_libraries {slow fast}
+    read_lef $view_dir/corby_ra.lef
+    read_liberty -corner slow $view_dir/corby_ra_slow.lib
+    read_liberty -corner fast $view_dir/corby_ra_fast.lib
+
+    # ABSTRACT
+    set master [[ord::get_db] findMaster corby_ra]
+    check {$master ne "NULL"} "LEF holds the macro corby_ra"
+    if {$master eq "NULL"} {
+        finish
+    }
+    check {[$master getType] eq "BLOCK"} "corby_ra is a block macro ([$master getType])"
+    puts [format "corby_ra %.2f x %.2f um" [microns [$master getWidth]] [microns [$master getHeight]]]
+    set pins [lef_pins $view_dir/corby_ra.lef]
+
+    # TIMING MODELS
+    foreach corner {slow fast} {
+        set cell [get_lib_cells -quiet corby_ra_$corner/corby_ra]
+        check {[llength $cell] == 1} "corby_ra_$corner.lib holds the cell corby_ra"
+        set model_pins {}
+        foreach pin [get_lib_pins -quiet corby_ra_$corner/corby_ra/*] {
+            set name [string map {\\ {}} [get_full_name $pin]]
+            set name [lindex [split $name /] end]
+            if {$name ni {VDD VSS}} {
+                lappend model_pins $name
+            }
+        }
+        check {[lsort $model_pins] eq $pins} "corby_ra_$corner.lib has the LEF's [llength $pins] signal pins ([llength $model_pins])"
+    }
+
+    # TOP
+    read_verilog checks/view_top.v
+    link_design view_top
+    create_clock -name core_clk -period 1176 [get_ports core_clk]
+    create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+    # The block synchronizes every crossing between its clocks itself.
+    set_clock_groups -asynchronous -group core_clk -group reg_clk
+    set_clock_uncertainty -setup 35 [all_clocks]
+    set_clock_uncertainty -hold 8 [all_clocks]
+    set_propagated_clock [all_clocks]
+    set_input_delay 0 -clock core_clk [get_ports {fail_valid_in sol_ready_in}]
+    set_input_delay 0 -clock reg_clk [get_ports reg_req_in]
+    set_output_delay 0 -clock core_clk [get_ports {fail_ready_out sol_valid_out}]
+    set_output_delay 0 -clock reg_clk [get_ports reg_ack_out]
+
+    # PORT PATHS
+    # The top's flops are clocked straight from its clock ports, so the slack shows how much of the
+    # block's insertion delay the top's tree must match. Only the presence of each path is judged.
+    set arrivals {}
+    foreach corner {slow fast} {
+        foreach pin {fail_valid fail_ready sol_valid sol_ready reg_req reg_ack} {
+            foreach delay {max min} {
+                set paths [find_timing_paths -through [get_pins u_block/$pin] -path_delay $delay -corner $corner]
+                set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+                if {[string is double -strict $slack]} {
+                    set slack [format %.1f $slack]
+                }
+                check {[string is double -strict $slack]} [format "%-4s %-10s %s slack %s ps" $corner $pin $delay $slack]
+                if {[llength $paths]} {
+                    dict set arrivals $corner $pin $delay [get_property [lindex $paths 0] arrival]
+                }
+            }
+            report_checks -through [get_pins u_block/$pin] -path_delay max -corner $corner -digits 1
+        }
+    }
+    foreach pin {fail_ready sol_valid reg_ack} {
+        if {[dict exists $arrivals slow $pin max] && [dict exists $arrivals fast $pin max]} {
+            set slow [dict get $arrivals slow $pin max]
+            set fast [dict get $arrivals fast $pin max]
+            check {$fast < $slow} [format "%s clock to output faster at FF (%.1f ps) than at SS (%.1f ps)" $pin $fast $slow]
+        }
+    }
+    finish
+}
+
+if {$part eq "database"} {
+    # ROUTED DATABASE
+    read_libraries slow
+    read_db $view_dir/corby_ra.odb
+    set block [ord::get_db_block]
+    check {[$block getName] eq "corby_ra"} "corby_ra.odb holds the block [$block getName]"
+    set routed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            incr routed
+        }
+    }
+    check {$routed > 40000} "corby_ra.odb has [llength [$block getInsts]] instances and $routed routed nets"
+    finish
+}
+
+if {$part eq "netlist"} {
+    # NETLIST
+    read_libraries slow
+    read_verilog $view_dir/corby_ra.v
+    link_design corby_ra
+    set ports {}
+    foreach port [get_ports *] {
+        lappend ports [get_full_name $port]
+    }
+    set pins [lef_pins $view_dir/corby_ra.lef]
+    check {[lsort $ports] eq $pins} "netlist ports are the LEF's [llength $pins] signal pins ([llength $ports])"
+    set cells [get_cells *]
+    set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*"]
+    set macros [get_cells -quiet -filter "ref_name =~ fake*"]
+    check {[llength $cells] > 40000} "netlist links with [llength $cells] instances"
+    check {[llength $scan_flops] > 0} "netlist has [llength $scan_flops] scan flops"
+    check {[llength $macros] == 16} "netlist has [llength $macros] SRAM macros, 16 expected"
+    foreach index {0 11} {
+        set drivers [get_pins -quiet -of_objects [get_nets -quiet scan_out\[$index\]] -filter "direction == output"]
+        check {[llength $drivers] == 1} "scan_out\[$index\] is driven by [get_full_name $drivers]"
+    }
+
+    # CONSTRAINTS AND PARASITICS
+    # The functional SDC view is timed with the slow SPEF view. The other modes are read over it
+    # afterwards, only to see that they read.
+    set ::clock_tree_built 1
+    foreach mode {func bist shift capture} {
+        set status [catch {read_sdc $view_dir/corby_ra_$mode.sdc} message]
+        check {$status == 0} "corby_ra_$mode.sdc reads[expr {$status ? " with $message" : ""}]"
+        if {$mode eq "func"} {
+            read_spef $view_dir/corby_ra_slow.spef
+            report_parasitic_annotation
+            set setup [worst_slack -max]
+            set hold [worst_slack -min]
+            check {[string is double -strict $setup] && [string is double -strict $hold]} \
+                [format "func at SS on the netlist view: setup %.1f ps, hold %.1f ps" $setup $hold]
+        }
+    }
+    finish
+}
+
+if {$part ni {top database netlist}} {
+    error "PART must be top, database or netlist, not $part"
+}
