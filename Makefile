@@ -11,6 +11,7 @@ include flow/views.mk
 include checks/scan_shift.mk
 include checks/bist_record.mk
 include checks/xprop.mk
+include checks/mutant_proofs.mk
 
 .PHONY: all help model cases check-cases bench mutants ci signoff signoff-run clean ir-sources targets-check targets-check-test
 
@@ -81,7 +82,7 @@ targets-check-test:
 
 # SIGN-OFF
 # Every stage from a clean checkout to GDS and the views, the whole sign-off, then the project's own checks.
-SIGNOFF_STEPS := route gds ir-sources views views-check signoff-run equiv scan-shift xprop floorplan-check targets-check
+SIGNOFF_STEPS := route gds ir-sources views views-check signoff-run equiv scan-shift xprop floorplan-check targets-check mutant-proofs
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))

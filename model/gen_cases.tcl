@@ -303,12 +303,32 @@ proc order_region {order ahead} {
         }
     }
     set items [concat $spares $items]
+    sole_order "order region $order" $items $order
+    return $items
+}
+
+proc sole_order {name items order} {
     set results [order_results $items]
     for {set other 0} {$other < 20} {incr other} {
         if {([lindex $results $other 0] ne "") != ($other == $order)} {
-            error "order region $order: order $other does not behave as planned"
+            error "$name: order $other does not behave as planned"
         }
     }
+}
+
+# Spare rows 0 and 1 fail in columns that no order takes, and spare row 2 in the three columns of the C steps of
+# order 9, which alone succeeds with spare row 2. Those columns are fault columns 5 to 7, so fault column 6 must
+# stay covered through every subset of the pass.
+proc covered_fault_column_region {} {
+    set items [list [list 1 0 1 [mask {30 31 32}]] [list 1 1 2 [mask {40 41}]] [list 1 2 5 [mask {11 12 13}]]]
+    foreach row {100 200 300 400} b {10 11 12 13} {
+        lappend items [list 0 $row 5 [mask [list $b]]]
+    }
+    lappend items [list 0 100 6 [mask {20 21}]]
+    foreach row {210 310 410} b {11 12 13} {
+        lappend items [list 0 $row 5 [mask [list $b]]]
+    }
+    sole_order "covered fault column region" $items 9
     return $items
 }
 
@@ -337,6 +357,7 @@ proc directed {} {
             lappend order_regions [list $order $ahead [order_region $order $ahead]]
         }
     }
+    set covered_items [covered_fault_column_region]
 
     file_begin directed.txt
 
@@ -895,6 +916,11 @@ proc directed {} {
     must_row 920 1
     finish
     six_spares_after_faulty_spares 4 8
+
+    case covered_fault_column_of_index_6
+    region
+    emit_items $covered_items
+    finish
 
     file_end
 }

@@ -1,0 +1,65 @@
+# MUTANT PROOFS
+# Each proof joins the original unit and a copy with one mutant in a miter and proves that no compared output
+# ever differs, from a start of zeros. A sed script gives the mutant and renames the modules it touches. A proof
+# that times out or ends without a verdict fails.
+MUTANT_PROOF_DIR ?= build/mutant_proofs
+MUTANT_PROOF_SECONDS ?= 1200
+MUTANT_PROOFS := analyzer_rows rf_read
+
+analyzer_rows_RTL := rtl/corby_clock_gate.v rtl/corby_analyzer.v rtl/corby_selector.v
+analyzer_rows_MUTATED := rtl/corby_analyzer.v
+rf_read_RTL := rtl/corby_clock_gate.v rtl/corby_mbist.v rtl/corby_rf_64x64.v rtl/corby_mem_collar.v \
+    checks/mutant_proofs/regfile_model.v
+rf_read_MUTATED := rtl/corby_rf_64x64.v rtl/corby_mem_collar.v
+
+# $(1) proof, $(2) sed script, $(3) folder. Leaves equal, differ or undecided in $(3)/verdict.
+define mutant_proof
+	@mkdir -p $(3)
+	@rm -f $(3)/verdict
+	@for file in $($(1)_MUTATED); do \
+	  sed -f $(2) $$file > $(3)/mutant_$$(basename $$file); \
+	  if cmp -s $$file $(3)/mutant_$$(basename $$file); then echo "$(1): $(2) changes nothing in $$file"; exit 1; fi; \
+	done
+	yosys -q -l $(3)/miter.log -p "read_slang --ignore-assertions --top $(1)_original,$(1)_mutant \
+	    $($(1)_RTL) $(addprefix $(3)/mutant_,$(notdir $($(1)_MUTATED))) \
+	    checks/mutant_proofs/clock_gate_model.v checks/mutant_proofs/$(1).sv; \
+	    proc; setundef -zero -init; \
+	    miter -equiv -flatten -make_assert $(1)_original $(1)_mutant miter; \
+	    hierarchy -top miter; opt_clean; write_rtlil $(3)/miter.il" > /dev/null 2>&1 || { tail -5 $(3)/miter.log; exit 1; }
+	cd $(3) && yosys -q -l aiger.log $(CURDIR)/checks/mutant_proofs/aiger.ys > /dev/null 2>&1 || { tail -5 aiger.log; exit 1; }
+	cd $(3) && timeout $(MUTANT_PROOF_SECONDS) yosys-abc -c "read_aiger miter.aig; fold; strash; scleanup; \
+	    &get; &lcorr; &scl; &scorr; &put; dprove" > abc.log 2>&1; echo $$? > abc.exit
+	@if grep -q "^Networks are equivalent" $(3)/abc.log; then echo equal > $(3)/verdict; \
+	elif grep -q -E "NOT EQUIVALENT|was asserted in frame" $(3)/abc.log; then echo differ > $(3)/verdict; \
+	else echo undecided > $(3)/verdict; fi
+	@echo "$(1) with $(notdir $(2)): $$(cat $(3)/verdict), $$(grep -h -E '^Networks are|asserted in frame' $(3)/abc.log | head -1)"
+endef
+
+.PHONY: mutant-proofs mutant-proofs-test $(addprefix mutant-proof-,$(MUTANT_PROOFS)) \
+    $(addprefix mutant-proof-bad-,$(MUTANT_PROOFS))
+
+$(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
+	$(call mutant_proof,$*,checks/mutant_proofs/$*.sed,$(MUTANT_PROOF_DIR)/$*)
+
+$(addprefix mutant-proof-bad-,$(MUTANT_PROOFS)): mutant-proof-bad-%:
+	$(call mutant_proof,$*,checks/mutant_proofs/$*_bad.sed,$(MUTANT_PROOF_DIR)/bad_$*)
+
+# Every proof must end equal.
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+	@passed=0; failed=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	  if [ "$$(cat $(MUTANT_PROOF_DIR)/$$proof/verdict 2>/dev/null)" = equal ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The same miters with an observable mutant instead must end differ.
+mutant-proofs-test: $(addprefix mutant-proof-bad-,$(MUTANT_PROOFS))
+	@passed=0; failed=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	  if [ "$$(cat $(MUTANT_PROOF_DIR)/bad_$$proof/verdict 2>/dev/null)" = differ ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -1,0 +1,28 @@
+// Register file macro for the proofs, as the testbench model without its fault table.
+module fakeregfile_64x64 (
+  input             wclk,
+  input             rclk,
+  input             wen_in,
+  input      [5:0]  waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in,
+  input             ren_in,
+  input      [5:0]  raddr_in,
+  output reg [63:0] rdata_out
+);
+
+  reg [63:0] mem [0:63];
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= wdata_in;
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule

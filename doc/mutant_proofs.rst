@@ -1,0 +1,113 @@
+corby-ra mutant proofs
+======================
+
+The sign-off mutants check draws one-bit mutants from the RTL and runs the testbench on each. A mutant that no run
+catches must get a better test, or a proof that no port of ``corby_ra`` can ever see it. These notes give the proofs
+that we wrote for the survivors of the last whole run, and the directed case that answered the one survivor that a
+port can see.
+
+How a proof is made
+-------------------
+
+Each proof builds a miter of two copies of one unit, the original and a copy with the mutant, with all inputs shared
+and the compared outputs joined in one assertion. A sed script under ``checks/mutant_proofs/`` makes the mutant copy
+of each file it touches and renames the modules in it, so that both copies can be read together. The rest of the
+design that the unit needs is its own RTL, unchanged.
+
+- Both copies start from all zeros, as the sign-off check assumes. Every input, the resets and ``scan_en`` included,
+  is free in every cycle.
+- The clock gates keep their function. A small cell model (``clock_gate_model.v``) latches the enable while the clock
+  is low, and the clock is a free input, so every gated register sees exactly the edges that the cell passes.
+- A macro is modelled by ``regfile_model.v``, which is the testbench model of the register file without its fault
+  table. The fault table is empty in every run that the mutants check makes.
+- The miter is mapped to an AIG by Yosys and proved by ABC's ``dprove`` after signal correspondence. The
+  correspondence merges the registers that it proves equal in both copies, among them the 4,096 memory bits of the
+  register file. Only "Networks are equivalent" counts as equal. A counterexample is "differ", and a time-out
+  (``MUTANT_PROOF_SECONDS``, 1200 s by default) or any other end is "undecided", which fails.
+
+``make mutant-proofs`` runs every proof and fails unless each one ends equal. ``make mutant-proofs-test`` runs the
+same miters with an observable mutant in place of the proved one (the ``_bad.sed`` scripts), and fails unless each
+one ends differ. Work files go to ``build/mutant_proofs/``. Each proof takes several minutes on one core, so neither
+target is part of CI.
+
+Proofs
+------
+
+=============  ======  ====================================================  =================================
+proof          mutant  unit and compared outputs                             observable mutant for the test
+=============  ======  ====================================================  =================================
+analyzer_rows  27      analyzer 3 (``INDEX`` 3, ``ANALYZERS`` 11) and the     ``rr_count`` counts every cycle
+                       selector, the other analyzers free. Every analyzer
+                       output, with row slots at and above ``res_nrows``
+                       cleared, and every selector output
+rf_read        13      the register-file collar (``KIND`` 3) with its         ``wen`` of the macro stuck at 1
+                       macro and the BIST controller. ``bist_fail``,
+                       ``busy``, ``done``, and ``rdata_q`` in every cycle
+                       two after the macro read enable was high
+=============  ======  ====================================================  =================================
+
+Mutant 27, row slot write enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant sets ``add_row`` to 1 in the write enable of the row slots (``add_row && (rr_count == k)``), so slot
+``rr_count`` takes ``cmp_row`` in every cycle that the analyzer clock runs, and not only when a row is added. Slots
+below ``rr_count`` are written only when the count passes them, with the same value in both designs, and ``rr_count``
+only rises by one or returns to zero. So the two designs differ only in slots at and above ``rr_count``. The selector
+takes a row slot into the solution only below ``best_nrows``, which it loads in the same cycle as the slots. The
+proof covers the whole path to the solution port. It compares the selector's outputs (``sol_valid``, ``sol_data``,
+``sol_taken``, ``sol_overflow``, ``sel_ready``) and every analyzer output except the unused row slots.
+
+Mutant 13, register-file read enable of bank 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant ties ``ren_in`` of the bank 3 register file to 1. The macro then reads on every edge, so its output
+register, and two cycles later the collar's capture flop, follow the read address also in cycles without a read. In
+a cycle two after a read, both designs hold the same word, because the writes and the memory are the same. The proof
+shows this for the collar and the BIST controller together. ``bist_fail`` never differs, because a compare falls two
+cycles after a BIST read of an address in range, and ``rdata_q`` is equal in every cycle two after the macro read
+enable (function or BIST) was high.
+
+The proof stops at the collar. The register-file word of a bank reaches only ``cap_rf_q`` and ``seq_rf_q`` in the
+bank controller, and from there only ``old_word`` in capture and ``rf_work`` in the sequencer. That neither uses a word
+without its own read two cycles earlier is a reading of the RTL, and it is not machine-checked.
+
+- Capture uses the word in stage M only when ``m_use_rf`` is set, which needs a spare-row record that was in stage R
+  two cycles earlier, where it drove ``cap_rf_ren``. Stage R holds a record for one cycle.
+- The sequencer loads ``rf_work`` only in ``G_WAIT`` with ``rf_wait`` at 2, two cycles after it drove ``seq_rf_ren``.
+- The bank controller selects the word by ``cap_select`` or ``read_select``. Capture closes a region only once its
+  pipeline is drained, and the sequencer takes a bank before it starts its gather, so neither select changes between
+  a read and its use.
+
+Mutant 98, fault column 6 of analyzer 9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This survivor is seen at the solution port, so it got a directed case instead of a proof. The mutant affects only
+``uncov_c[6]`` of analyzer 9, which it rewrites in every cycle in which ``cmp_row[3:0]`` is 6, whatever the record.
+In the subset pass that is every subset whose selection vector has bits 3 and 4 set and bits 2 and 5 clear, and the
+rewrite marks fault column 6 as uncovered. Analyzer 9 runs order 9 (RCCCRR) in the first round. The directed case
+``covered_fault_column_of_index_6`` has spare rows 0 and 1 with faults that no order covers and spare row 2 failing in
+the three columns of the C steps of order 9, which become fault columns 5 to 7. Only order 9 succeeds, with spare row
+2 and all three spare columns (subset 60), so the mutant gives status 1 instead of that repair. The generator checks
+that order 9 alone succeeds.
+
+Results
+-------
+
+The table gives the runs of ``make mutant-proofs`` and ``make mutant-proofs-test`` on the RTL of this commit, each
+proof on one core.
+
+=====================================  =========  ============================================
+run                                    verdict    ABC result
+=====================================  =========  ============================================
+analyzer_rows                          equal      networks are equivalent, 74 s
+rf_read                                equal      networks are equivalent, 321 s
+analyzer_rows, ``rr_count`` mutant     differ     output asserted in frame 1
+rf_read, ``wen`` mutant                differ     output asserted in frame 5
+=====================================  =========  ============================================
+
+Before ``dprove`` we tried ABC's ``pdr`` alone. It proved analyzer_rows after 823 s without signal correspondence
+and 406 s with it, and had not finished rf_read after 700 s.
+
+The directed case was run on the RTL and on a copy of the RTL with mutant 98. The original passes every bench run,
+and the mutant fails the directed run at solution 267 (case ``covered_fault_column_of_index_6``), where it gives
+``00000000000000000059`` (status 1) against the expected ``5354c52f864000002058``.
