@@ -62,8 +62,8 @@ foreach mode $modes {
     if {$mode ne "shift" && [worst_slack -max] < 0} {
         repair_timing -setup -setup_margin 0
     }
-    if {[worst_slack -min] < $hold_margin} {
-        repair_timing -hold -hold_margin $hold_margin
+    if {[worst_slack -min] < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin
     }
 }
 read_constraints [lindex $modes 0]

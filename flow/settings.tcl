@@ -73,6 +73,9 @@ foreach vt {R L SL} {
     }
 }
 
+# POST-ROUTE ECO
+set eco_hold_margin 13           ;# ps, the hold margin plus the 1 to 2 ps by which sign-off read hold below the flow
+
 # SCAN
 set scan_chains 12
 set chain_tolerance 0.05
