@@ -74,6 +74,25 @@ SIGNOFF_INPUTS := $(SIGNOFF_CONFIG) signoff/corby_ra.limits.toml signoff/corby_r
 VIEW_SIGNOFF_DIR = $(VIEW_DIR)/signoff
 IR_FEED_PITCH := $(shell sed -n 's/^PITCH_UM = //p' flow/ir_sources.py)
 
+# Items, notes and figures of the two checks, from the run's report.json.
+define IR_POWER_ITEMS
+import json, re, sys
+report = json.load(open(sys.argv[1]))
+checks = [report["checks"][name] for name in ("power", "ir")]
+if sys.argv[2] == "items":
+    for check in checks:
+        for item in check["items"]:
+            print(f"{item['status']}  {item['name']}  {item['text']}")
+else:
+    for check in checks:
+        for note in check["notes"]:
+            print(f"note: {note}")
+    for key, value in report["figures"].items():
+        if re.search("power|ir_drop|workload", key):
+            print(f"{key} {round(value, 3)}")
+endef
+export IR_POWER_ITEMS
+
 $(eval $(call content_stamp,$(STAMP_DIR)/view_ir_power.stamp,$(SIGNOFF_INPUTS),$(SIGNOFF_DEF)))
 $(REPORT_DIR)/ir_power.rpt: $(STAMP_DIR)/view_ir_power.stamp
 	@mkdir -p $(REPORT_DIR)
@@ -87,10 +106,9 @@ $(REPORT_DIR)/ir_power.rpt: $(STAMP_DIR)/view_ir_power.stamp
 	{ echo "power and static IR drop from the sign-off checks power and ir on $(SIGNOFF_DEF)"; \
 	  echo "feed: each rail's M7 straps where the top's M8 straps cross them, every $(IR_FEED_PITCH) um (signoff/corby_ra.sources.toml)"; \
 	  for net in VDD VSS; do echo "feed points $$net: $$(sed -n "s/^sources.$$net = //p" signoff/corby_ra.sources.toml | grep -o '"M7"' | wc -l)"; done; \
-	  jq -r '.checks.power, .checks.ir | .items[] | "\(.status)  \(.name)  \(.text)"' $(REPORT_DIR)/ir_power.json; \
+	  python3 -c "$$IR_POWER_ITEMS" $(REPORT_DIR)/ir_power.json items; \
 	  echo "IR drop taken against a VDD of $$(sed -n 's/^Supply voltage *: *//p' $(VIEW_SIGNOFF_DIR)/ir/VDD.log)"; \
-	  jq -r '.checks.power, .checks.ir | .notes[] | "note: \(.)"' $(REPORT_DIR)/ir_power.json; \
-	  jq -r '.figures | to_entries[] | select(.key | test("power|ir_drop|workload")) | "\(.key) \(.value * 1000 | round / 1000)"' $(REPORT_DIR)/ir_power.json; \
+	  python3 -c "$$IR_POWER_ITEMS" $(REPORT_DIR)/ir_power.json notes; \
 	} > $@
 	@cat $@
 
