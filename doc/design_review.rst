@@ -176,7 +176,7 @@ A review of the changed architecture (S1 to S4), made from the requirements, the
 notes alone, worked the five cases W1 to W5 through it. It found one fault (F1) and five points that the documents
 left unclear (U1 to U5). We read each of them against the RTL. The five cases pass as worked, so the design was left
 alone. F1 is closed by a rule in the interface notes, and U1 to U5 by clearer text in the specification and the
-interface notes, which now state what the RTL does. Entries marked "proposed" are checks that no run makes yet.
+interface notes, which now state what the RTL does.
 
 .. list-table::
    :header-rows: 1
@@ -197,21 +197,20 @@ interface notes, which now state what the RTL does. Entries marked "proposed" ar
      - None needed. The case passes, and the design was left alone. The analyzer tests the counts for equality and
        keeps only a strictly cheaper subset, and the selector keeps a round-1 winner unless round 2 is strictly
        cheaper.
-     - proposed: directed case with the records of the failing case (mark on the first, then one spare-row word row 2
-       group 7 map bit 3, spare-column records row 500 map 0x2 and row 0 map 0x9, the main words, a region end).
-       Expected status 0, bit 2 clear, spare rows 1 and 2 on rows 100 and 500, spare columns 0 and 1 on (5, 17) and
-       (7, 3), equal to the model. A round-2 winner alone is covered by directed ``order_11_alone`` to
-       ``order_19_alone``.
+     - directed ``faulty_spares_through_both_rounds``, the records of the case. The model and the RTL give status
+       0 with bit 2 clear, spare rows 1 and 2 on rows 100 and 500 and spare columns 0 and 1 on (5, 17) and (7, 3).
+       A round-2 winner alone is covered by directed ``order_11_alone`` to ``order_19_alone``.
    * - W2
      - Region A is in the round-1 subset broadcast on bank 0 when B's region end arrives on bank 1. Capture closes B
        and queues bank 1, and the sequencer takes it after A. The worst wait from B's region end is three full
        regions, about 2,343 cycles against 4,200.
      - none
      - None needed. The case passes, and the design was left alone. How long B waits is U1.
-     - run ``workload`` for back-to-back full regions and the time of a queued region. Proposed: a full workload
-       region A, then a region B whose region end moves 361 cycles after A's (8 + 46 + 1 + 256 + 18 + 32, midway
-       through A's round-1 subsets), port ready. Expected: A's solution, then B's, both equal to the model, and B's
-       hand-over within 4,200 cycles of A's.
+     - run ``workload`` for back-to-back full regions and the time of a queued region. After its figures, the
+       check ``queued_region_end`` of that run sends ``workload_0`` and then ``workload_1``, whose region end moves
+       361 cycles after the full region's, in its round-1 subsets (cycles 314 to 377), with the port ready. The two
+       solutions must come in order and equal the model's, and the second must be handed over within 2,100 cycles
+       a round (4,200) of the first. It is handed over 310 cycles after it.
    * - W3
      - A core reset falls during the fault pass or the subset broadcast. The ports stop from the third edge, banks,
        STATUS and counters are cleared, the analysed region's solution is lost, and a pending register access is
@@ -219,11 +218,13 @@ interface notes, which now state what the RTL does. Entries marked "proposed" ar
      - none
      - None needed. The case passes, and the design was left alone.
      - run ``core_reset`` covers the access during the reset and the record and access in the first cycle after
-       it. Its reset falls only once a solution is on the port, when the sequencer is idle (U1), so proposed: with
-       the port ready, send a workload full region and drop ``core_rst_n`` for five core periods at the first
-       falling edge at which ``dut.u_sequencer.state`` is 4 (fault pass), and in a second pass 5 (subsets). Expected:
-       ``fail_ready`` and ``sol_valid`` low from the third edge, no solution for that region, STATUS and REGIONS
-       read 0, ``fail_ready`` high in the first cycle after the reset, and the next region's model solution.
+       it. Its check ``reset_in_analysis`` then sends ``workload_0`` with the port ready and drops ``core_rst_n``
+       for five core periods 302 cycles after its region end, in the fault pass (cycles 296 to 313 of round 1), and
+       in a second pass 344 cycles after it, in the subsets (314 to 377). The bench sees only the ports, so the
+       times follow the sequencer's schedule for that region. The reset monitors check ``fail_ready`` and
+       ``sol_valid`` low from the third edge and ``fail_ready`` high in the first cycle after the reset. The check
+       expects no solution for the lost region, STATUS and REGIONS at 0, and the model's solution of the next
+       region.
    * - W4
      - Region A on bank 0 stores 256 words and overflows. The bank goes to the selector without analysis and stays
        analysing until its solution moves. Four regions later the bank is reused, and only the new stored count,
@@ -262,17 +263,17 @@ interface notes, which now state what the RTL does. Entries marked "proposed" ar
      - low
      - Documents clarified. The next bank is taken only at the first edge after the solution ahead has moved, so a
        stalled port also stalls analysis.
-     - proposed: in run ``stall``, while the first solution waits with ``sol_ready`` low and the stream has stopped,
-       expect STATUS bits 15:8 to read 0xAB (bank 0 analysing, banks 1 to 3 full) with bits 4 and 3 clear, where the
-       run now accepts any later bank that is full or analysing.
+     - run ``stall``. While the first solution waits with ``sol_ready`` low and the stream has stopped, STATUS
+       bits 15:8 must read 0xAB (bank 0 analysing, banks 1 to 3 full) with bits 4 and 3 clear.
    * - U2
      - The documents did not say which bank the first region after a core reset takes, so STATUS 15:8 could not be
        predicted.
      - low
      - Documents clarified. A core reset restarts the rotation at bank 0, and BIST leaves it where it was.
-     - proposed: in run ``core_reset``, after the five-period reset, send only the first record (bit 89 set) of the
-       next region, wait 20 core cycles and expect STATUS 15:8 to read 0x01 with bit 3 set. In run ``bist``, after
-       one region on bank 0 and a BIST run, the next region's first record gives 0x04.
+     - run ``core_reset``, check ``reset_in_analysis``. After each five-period reset the next region's first
+       record (bit 89 set) is sent alone, and 20 core cycles later STATUS 15:8 must read 0x01 with bit 3 set. The
+       region lost to the reset had bank 1 in the second pass. Run ``bist`` expects 0x04 from the first record of
+       the region after one region on bank 0 and a BIST run, and 0x01 after a BIST aborted by a core reset.
    * - U3
      - Clearing at region open was stated for the register-file valid bits only.
      - low
@@ -281,23 +282,25 @@ interface notes, which now state what the RTL does. Entries marked "proposed" ar
        at valid entries.
      - directed ``bank_reuse`` for the valid bits and spare-row totals, and ``list_full_without_overflow``, which
        follows ``overflow_then_merges_make_four_columns`` and would give status 2 with a kept word count or overflow
-       flag. Proposed: regions A, B1, A, B2 back to back. A has a failing crossing of spare row 0 and spare column 0,
-       spare column 0 failing in rows 700 to 703, column (7, 7) in rows 40 to 42, must-repair columns (1, 1), (2, 2),
-       (3, 3) and (4, 4) in rows 10 to 13, and word (20, 6) bit 0, so status 1. B1 has words (20, 6) bits 0 and 1
-       and (30, 7) bit 7, expected spare rows 0 and 1 on rows 20 and 30. B2 has words (20, 6) bits 0 and 1, (10, 1)
-       bit 1 and (11, 1) bit 1, expected spare row 0 on row 20 and spare column 0 on (1, 1). Every solution must
-       equal the model's.
+       flag. Directed ``cleared_unrepairable_region_state``, ``cleared_two_rows_after_region_state``,
+       ``cleared_unrepairable_region_state_again`` and ``cleared_row_and_column_after_region_state`` are regions
+       A, B1, A and B2 back to back. A has a failing crossing of spare row 0 and spare column 0, spare column 0
+       failing in rows 700 to 703, column (7, 7) in rows 40 to 42, must-repair columns (1, 1) to (4, 4) in rows 10
+       to 13 and word (20, 6) bit 0, so status 1. B1 gets spare rows 0 and 1 on rows 20 and 30, and B2 spare row 0
+       on row 20 and spare column 0 on (1, 1), as the model gives. A kept crossing, unusable column or column count
+       changes B1 or B2.
    * - U4
      - No minimum width was given for a reset pulse.
      - low
      - Documents clarified. Each pin is held low for three periods of its clock. The RTL needs two edges of internal
        reset, because the stage A registers of the broadcast and the collars' BIST fail flags clear one edge behind
        it.
-     - every core reset in the testbench lasts four periods or more. Two register-port resets are shorter than the
-       rule and check the register side beyond it: the one-period case of run ``reg_reset`` and the reset of both
-       pins in run ``regport`` (12 core periods, about 2.8 register periods). Proposed: after a
-       ``bist`` run that leaves BIST_FAIL non-zero, raise a read of BIST_FAIL and hold ``core_rst_n`` low for exactly
-       three core periods while the request crosses, expecting 0. The same check with one period must fail.
+     - run ``bist``. With BIST_FAIL at 0x8412 after the run with faults, a read of BIST_FAIL is raised and
+       ``core_rst_n`` is held low for exactly three core periods from the register edge that samples the request,
+       so the read waits out the reset. It must read 0. With a one-period pulse the same check reads 0x8412 and
+       fails. Every other core reset in the testbench lasts four periods or more. Two register-port resets are
+       shorter than the rule and check the register side beyond it: the one-period case of run ``reg_reset`` and
+       the reset of both pins in run ``regport`` (12 core periods, about 2.8 register periods).
    * - U5
      - A region closed by a mark or a tag change had no start for its region time, and the specification (close, then
        wait for a bank) and the interface (close and next open share a cycle) read differently.
@@ -305,7 +308,10 @@ interface notes, which now state what the RTL does. Entries marked "proposed" ar
      - Documents clarified. The close never waits for a bank and queues the bank at once, and the open follows in the
        same cycle only when the next bank is free. Such a region is timed from the handshake of the record that
        closes it, which is where the testbench starts its time.
-     - directed ``tag_change_closes_region`` and ``mark_with_same_tag`` for the solutions. Proposed: with
-       ``sol_ready`` low, send four regions, the fourth without a region end, then the fifth region's first record
-       with bit 89. After 50 cycles expect STATUS 15:8 to read 0xAB with bit 3 clear and ``fail_ready`` low, then
-       raise ``sol_ready`` and expect the five solutions in order.
+     - directed ``tag_change_closes_region`` and ``mark_with_same_tag`` for the solutions. Run ``stall``, check
+       ``close_without_bank``, after a core reset and with ``sol_ready`` low, sends directed
+       ``close_without_free_bank_1`` to ``close_without_free_bank_4``, the fourth without a region end, then the
+       records of ``close_without_free_bank_5`` from its first (bit 89 set). Because ``fail_ready`` falls only once
+       the intake buffer holds two records, the following records are kept on the port. 50 cycles after the first
+       record has moved, STATUS 15:8 must read 0xAB with bit 3 clear and ``fail_ready`` must be low. ``sol_ready``
+       then rises, and the five solutions must come in order, equal to the model's.

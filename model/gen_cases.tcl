@@ -922,6 +922,63 @@ proc directed {} {
     emit_items $covered_items
     finish
 
+    # faulty spares of every kind through both rounds
+    case faulty_spares_through_both_rounds
+    comment "order 4 ends pass 1 with rows 100 and 500 and columns (5, 17) and (7, 3), and subset 30 costs 4"
+    region
+    spare_row 2 7 {3}
+    spare_column 500 {1}
+    crossing 0 {0}
+    word 100 0 {0 1 2 3}
+    must_column 5 17 {1 2 3 4}
+    word 500 2 {1}
+    word 800 7 {3}
+    finish
+
+    # region state cleared at every close
+    comment "every spare and column state of the unrepairable region would change a later solution if it were kept"
+    foreach name {unrepairable_region_state two_rows_after_region_state unrepairable_region_state_again
+                  row_and_column_after_region_state} {
+        case cleared_$name
+        region
+        switch -glob $name {
+            unrepairable* {
+                crossing 0 {0}
+                foreach row {700 701 702 703} {
+                    spare_column $row {0}
+                }
+                must_column 7 7 {40 41 42}
+                foreach column {1 2 3 4} {
+                    must_column $column $column {10 11 12 13}
+                }
+                word 20 6 {0}
+            }
+            two_rows* {
+                word 20 6 {0 1}
+                word 30 7 {7}
+            }
+            row_and_column* {
+                word 20 6 {0 1}
+                word 10 1 {1}
+                word 11 1 {1}
+            }
+        }
+        finish
+    }
+
+    # close by mark with no free bank
+    comment "with the solution port stalled the fourth region is closed by the fifth region's mark"
+    foreach n {1 2 3 4 5} {
+        case close_without_free_bank_$n
+        region
+        word [expr {400 + $n}] $n [list $n]
+        word [expr {410 + $n}] $n [list [expr {$n + 1}]]
+        word [expr {420 + $n}] $n [list [expr {$n + 2}]]
+        if {$n != 4} {
+            finish
+        }
+    }
+
     file_end
 }
 
