@@ -82,7 +82,7 @@ targets-check-test:
 
 # SIGN-OFF
 # Every stage from a clean checkout to GDS and the views, the whole sign-off, then the project's own checks.
-SIGNOFF_STEPS := route gds ir-sources views views-check signoff-run equiv scan-shift xprop floorplan-check targets-check mutant-proofs
+SIGNOFF_STEPS := route gds ir-sources views views-check signoff-run equiv scan-shift xprop floorplan-check targets-check mutant-proofs bist-record
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))

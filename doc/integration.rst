@@ -4,93 +4,112 @@ corby-ra integration notes
 ``corby_ra`` is a hard macro for the chip top, one instance for each of the eight DUT sites. It is an L-shaped block
 in ASAP7 that runs at 850 MHz. Its ports and registers are specified in the interface notes (``interface.rst``) and
 its function and budgets in the specification (``spec.rst``). These notes give what the top needs to place, power,
-clock and test it.
+clock, test and time it. The figures come from the release run named in the README and in ``runs/``.
 
 Hand-off views
 --------------
 
-The Makefile's default target (``make views``) builds every view from a clean checkout under ``build/``. None of them
-is committed.
+``make views`` builds every view and report from a clean checkout into ``build/views/``, and ``make views-check``
+reads them as the top would. None of them is committed.
 
-=========================  =====================================================================
-view                       contents
-=========================  =====================================================================
-GDS                        the routed block, macros merged
-LEF                        outline, signal pins, M7 supply pins and routing obstructions of the L
-Liberty                    port timing of the routed block, one file for each corner (SS and FF)
-netlist                    the scan-inserted, routed Verilog netlist
-SPEF                       extracted parasitics of the routed block
-SDC                        one file for each mode: ``func``, ``bist``, ``shift``, ``capture``
-=========================  =====================================================================
+===============================  ===================================================================================
+file                             contents
+===============================  ===================================================================================
+``corby_ra.odb``, ``.def``       the routed database and its DEF
+``corby_ra.gds``                 the routed block with the kit's cell layouts merged
+``corby_ra.lef``                 outline, signal pins, M7 supply pins and routing obstructions of the L
+``corby_ra_slow.lib``            port timing of the routed block at SS (0.63 V, 100 C), func mode
+``corby_ra_fast.lib``            the same at FF, written in a session of its own
+``corby_ra.v``                   the scan-inserted, routed netlist
+``corby_ra_slow.spef``, fast     extracted parasitics, one file for each corner
+``corby_ra_MODE.sdc``            the constraints of each mode as the timer holds them: func, bist, shift, capture
+``reports/timing_MODE_CORNER``   setup and hold summary, worst paths, slew, capacitance and fanout, each mode at SS
+                                 and FF on that corner's SPEF
+``reports/clocks_CORNER.rpt``    insertion delay and skew of each clock, and the offset of every SRAM clock pin
+``reports/ir_power.rpt``         power of the workload and static IR drop of each rail, with the feed points
+===============================  ===================================================================================
 
-The SDC of each mode is the block's own constraints (``constraints/MODE.sdc``), which source the clock, port and
-crossing files in the same folder. The top takes the clock definitions and port budgets from them and must keep the
-crossing constraints on the block's internal paths.
+The view check reads the LEF and both Liberty files into a small top (``checks/view_top.v``) that puts a register on
+each side of six ports and times them at SS and FF. It opens the database, links the netlist with the kit's
+libraries, and reads the four SDC files against it. A name in an SDC that matches nothing fails the check.
+
+The Liberty models are written from constraints without the driving cells of the block's own SDC, so that the top's
+drivers count once. Each Liberty file was written with only its own corner loaded, because a model written with both
+corners in one session took the slow clock-to-output at the fast corner too, which would hide hold misses at the top.
 
 Outline and placement
 ---------------------
 
-The block is the bounding box less its northeast quarter. The box is square and is set by the floorplan from the
-synthesized area at 54% utilization of the L. The first floorplan run, at ANALYZERS = 10, gave a box of 192.24 um. The
-northeast quarter is left to the pin-electronics timing generator. It contains no rows, supply straps, pins or wires
-of ours, so the top may use it on every layer. In the block's own database the quarter is closed to placement and to
+The die is a square of 184.68 um (34,107 um2), and the core lies 1.08 um inside it on every side. The block is the
+square less its northeast quarter, from (92.34, 92.34) um to the far corner. The floorplan sizes the square from the
+synthesized cell area at 54% utilization of the L, so a new synthesis can move it by a row or two.
+
+The northeast quarter is the pin-electronics timing generator's. It contains no rows, supply straps, pins or wires of
+ours, so the top may use it on every layer. In the block's own database the quarter is closed to placement and to
 every routing layer. Those blockages only keep our tools out, and the top must read the quarter as free space, not as
 an obstruction of the block.
 
-The block routes signals on M1 to M7. M8 and M9 above the block belong to the top.
+The block routes signals on M2 to M7. M8 and M9 above the block belong to the top.
 
 Pins
 ----
 
 =============================================  ===============================================================
-ports                                          place
+ports                                          edge and layer
 =============================================  ===============================================================
-``fail_data[95:0]``, ``fail_valid``,           west edge of the hub (the southwest quarter) on M4, bit 0 lowest,
-``fail_ready``                                 so that the comparators can abut in bit order
-``reg_req``, ``reg_we``, ``reg_addr``,         south edge on M5, from the west corner towards the centroid
-``reg_wdata``, ``reg_ack``, ``reg_rdata``
-``reg_clk``, ``reg_rst_n``, ``core_rst_n``     south edge on M5, just west of ``core_clk``
-``core_clk``                                   south edge on M5, below the L's centroid (5/12 of the box)
-``sol_valid``, ``sol_ready``,                  south edge of the south leg on M5
+``fail_data[95:0]``, ``fail_valid``,           west edge, M4, from 4 um above the south corner to 4 um below the
+``fail_ready``                                 inner corner, bit 0 lowest, so that the comparators can abut
+``reg_req``, ``reg_we``, ``reg_addr``,         south edge, M5, from 4 um east of the west corner towards the
+``reg_wdata``, ``reg_ack``, ``reg_rdata``      L's centroid
+``reg_clk``, ``reg_rst_n``, ``core_rst_n``     south edge, M5, just west of ``core_clk``
+``core_clk``                                   south edge, M5, at 5/12 of the box (76.95 um), below the centroid
+``sol_ready``, ``sol_valid``,                  south edge of the south leg, M5
 ``sol_data[79:0]``
-``scan_in``, ``scan_out`` 0 to 5,              north edge of the west leg on M5
+``scan_in``, ``scan_out`` 0 to 5,              north edge of the west leg, M5
 ``scan_en``, ``test_mode``
-``scan_in``, ``scan_out`` 6 to 11              east edge of the south leg on M4
+``scan_in``, ``scan_out`` 6 to 11              east edge of the south leg, M4
 =============================================  ===============================================================
 
 No pin lies on the two inner edges, which face the timing generator, or within 4 um of a corner. The pin script
-(``flow/pins.tcl``) gives the exact order.
+(``flow/pins.tcl``) gives the exact order, and the LEF gives every pin's shape.
 
-Supplies
---------
+Supplies and IR drop
+--------------------
 
 The block has one supply pair, VDD and VSS. Its grid ends on M7, and the vertical M7 straps (0.544 um wide, a VDD and
-VSS pair every 10.8 um) are its supply pins. The top connects them from its own horizontal M8 straps, joined by vias
-at every crossing.
+VSS pair every 10.8 um) are its supply pins. The top connects them from its own horizontal M8 straps, with vias at
+every crossing.
 
-The block's IR analysis feeds each M7 strap at its crossings with the top's M8 straps, assumed every 20 um. The
-block's own static drop is held to 3% of 0.63 V (18.9 mV) a rail from those points. The drop in the top's M8 and M9
-and in the package adds to it and is the top's to budget. A wider M8 pitch than 20 um over the block needs a new IR
-run of the block.
+The block's IR analysis feeds each M7 strap where the top's M8 straps cross it, assumed every 20 um, 121 points a
+rail (``signoff/corby_ra.sources.toml``, written by ``flow/ir_sources.py``). From those points the static drop is
+2.12% on VDD (14.8 mV) and 2.09% on VSS (14.7 mV), against 3% of the 0.70 V at which the sign-off command judges it.
+The same drop is 2.35% of 0.63 V. The drop in the top's M8 and M9 and in the package adds to it and is the top's to
+budget. A wider M8 pitch than 20 um over the block needs a new IR run of the block.
 
-The power budget is 48 mW for the sixteen macros with all of them active, which only BIST does, and 30 mW for logic
-and clock, about 124 mA a rail at 0.63 V. These are estimates until the power figure of the workload run is measured.
+Power is 108.3 mW on the testbench's workload run (back-to-back full regions, func mode, TT), of which 95.8 mW are the
+sixteen macros at the specification's 4 mW for a 256-word macro and 2 mW for a 64-word one. The macro figure is that
+assumption, not a measurement, so power and IR drop are estimates.
 
 Clocks
 ------
 
-============  ==========  =====================================================  ===============================
-clock         frequency   use                                                    insertion delay at SS
-============  ==========  =====================================================  ===============================
-``core_clk``  850 MHz     every register but the register front end, all macros  226 ps (mean at the registers)
-``reg_clk``   200 MHz     the register front end (``corby_reg_if``) only         84 ps (mean at the registers)
-============  ==========  =====================================================  ===============================
+======================  ==========  ============================================  ===================  ===================
+clock                   frequency   use                                           insertion SS (ps)    insertion FF (ps)
+======================  ==========  ============================================  ===================  ===================
+``core_clk``            850 MHz     every register but the register front end,    254 / 269 / 285      143 / 155 / 167
+                                    all sixteen macros
+``reg_clk``             200 MHz     the register front end (``corby_reg_if``)     119 / 124 / 125      65 / 68 / 68
+======================  ==========  ============================================  ===================  ===================
 
-The delays are the routed block's mean clock arrivals at SS from the sign-off run ``r08`` (130 ps and 46 ps at FF),
-with 25.7 ps of skew over the registers and 18.8 ps at the port registers. The two clocks are asynchronous to each
-other, and the block synchronizes every crossing itself. In shift mode both clocks come from the tester at 100 MHz, in
-phase. The port budgets below count from the mean arrival of the clock at the port registers, so the top must balance
-its own tree to these insertion delays.
+Insertion is least, mean and most over the registers of each clock, on extracted wires. Skew over all ``core_clk``
+registers is 30.5 ps at SS and 24.1 ps at FF, and over the ``reg_clk`` registers 5.7 ps and 3.1 ps. Every SRAM clock
+pin arrives 6 to 25 ps after the capture flops of its own collar at SS, since each has a tap buffer branched beside
+that leaf. The two clocks are asynchronous to each other, and the block synchronizes every crossing itself. In shift
+mode both clocks come from the tester at 100 MHz, in phase.
+
+The port budgets below count from the mean arrival of the clock at the port registers, so the top must balance its own
+tree to these insertion delays. The clock report (``reports/clocks_slow.rpt``) lists the earliest and latest
+registers of each clock.
 
 Resets
 ------
@@ -98,22 +117,45 @@ Resets
 ``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted and released at any time, each alone or both. Each
 is synchronized inside the block on assertion and on release, so the block acts on it two edges of its own clock after
 the pin changes. A reset pin must stay low for at least three periods of its clock, with the clock running, because
-every reset in the block is synchronous and the clock gates open for it. At power-up ``fail_ready``, ``sol_valid`` and
-``reg_ack`` are undefined until two edges have sampled the pin low, so the partners keep their handshakes idle through
-that time. The behaviour of each reset alone, at the ports and in the registers, is given in the interface notes. In test mode the
-reset is taken straight from the pin.
+every reset in the block is synchronous and the clock gates open for it.
+
+At power-up:
+
+1. Start both clocks and hold both reset pins low.
+2. Keep ``fail_valid``, ``sol_ready`` and ``reg_req`` low, and ignore ``reg_ack``, for the first two edges of each
+   clock. ``fail_ready``, ``sol_valid`` and ``reg_ack`` are undefined until two edges have sampled the pin low.
+3. After three periods of each clock, release the pins in either order. Each domain leaves reset two edges of its own
+   clock after its pin rises.
+
+The behaviour of each reset alone, at the ports and in the registers, is given in the interface notes. In test mode
+(``test_mode`` high) each reset is taken straight from its pin.
 
 Scan
 ----
 
-The block has full scan in 12 chains with the same number of flops each, stitched by location. ``scan_en`` high shifts
-all chains, and ``test_mode`` must be high in shift and in capture. Chain 0 starts with the ``reg_clk`` flops, and a
-lockup latch that is open while ``reg_clk`` is low hands them on to the ``core_clk`` flops. ``scan_in[0]`` is
-therefore timed on ``reg_clk`` and every other scan input and all scan outputs on ``core_clk``. The ASAP7 scan flop has
-only an inverted output, so every link in a chain inverts, and the test patterns must allow for it. The first stitch,
-at ANALYZERS = 10, gave 1,097 flops in every chain (59 of them on ``reg_clk``, all in chain 0), so a load takes 1,097
-shift cycles, about 11 us at 100 MHz. The RTL ties ``scan_out`` low, and only the netlist after stitching drives
-it, so an equivalence check of the top must hold ``scan_en`` low and leave ``scan_out`` out.
+The block has full scan in 12 chains of 1,079 and 1,080 flops, stitched by location after placement.
+
+======================================  ==========================================================================
+item                                    value
+======================================  ==========================================================================
+ports                                   ``scan_in[11:0]``, ``scan_out[11:0]``, ``scan_en``, ``test_mode``
+chain lengths                           1,079 (chains 0, 2, 4, 7, 9) and 1,080 (the others)
+chain 0                                 starts with the 59 ``reg_clk`` flops, then a lockup latch (``scan_lockup``,
+                                        DLLx1, open while ``reg_clk`` is low), then ``core_clk`` flops
+scan_in and scan_out timing             ``scan_in[0]`` on ``reg_clk``, every other scan port on ``core_clk``
+polarity                                the ASAP7 scan flop has only an inverted output, so every link inverts
+load                                    1,080 shift cycles, 10.8 us at 100 MHz
+======================================  ==========================================================================
+
+The sequence is:
+
+1. Hold ``test_mode`` high for the whole test. It takes both resets from the pins, which the tester holds high.
+2. Shift with ``scan_en`` high, both clocks at up to 100 MHz in phase.
+3. Capture with ``scan_en`` low and one or more pulses of the functional clocks at their own periods.
+4. Return ``test_mode`` low, and reset both domains as at power-up before functional use.
+
+The RTL ties ``scan_out`` low, and only the netlist after stitching drives it, so an equivalence check of the top
+must hold ``scan_en`` low and leave ``scan_out`` out. No ATPG was run, so no fault coverage is given.
 
 BIST
 ----
@@ -125,8 +167,34 @@ The tester starts BIST through the register port, with the fail stream idle and 
    refused because the block was not idle.
 3. Read BIST_FAIL (0x000C). A set bit names a failing macro.
 
-The run takes about 2,660 core cycles from the start write, against a requirement of 3,000. The fail stream is held
-(``fail_ready`` low) while BIST runs, and every bank is empty after it.
+The run takes 2,615 core cycles from the start write's request to the acknowledge of the status read that shows
+done, against a requirement of 3,000. The fail stream is held (``fail_ready`` low) while BIST runs, and every bank is
+empty after it. A core reset aborts a run, and a new start after the reset runs it again in full. The BIST record
+(``runs/bist_record.rst``) gives a run with a fault planted in each macro, on the RTL and on the routed netlist.
+
+Timing views
+------------
+
+================  =====================================  ==================================================
+mode              constraints                            corners signed off
+================  =====================================  ==================================================
+``func``          ``scan_en`` and ``test_mode`` low,     setup at SS, hold at SS and FF
+                  collar select at function
+``bist``          as func, collar select at BIST         setup at SS, hold at SS and FF
+``shift``         ``scan_en`` free, ``test_mode`` high,  setup at SS, hold at SS and FF
+                  both clocks 10 ns in phase
+``capture``       ``scan_en`` low, ``test_mode`` high,   setup at SS, hold at SS and FF
+                  functional periods
+================  =====================================  ==================================================
+
+SS is 0.63 V and 100 C, with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty. The Liberty views are of func mode,
+which the top times in operation. The SDC view of each mode holds the block's own clock definitions, port budgets and
+crossing constraints, and the top must keep the crossing constraints on the block's internal paths.
+
+The kit gives its SRAM macros a typical view only. We time them at SS and FF with that view and a cell derate of 10%
+in place of the 5% of the standard cells. Every slack that starts or ends at a macro pin, the power of the macros and
+so the IR drop are estimates. Macro input hold is the tightest margin at FF (about 18 ps in the release run), and it
+rests on the same view.
 
 Port budgets
 ------------
@@ -143,4 +211,4 @@ scan and test ports      40% of their clock                   BUFx4             
 Each figure is the time that the partner outside uses, counted from the mean clock arrival at the block's port
 registers. The block keeps the rest of the period, less the uncertainty. The ready inputs take the delay of their
 interface's data, because each partner spends that time on its own side. The reset pins are bounded inside the block
-to one core period from the pin to the synchronizer, and they are driven by BUFx4 in the constraints.
+to one core period from the pin to the synchronizer.
