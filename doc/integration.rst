@@ -82,11 +82,11 @@ every crossing.
 
 The block's IR analysis feeds each M7 strap where the top's M8 straps cross it, assumed every 20 um, 121 points a
 rail (``signoff/corby_ra.sources.toml``, written by ``flow/ir_sources.py``). From those points the static drop is
-2.12% on VDD (14.8 mV) and 2.09% on VSS (14.7 mV), against 3% of the 0.70 V at which the sign-off command judges it.
+2.11% on VDD (14.8 mV) and 2.09% on VSS (14.6 mV), against 3% of the 0.70 V at which the sign-off command judges it.
 The same drop is 2.35% of 0.63 V. The drop in the top's M8 and M9 and in the package adds to it and is the top's to
 budget. A wider M8 pitch than 20 um over the block needs a new IR run of the block.
 
-Power is 108.3 mW on the testbench's workload run (back-to-back full regions, func mode, TT), of which 95.8 mW are the
+Power is 108.4 mW on the testbench's workload run (back-to-back full regions, func mode, TT), of which 95.8 mW are the
 sixteen macros at the specification's 4 mW for a 256-word macro and 2 mW for a 64-word one. The macro figure is that
 assumption, not a measurement, so power and IR drop are estimates.
 
@@ -193,8 +193,8 @@ crossing constraints, and the top must keep the crossing constraints on the bloc
 
 The kit gives its SRAM macros a typical view only. We time them at SS and FF with that view and a cell derate of 10%
 in place of the 5% of the standard cells. Every slack that starts or ends at a macro pin, the power of the macros and
-so the IR drop are estimates. Macro input hold is the tightest margin at FF (about 18 ps in the release run), and it
-rests on the same view.
+so the IR drop are estimates. Hold into the macros at FF, which the kit's 50 ps hold time of every macro input
+sets, rests on the same view.
 
 Port budgets
 ------------

@@ -10,9 +10,9 @@ against its limit of 3,000 core cycles. It includes up to one poll of about 45 c
 
 Both views ran in the simulator with zero-delay models (the kit's cell models for the netlist, timing blocks off)
 at the functional clock periods, 1.176 ns for ``core_clk`` and 5 ns for ``reg_clk``, with ``test_mode`` and
-``scan_en`` low. The RTL is that of commit 7cff0e9. The netlist is ``build/layout/final.v`` of the r08 sign-off
-layout (commit 74eccdc, md5 a75da64a735c). Its RTL differs from 7cff0e9 only by an unused localparam and an unused
-wire in ``corby_ra``.
+``scan_en`` low. The runs were made by ``make signoff`` in the release run r09, on the RTL of commit 3388f85 and on
+that run's routed netlist ``build/layout/final.v`` (md5 80085c3e0dc9ae1399a63cbbdabeb7e0). The first runs of this
+record, on the r08 layout, gave the same table.
 
 Planted faults
 --------------
@@ -96,12 +96,11 @@ no_summary         RTL log without its summary line                     table re
 Commands and times
 ------------------
 
-``make bist-record`` (``BIST_NETLIST`` defaults to ``$(LAYOUT_DIR)/final.v``) ran in 23 s on one core: 6.9 s for the
-RTL and 12.9 s for the netlist. ``make bist-record-test`` ran in 35 s. Lines from the first::
+``make bist-record`` (``BIST_NETLIST`` defaults to ``$(LAYOUT_DIR)/final.v``) took 6.6 s of simulation for the RTL
+and 15.0 s for the netlist in r09. ``make bist-record-test`` ran in 35 s on the r08 layout. Lines from the r09 run::
 
     BENCH view netlist, ID 0000020b, 22 runs
     22 passed, 0 failed
-    simulation exit 0, 12.89 s 291676 kB
     rtl: longest run 2615 cycles, limit 3000
     netlist: longest run 2615 cycles, limit 3000
     44 passed, 0 failed
@@ -111,7 +110,6 @@ Not run
 
 - Timing. The models have no delays, so "at speed" means the functional clock in a zero-delay simulation. The bist
   mode's timing is the sign-off's static timing, not this record.
-- The release netlist. The figures above are from the r08 layout and must be refreshed on the release.
 - Faults in two or more macros at once (the testbench's bist run plants four), address decoder faults, read-disturb
   and inversion coupling faults, and faults in the collars, the comparators or the controller itself.
 - A start refused while BIST runs, and a register-port reset during BIST. The testbench covers the first.
