@@ -6,18 +6,28 @@ FF with 8 ps. Figures at placement use ideal clocks; after the tree they use pro
 the typical-only SRAM view with a 10% derate, so every slack that ends at a macro is an estimate. Each record names
 the commit of the RTL and scripts that it ran.
 
-====  ================  ==========  ============  ==========  =========  =========  ========  ===========  ===============
-run   commit            analyzers   stage         WNS (ps)    TNS (ps)   hold (ps)  overflow  router DRC   area (um2)
-====  ================  ==========  ============  ==========  =========  =========  ========  ===========  ===============
-r01   c209155           10 and 20   synthesis     n/a         n/a        n/a        n/a       n/a          see record
-r02   c209155           10          placement     -209.6      -47,232    +20.2      n/a       n/a          9,051 cells
-r03   9a8d5b2           10          placement     +19.2       0          n/a        n/a       n/a          n/a
-r04   7796b8a           10          routed        +157.9      0          +24.7      0         0            see record
-r05   f70f072           13 to 16    clock tree    see record  n/a        n/a        n/a       n/a          see record
-r06   7c87388           10, 11, 13  routed        +111.9      0          +14.8      n/a       n/a          see record
-r07   7d3d7e1           11          sign-off      +77.6       0          +11.5      n/a       0            8,627
-r08   74eccdc           11          sign-off      +141.5      0          +5.4       n/a       0            8,794
-====  ================  ==========  ============  ==========  =========  =========  ========  ===========  ===============
+====  ================  ==========  ============  ==========  =========  =========  ===============  ===========  ================
+run   commit            analyzers   stage         WNS (ps)    TNS (ps)   hold (ps)  overflow         router DRC   cell area (um2)
+====  ================  ==========  ============  ==========  =========  =========  ===============  ===========  ================
+r01   c209155           10 and 20   synthesis     n/a         n/a        n/a        n/a              n/a          not recorded
+r02   c209155           10          placement     -209.6      -47,232    +20.2      n/a              n/a          9,051
+r03   9a8d5b2           10          placement     +19.2       0          n/a        n/a              n/a          not recorded
+r04   7796b8a           10          routed        +157.9      0          +24.7      18 (rerun)       0            not recorded
+r05   f70f072           13 to 16    clock tree    see record  n/a        n/a        n/a              n/a          not recorded
+r06   7c87388           10, 11, 13  routed        +111.9      0          +14.8      not recorded     n/a          not recorded
+r07   7d3d7e1           11          sign-off      +77.6       0          +11.5      2 (rerun)        0            8,627
+r08   74eccdc           11          sign-off      +141.5      0          +5.4       12               0            8,794
+r09   47def88           11          release       +107.8      0          +18.1      22               0            8,881
+====  ================  ==========  ============  ==========  =========  =========  ===============  ===========  ================
+
+Overflow is the count of tracks over the global router's adjusted capacity (a quarter of each layer's tracks held
+back) after the last global route of the run. Every such gcell edge still had free tracks, so none exceeded a layer's
+real capacity. The r04 and r07 figures come from a rerun of ``make global-route`` at their commits on 2026-12-20 with
+the installed tools. The rerun at 7c87388 (r06) stopped in its clock tree script with those tools, so r06 has no
+figure. Cell area is the standard-cell area in um2: at synthesis for r02 (the floorplan's input) and as signed off
+(``cell_area_um2``) from r07 on.
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_capture_depth.rst``,
-``r04_first_route.rst``, ``r05_sizing.rst``, ``r06_final_sizing.rst``, ``r07_first_signoff.rst``, ``r08_signoff_pass.rst``.
+``r04_first_route.rst``, ``r05_sizing.rst``, ``r06_final_sizing.rst``, ``r07_first_signoff.rst``, ``r08_signoff_pass.rst``,
+``r09_release.rst``, and the BIST record ``bist_record.rst``. The pictures ``corby_ra_placed.png`` (before fill) and
+``corby_ra_routed.png`` (M4, M6 and M7) are of the r09 layout, drawn by ``make readme-picture``.
