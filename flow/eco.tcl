@@ -122,7 +122,11 @@ foreach master [lsort [dict keys $added]] {
 filler_placement $fill_cells
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $build_dir/${output}_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+set route_options {}
+if {[info exists env(ROUTE_HOOK)]} {
+    source $env(ROUTE_HOOK)
+}
+detailed_route -output_drc $build_dir/${output}_drc.rpt {*}$route_options -verbose 1
 check_antennas -report_file $build_dir/${output}_antenna.rpt
 report_vt_share
 

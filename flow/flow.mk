@@ -53,7 +53,7 @@ $(eval $(call flow_stage,11_cts,cts,$(FLOW_DIR)/10_place_repair.odb))
 $(eval $(call flow_stage,11_capture,test_repair,$(FLOW_DIR)/11_cts.odb,MODE=capture INPUT=11_cts))
 $(eval $(call flow_stage,11_shift,test_repair,$(FLOW_DIR)/11_capture.odb,MODE=shift INPUT=11_capture))
 $(eval $(call flow_stage,12_global_route,global_route,$(FLOW_DIR)/11_shift.odb))
-$(eval $(call flow_stage,13_route,route,$(FLOW_DIR)/12_global_route.odb))
+$(eval $(call flow_stage,13_route,route,$(FLOW_DIR)/12_global_route.odb $(PNR_ROUTE_HOOK),ROUTE_HOOK=$(PNR_ROUTE_HOOK)))
 
 # POST-ROUTE ECO
 # eco_extract STAGE: parasitics of a routed database, from a session that saves nothing. Each ECO
@@ -66,11 +66,11 @@ $(FLOW_DIR)/$(1).spef: $(STAMP_DIR)/$(1)_spef.stamp
 endef
 
 $(eval $(call eco_extract,13_route))
-$(eval $(call flow_stage,14_eco_shift,eco,$(FLOW_DIR)/13_route.odb $(FLOW_DIR)/13_route.spef,STEP=repair MODE=shift INPUT=13_route OUTPUT=14_eco_shift))
+$(eval $(call flow_stage,14_eco_shift,eco,$(FLOW_DIR)/13_route.odb $(FLOW_DIR)/13_route.spef $(PNR_ROUTE_HOOK),STEP=repair MODE=shift ROUTE_HOOK=$(PNR_ROUTE_HOOK) INPUT=13_route OUTPUT=14_eco_shift))
 $(eval $(call eco_extract,14_eco_shift))
-$(eval $(call flow_stage,14_eco_capture,eco,$(FLOW_DIR)/14_eco_shift.odb $(FLOW_DIR)/14_eco_shift.spef,STEP=repair MODE=capture INPUT=14_eco_shift OUTPUT=14_eco_capture))
+$(eval $(call flow_stage,14_eco_capture,eco,$(FLOW_DIR)/14_eco_shift.odb $(FLOW_DIR)/14_eco_shift.spef $(PNR_ROUTE_HOOK),STEP=repair MODE=capture ROUTE_HOOK=$(PNR_ROUTE_HOOK) INPUT=14_eco_shift OUTPUT=14_eco_capture))
 $(eval $(call eco_extract,14_eco_capture))
-$(eval $(call flow_stage,14_eco,eco,$(FLOW_DIR)/14_eco_capture.odb $(FLOW_DIR)/14_eco_capture.spef,STEP=repair MODE=main INPUT=14_eco_capture OUTPUT=14_eco FINAL=1))
+$(eval $(call flow_stage,14_eco,eco,$(FLOW_DIR)/14_eco_capture.odb $(FLOW_DIR)/14_eco_capture.spef $(PNR_ROUTE_HOOK),STEP=repair MODE=main ROUTE_HOOK=$(PNR_ROUTE_HOOK) INPUT=14_eco_capture OUTPUT=14_eco FINAL=1))
 $(LAYOUT_DIR)/final.def: $(FLOW_DIR)/14_eco.odb
 	@test -f $@
 	@grep -h "^ECO" $(FLOW_DIR)/14_eco_shift.log $(FLOW_DIR)/14_eco_capture.log $(FLOW_DIR)/14_eco.log
@@ -98,7 +98,7 @@ define clock_report
 $(eval $(call content_stamp,$(STAMP_DIR)/clocks_$(1)_$(2).stamp,checks/clock_report.tcl $(FLOW_COMMON) $(FLOW_DIR)/$(1).odb,$(FLOW_SETTINGS) $(3)))
 $(FLOW_DIR)/clocks_$(1)_$(2).rpt: $(STAMP_DIR)/clocks_$(1)_$(2).stamp
 	env $(FLOW_ENV) STAGE=$(1) CORNER=$(2) REPORT=$$@ $(3) $(PNR_RUN) checks/clock_report.tcl \
-	    > $(FLOW_DIR)/clocks_$(1)_$(2).log 2>&1 || { cat $$@; exit 1; }
+	    > $(FLOW_DIR)/clocks_$(1)_$(2).log 2>&1 || { cat $$@; rm -f $$@; exit 1; }
 	@grep "^registers\|^CLOCKS" $$@
 endef
 

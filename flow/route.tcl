@@ -12,7 +12,12 @@ global_connect
 check_placement
 
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/13_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+# The router's own options come from a hook that the run names; plain OpenROAD runs without them.
+set route_options {}
+if {[info exists env(ROUTE_HOOK)]} {
+    source $env(ROUTE_HOOK)
+}
+detailed_route -output_drc $build_dir/13_route_drc.rpt {*}$route_options -verbose 1
 
 # ANTENNAS
 check_antennas -report_file $build_dir/13_route_antenna.rpt
