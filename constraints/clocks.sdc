@@ -1,10 +1,20 @@
 # CLOCKS
 # Every time is in ps and every load in fF, the units of the ASAP7 libraries.
+# CORE_PERIOD, a Tcl or environment variable in ps, sets core_clk in func, bist and capture and
+# the crossings' bound (crossings.sdc). Its default is release 1.0's 850 MHz; a speed grade sets it.
+if {[info exists ::CORE_PERIOD]} {
+    set func_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set func_period $::env(CORE_PERIOD)
+} else {
+    set func_period 1176
+}
+
 if {$sdc_mode eq "shift"} {
     set core_period 10000
     set reg_period 10000
 } else {
-    set core_period 1176
+    set core_period $func_period
     set reg_period 5000
 }
 
