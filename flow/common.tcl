@@ -83,9 +83,32 @@ proc repair_main_modes {setup_margin hold_margin} {
     foreach mode {func bist} {
         read_constraints $mode
         repair_timing -setup -setup_margin $setup_margin
+        mark_input_stems 1
         repair_timing -hold -hold_margin $hold_margin
+        mark_input_stems 0
     }
     read_constraints func
+}
+
+# A hold buffer on an input's stem delays every branch, the deep ones too. During hold repair the
+# nets from the ports named by hold_free_inputs through their input buffers are kept from it, so
+# that the delay goes onto the short branches alone.
+proc mark_input_stems {value} {
+    global hold_free_inputs
+    set block [ord::get_db_block]
+    foreach pattern $hold_free_inputs {
+        foreach bterm [$block getBTerms] {
+            if {![string match $pattern [$bterm getName]]} continue
+            set net [$bterm getNet]
+            $net setDoNotTouch $value
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[string match input* [$inst getName]]} {
+                    [[$inst findITerm Y] getNet] setDoNotTouch $value
+                }
+            }
+        }
+    }
 }
 
 # Extracted parasitics are written out and read back, because the timer then takes the loads and

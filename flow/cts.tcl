@@ -80,6 +80,66 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# MACRO CLOCK BALANCE
+# The nearest capture flop's branch can sit on a loaded or shallow part of the tree, so that its
+# macro is clocked well off the mean of its collar's capture flops. With clock_macro_balance set,
+# each such tap moves to the candidate net that brings its macro closest: the nets feeding the
+# leaf buffers of the collar's capture flops, and the nets one level above them.
+proc late_arrival {pin} {
+    get_property $pin arrival_max_rise
+}
+
+proc tap_offset {macro_pin flop_pins} {
+    set sum 0.0
+    foreach pin $flop_pins {
+        set sum [expr {$sum + [late_arrival $pin]}]
+    }
+    expr {[late_arrival $macro_pin] - $sum / [llength $flop_pins]}
+}
+
+if {$clock_macro_balance} {
+    foreach iterm $macro_clock_pins {
+        set macro [$iterm getInst]
+        set pin_name [[$iterm getMTerm] getName]
+        regexp {^(u_bank\d)[./](u_[a-z]+)} [$macro getName] -> bank collar
+        set macro_pin [get_pins "[$macro getName]/$pin_name"]
+        set flop_pins [get_pins -of_objects [get_cells "${bank}?${collar}?captured*"] -filter "is_clock"]
+        set candidates {}
+        foreach inst [$block getInsts] {
+            if {![string match "${bank}?${collar}?captured*" [$inst getName]]} continue
+            set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+            if {$leaf eq "NULL" || $leaf eq ""} continue
+            set above [[$leaf getInst] findITerm A]
+            if {$above eq "NULL" || $above eq ""} continue
+            dict set candidates [[$above getNet] getName] 1
+            set upper [[$above getNet] getFirstOutput]
+            if {$upper ne "NULL" && $upper ne "" && [[$upper getInst] findITerm A] ni {NULL ""}} {
+                dict set candidates [[[[$upper getInst] findITerm A] getNet] getName] 1
+            }
+        }
+        set offset [tap_offset $macro_pin $flop_pins]
+        if {abs($offset) <= 0.5 * $clock_report_macro} continue
+        set tap_input [[$block findInst "clock_tap_${bank}_${collar}_$pin_name"] findITerm A]
+        set best [[$tap_input getNet] getName]
+        set best_offset $offset
+        foreach name [dict keys $candidates] {
+            $tap_input disconnect
+            $tap_input connect [$block findNet $name]
+            estimate_parasitics -placement
+            set trial [tap_offset $macro_pin $flop_pins]
+            if {abs($trial) < abs($best_offset)} {
+                set best $name
+                set best_offset $trial
+            }
+        }
+        $tap_input disconnect
+        $tap_input connect [$block findNet $best]
+        estimate_parasitics -placement
+        puts [format "CTS %s/%s %+.1f ps from its capture flops, %+.1f ps from %s" [$macro getName] $pin_name \
+            $offset $best_offset $best]
+    }
+}
 report_clock_skew
 report_clock_latency
 

@@ -30,6 +30,11 @@ set bank_height [microns [[[ord::get_db] findMaster fakeram_256x64] getHeight]]
 set least_half [expr {$macro_halo + 2 * $bank_height + $bank_gap}]
 set half [expr {max(sqrt($l_area * 4.0 / 3.0) / 2.0, $least_half)}]
 set half [expr {ceil($half / $row_height) * $row_height}]
+
+# A layout that must keep an earlier outline and its pins gives the half side instead.
+if {$outline_half ne ""} {
+    set half $outline_half
+}
 set core_side [expr {2 * $half}]
 set die_side [expr {$core_side + 2 * $core_margin}]
 set middle [expr {$core_margin + $half}]

@@ -6,9 +6,12 @@ OPENROAD ?= openroad
 LAYOUT_DIR ?= build/layout
 STAMP_DIR := $(FLOW_DIR)/stamps
 PIN_CPUS ?= 7-14
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) ANALYZERS=$(ANALYZERS) FLOW_THREADS=$(THREADS)
-FLOW_SETTINGS := ANALYZERS=$(ANALYZERS) NETLIST=$(NETLIST) $(PNR_VERSION)
+# A speed grade sets CORE_PERIOD (ps, read by constraints/clocks.sdc) and FLOW_OVERRIDES (a file of
+# settings that flow/settings.tcl sources last); unset, the stages are release 1.0's.
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl $(FLOW_OVERRIDES)
+FLOW_GRADE := $(if $(CORE_PERIOD),CORE_PERIOD=$(CORE_PERIOD)) $(if $(FLOW_OVERRIDES),FLOW_OVERRIDES=$(FLOW_OVERRIDES))
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) ANALYZERS=$(ANALYZERS) FLOW_THREADS=$(THREADS) $(FLOW_GRADE)
+FLOW_SETTINGS := ANALYZERS=$(ANALYZERS) NETLIST=$(NETLIST) $(PNR_VERSION)$(if $(strip $(FLOW_GRADE)), $(strip $(FLOW_GRADE)))
 
 # CONTENT STAMPS
 # A stamp holds one hash over a line of settings and the contents of its input files. Its rule
@@ -66,6 +69,10 @@ $(FLOW_DIR)/$(1).spef: $(STAMP_DIR)/$(1)_spef.stamp
 endef
 
 $(eval $(call eco_extract,13_route))
+
+# ECO_SCENES=1 repairs every mode together in one session (flow/eco_scenes.tcl), as a speed grade
+# does; unset, one session a mode repairs shift, then capture, then func and bist, as at release 1.0.
+ifeq ($(ECO_SCENES),)
 $(eval $(call flow_stage,14_eco_shift,eco,$(FLOW_DIR)/13_route.odb $(FLOW_DIR)/13_route.spef $(PNR_ROUTE_HOOK),STEP=repair MODE=shift ROUTE_HOOK=$(PNR_ROUTE_HOOK) INPUT=13_route OUTPUT=14_eco_shift))
 $(eval $(call eco_extract,14_eco_shift))
 $(eval $(call flow_stage,14_eco_capture,eco,$(FLOW_DIR)/14_eco_shift.odb $(FLOW_DIR)/14_eco_shift.spef $(PNR_ROUTE_HOOK),STEP=repair MODE=capture ROUTE_HOOK=$(PNR_ROUTE_HOOK) INPUT=14_eco_shift OUTPUT=14_eco_capture))
@@ -74,6 +81,12 @@ $(eval $(call flow_stage,14_eco,eco,$(FLOW_DIR)/14_eco_capture.odb $(FLOW_DIR)/1
 $(LAYOUT_DIR)/final.def: $(FLOW_DIR)/14_eco.odb
 	@test -f $@
 	@grep -h "^ECO" $(FLOW_DIR)/14_eco_shift.log $(FLOW_DIR)/14_eco_capture.log $(FLOW_DIR)/14_eco.log
+else
+$(eval $(call flow_stage,14_eco,eco_scenes,$(FLOW_DIR)/13_route.odb $(FLOW_DIR)/13_route.spef $(PNR_ECO_HOOK),INPUT=13_route OUTPUT=14_eco FINAL=1 ECO_HOOK=$(PNR_ECO_HOOK)))
+$(LAYOUT_DIR)/final.def: $(FLOW_DIR)/14_eco.odb
+	@test -f $@
+	@grep -h "^ECO" $(FLOW_DIR)/14_eco.log
+endif
 
 # STAGE TIMING
 # stage_timing REPORT, MODE, STAGE, WIRES, FLAGS: one session a mode, since each mode's constraints
@@ -91,6 +104,23 @@ $(foreach mode,func bist,$(eval $(call stage_timing,place_timing_$(mode),$(mode)
 $(foreach mode,func bist,$(eval $(call stage_timing,cts_timing_$(mode),$(mode),11_shift,placement,CLOCK_TREE=1)))
 $(foreach mode,func bist,$(eval $(call stage_timing,grt_timing_$(mode),$(mode),12_global_route,global_routing,CLOCK_TREE=1)))
 $(foreach mode,func bist shift capture,$(eval $(call stage_timing,route_timing_$(mode),$(mode),14_eco,extracted,CLOCK_TREE=1)))
+
+# PATH GROUPS
+# path_groups REPORT, MODE, STAGE, WIRES, FLAGS: the endpoints that miss, grouped by where their
+# worst paths start and end, with each group's worst path in full (flow/path_groups.tcl). make
+# path-groups reads the placement before repair, as a new grade's trial does.
+define path_groups
+$(eval $(call content_stamp,$(STAMP_DIR)/$(1).stamp,flow/path_groups.tcl $(FLOW_COMMON) $(FLOW_DIR)/$(3).odb,$(FLOW_SETTINGS) $(2) $(4) $(5)))
+$(FLOW_DIR)/$(1).rpt: $(STAMP_DIR)/$(1).stamp
+	env $(FLOW_ENV) MODE=$(2) STAGE=$(3) WIRES=$(4) REPORT=$(1) $(5) $(PNR_RUN) flow/path_groups.tcl \
+	    > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+	@sed '/^Startpoint/,$$$$d' $$@
+endef
+
+$(foreach mode,func bist,$(eval $(call path_groups,path_groups_$(mode),$(mode),9_detail_place,placement)))
+
+.PHONY: path-groups
+path-groups: $(foreach mode,func bist,$(FLOW_DIR)/path_groups_$(mode).rpt)
 
 # CLOCK REPORT
 # clock_report STAGE, CORNER, FLAGS: skew and insertion delay at the flops and SRAM clock pins.

@@ -15,6 +15,7 @@ set site asap7sc7p5t
 set utilization 0.54
 set utilization_tolerance 0.03  ;# repair and taps add cells after the floorplan
 set core_margin 1.08             ;# four rows between die and core edge
+set outline_half {}              ;# um, half the core side when given; sized from the cells when empty
 set row_height 0.270
 set routing_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set signal_layers M2-M7
@@ -59,8 +60,10 @@ set clock_max_skew 25            ;# ps, inside the 30 ps that port registers may
 set clock_sink_slew 50           ;# ps at SS, for 60 ps at TT
 set cts_setup_margin 10          ;# ps
 set hold_margin 10               ;# ps, for timing flat with the chip top
+set hold_free_inputs {}          ;# input ports whose stems take no hold buffer
 set clock_report_skew 50         ;# ps over all flops of a clock, gated ones included
 set clock_report_macro 30        ;# ps between an SRAM clock pin and its capture flops
+set clock_macro_balance 0        ;# move macro taps whose macro misses its flops by half that
 
 # ROUTING
 set route_adjustment 0.25        ;# share of each layer's tracks held back at global route
@@ -79,3 +82,10 @@ set eco_hold_margin 13           ;# ps, the hold margin plus the 1 to 2 ps by wh
 # SCAN
 set scan_chains 12
 set chain_tolerance 0.05
+
+# SPEED GRADE
+# FLOW_OVERRIDES names a file that sets again what a speed grade changes; without it the values
+# above are release 1.0's.
+if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {
+    source $::env(FLOW_OVERRIDES)
+}

@@ -26,7 +26,9 @@ report_worst_slack -min
 if {$mode ne "shift"} {
     repair_timing -setup -setup_margin $cts_setup_margin
 }
+mark_input_stems 1
 repair_timing -hold -hold_margin $hold_margin
+mark_input_stems 0
 report_vt_share
 
 # LEGAL PLACEMENT
