@@ -1,166 +1,7 @@
-source flow/settings.tcl
-source flow/common.tcl
-
 # Slew, setup and hold repair after the insertion, on the parasitics extracted from the routed
-# insertion. All four modes are loaded as scenes at SS and FF, so a repair made for one mode is
-# judged in every other, and none is taken below its margin. Start cells keep their places and
+# insertion, by the scene ECO of flow/eco_scenes.tcl. Start cells keep their places and
 # footprints: repairs add buffers and swap threshold voltages, and only new cells are legalized.
 # Hold is repaired only at the ends that miss eco_hold_margin (the hook's options); by default the
 # repair also pads ends just above it, which put 130 buffers on 1.0's own scan links.
-set input $env(INPUT)
-set output $env(OUTPUT)
-set modes {func bist shift capture}
-set ::clock_tree_built 1
-set_thread_count $threads
-
-source eco/unrepairable/options.tcl
-
-# LIBRARIES AND SCENES
-read_lef $tech_lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macros {
-    read_lef $platform/lef/$macro.lef
-}
-set lib_dir $platform/lib/NLDM
-set macro_libs {}
-foreach macro $macros {
-    lappend macro_libs $lib_dir/$macro.lib
-}
-foreach corner {slow fast} {
-    set tag [dict get {slow SS fast FF} $corner]
-    set libs($corner) $macro_libs
-    foreach vt $vts {
-        lappend libs($corner) \
-            $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-            $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-            $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
-            $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
-            $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-    }
-}
-foreach file [lsort -unique [concat $libs(slow) $libs(fast)]] {
-    read_liberty $file
-}
-
-read_db $build_dir/$input.odb
-foreach mode $modes {
-    read_sdc -mode $mode constraints/$mode.sdc
-}
-source $platform/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-read_spef -name extracted $build_dir/$input.spef
-foreach mode $modes {
-    foreach corner {slow fast} {
-        define_scene ${mode}_$corner -mode $mode -liberty $libs($corner) -spef extracted
-    }
-}
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
-
-# REPORTS
-proc scene_report {label} {
-    foreach mode $::modes {
-        foreach corner {slow fast} {
-            set scene ${mode}_$corner
-            puts [format "ECO %-6s %-7s %-4s setup %8.1f ps  hold %7.1f ps" $label $mode $corner \
-                [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
-        }
-    }
-    puts [format "ECO %-6s slew %d  capacitance %d  fanout %d violations" $label \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
-}
-
-proc worst {kind} {
-    set value 1e9
-    foreach mode $::modes {
-        foreach corner {slow fast} {
-            set value [expr {min($value, [worst_slack $kind -scene ${mode}_$corner])}]
-        }
-    }
-    return $value
-}
-
-scene_report before
-
-# REPAIRS
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-remove_fillers
-global_route -start_incremental
-if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
-    repair_design -slew_margin 0 -cap_margin 0 -match_cell_footprint
-}
-if {[worst -max] < 0} {
-    repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_buffer_removal -skip_gate_cloning {*}$eco_repair_options
-}
-if {[worst -min] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint -skip_buffer_removal {*}$eco_repair_options {*}$eco_hold_options
-}
-scene_report after
-
-# LEGAL PLACEMENT
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-
-# CHANGES
-set added {}
-set resized 0
-set moved 0
-set removed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $before $name]} {
-        dict incr added $master
-        continue
-    }
-    set old [dict get $before $name]
-    if {[lindex $old 0] ne $master} {
-        incr resized
-    } elseif {[lrange $old 1 2] ne [$inst getLocation]} {
-        incr moved
-    }
-}
-foreach name [dict keys $before] {
-    if {[$block findInst $name] eq "NULL" && ![string match FILLER* $name]} {
-        incr removed
-    }
-}
-puts "ECO repair: [tcl::mathop::+ 0 {*}[dict values $added]] cells added, $resized resized, $moved moved, $removed removed"
-foreach master [lsort [dict keys $added]] {
-    puts [format "ECO added %5d %s" [dict get $added $master] $master]
-}
-
-# ROUTING
-filler_placement $fill_cells
-global_connect
-global_route -end_incremental
-detailed_route -output_drc $build_dir/${output}_drc.rpt {*}$eco_route_options -verbose 1
-check_antennas -report_file $build_dir/${output}_antenna.rpt
-report_vt_share
-
-save_stage $output
-
-# HAND-OFF DATABASE
-if {[info exists env(FINAL)]} {
-    set layout_dir $env(LAYOUT_DIR)
-    file mkdir $layout_dir
-    write_db $layout_dir/final.odb
-    write_def $layout_dir/final.def
-    write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $layout_dir/final.v
-}
+set eco_keep_footprints 1
+source flow/eco_scenes.tcl
