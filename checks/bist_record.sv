@@ -136,7 +136,6 @@ module bist_record_tb;
   localparam int  LIMIT = 3000;        // core cycles from the start write to the status read showing done
   localparam int  POLLS = 200;
   localparam int  ABORT_AFTER = 1000;  // core cycles from the start write to the core reset
-  localparam real CORE_PERIOD = 1.176;
   localparam real REG_PERIOD = 5.0;
   localparam real RESET_TIME = 200.0;
 
@@ -179,7 +178,13 @@ module bist_record_tb;
     .test_mode  (1'b0)
   );
 
-  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+  real core_period = 1.176;  // ns, +period_ns for a speed grade
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period))
+      $display("BENCH core period %.3f ns", core_period);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
 
   // The register clock starts off the core grid so that the two clocks never share an edge.
   initial begin

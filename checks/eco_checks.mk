@@ -1,11 +1,17 @@
 # RELEASE 1.1 OWN CHECKS
 # Each check reads the ECO's files alone, so that no stage of 1.0 is redone in another folder.
 # The runs of checks/*.mk and tools/equiv.mk are reused with the ECO's folders set per target.
+# A speed grade runs the same checks on its own folders, with its core period (ps) and its file of
+# flow settings. Left empty, both are release 1.0's.
 ECO_CHECKS_DIR ?= $(ECO_DIR)/checks
 ECO_CHECK_DESIGN ?= $(ECO_DESIGN)
 ECO_CHECK_SYNTH ?= $(ECO_SYNTH_DIR)
 ECO_CHECK_LAYOUT ?= $(ECO_LAYOUT_DIR)
+ECO_CHECK_PERIOD ?=
+ECO_CHECK_OVERRIDES ?=
 ECO_NEW_FLOPS ?= u_reg_file.unrepairable*
+
+ECO_CHECK_SIM_PERIOD = $(if $(ECO_CHECK_PERIOD),+period_ns=$(shell awk 'BEGIN { printf "%.3f", $(ECO_CHECK_PERIOD) / 1000 }'))
 
 # The design file may not exist yet when make reads this, so its file list is read at run time.
 ECO_RTL = $(shell python3 -c 'import json; import sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_CHECK_DESIGN))
@@ -95,20 +101,24 @@ eco-xprop:
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 eco-xprop-rtl: $(ECO_CHECK_DESIGN)
-	$(call xprop_run,$(ECO_XPROP_DIR)/rtl,$(XPROP_RTL_CELLS) $(ECO_RTL))
+	$(call xprop_run,$(ECO_XPROP_DIR)/rtl,$(XPROP_RTL_CELLS) $(ECO_RTL),$(ECO_CHECK_SIM_PERIOD))
 
 eco-xprop-synth: $(ECO_CHECK_SYNTH)/corby_ra.v $(ECO_NETLIST_CELLS)
-	$(call xprop_run,$(ECO_XPROP_DIR)/synth,$(XPROP_CELLS) $(ECO_NETLIST_CELLS) $(ECO_CHECK_SYNTH)/corby_ra.v)
+	$(call xprop_run,$(ECO_XPROP_DIR)/synth,$(XPROP_CELLS) $(ECO_NETLIST_CELLS) $(ECO_CHECK_SYNTH)/corby_ra.v,$(ECO_CHECK_SIM_PERIOD))
 
 eco-xprop-layout: $(ECO_CHECK_LAYOUT)/final.def $(ECO_CHECK_LAYOUT)/final.v $(ECO_NETLIST_CELLS)
-	$(call xprop_run,$(ECO_XPROP_DIR)/layout,$(XPROP_CELLS) $(ECO_NETLIST_CELLS) $(ECO_CHECK_LAYOUT)/final.v,+stitched)
+	$(call xprop_run,$(ECO_XPROP_DIR)/layout,$(XPROP_CELLS) $(ECO_NETLIST_CELLS) $(ECO_CHECK_LAYOUT)/final.v,+stitched $(ECO_CHECK_SIM_PERIOD))
 
 # FLOORPLAN
 # The routed DEF holds the fill and the cells of the clock tree and the repairs, so its
-# utilization is reported and not held to the start target.
-eco-floorplan-check: $(ECO_CHECK_LAYOUT)/final.def
+# utilization is reported and not held to the start target. The check reads the set lines of one
+# file, the last of a name winning, so a grade's overrides are appended to a copy of the settings.
+ECO_CHECK_SETTINGS = $(if $(ECO_CHECK_OVERRIDES),$(ECO_FLOORPLAN_DIR)/settings.tcl,flow/settings.tcl)
+
+eco-floorplan-check: $(ECO_CHECK_LAYOUT)/final.def $(ECO_CHECK_OVERRIDES)
 	@mkdir -p $(ECO_FLOORPLAN_DIR)
-	python3 checks/floorplan_check.py --routed $(ECO_CHECK_LAYOUT)/final.def flow/settings.tcl > $(ECO_FLOORPLAN_DIR)/floorplan.txt; \
+	$(if $(ECO_CHECK_OVERRIDES),cat flow/settings.tcl $(ECO_CHECK_OVERRIDES) > $(ECO_CHECK_SETTINGS))
+	python3 checks/floorplan_check.py --routed $(ECO_CHECK_LAYOUT)/final.def $(ECO_CHECK_SETTINGS) > $(ECO_FLOORPLAN_DIR)/floorplan.txt; \
 	  status=$$?; cat $(ECO_FLOORPLAN_DIR)/floorplan.txt; exit $$status
 
 eco-floorplan-check-test: $(ECO_CHECK_LAYOUT)/final.def
@@ -125,7 +135,8 @@ eco-targets-check: $(ECO_CHECK_LAYOUT)/final.def
 # against the rest of their clock. The layout folder stands in for the flow folder, and the
 # extracted parasitics go to the check's own folder and are removed after the session.
 ECO_CLOCK_ENV = FLOW_DIR=$(ECO_CHECK_LAYOUT) NETLIST=$(ECO_CHECK_LAYOUT)/final.v ANALYZERS=$(ANALYZERS) \
-    FLOW_THREADS=$(THREADS) STAGE=final EXTRACTED=1 NEW_FLOPS='$(ECO_NEW_FLOPS)'
+    FLOW_THREADS=$(THREADS) STAGE=final EXTRACTED=1 $(if $(ECO_NEW_FLOPS),NEW_FLOPS='$(ECO_NEW_FLOPS)') \
+    $(if $(ECO_CHECK_PERIOD),CORE_PERIOD=$(ECO_CHECK_PERIOD)) $(if $(ECO_CHECK_OVERRIDES),FLOW_OVERRIDES=$(ECO_CHECK_OVERRIDES))
 
 eco-clocks: $(ECO_CHECK_LAYOUT)/final.def $(ECO_CHECK_LAYOUT)/final.odb
 	@rm -rf $(ECO_CLOCKS_DIR) && mkdir -p $(ECO_CLOCKS_DIR)
@@ -157,7 +168,7 @@ eco-bist-record:
 	done
 
 eco-bist-record-rtl: $(ECO_CHECK_DESIGN)
-	$(call bist_record_run,$(ECO_BIST_DIR)/rtl,$(BIST_RTL_CELLS) $(ECO_RTL),+view=rtl)
+	$(call bist_record_run,$(ECO_BIST_DIR)/rtl,$(BIST_RTL_CELLS) $(ECO_RTL),+view=rtl $(ECO_CHECK_SIM_PERIOD))
 
 eco-bist-record-netlist: $(ECO_CHECK_LAYOUT)/final.def $(ECO_CHECK_LAYOUT)/final.v $(ECO_NETLIST_CELLS)
-	$(call bist_record_run,$(ECO_BIST_DIR)/netlist,$(BIST_NETLIST_CELLS) $(ECO_CHECK_LAYOUT)/final.v,+view=netlist)
+	$(call bist_record_run,$(ECO_BIST_DIR)/netlist,$(BIST_NETLIST_CELLS) $(ECO_CHECK_LAYOUT)/final.v,+view=netlist $(ECO_CHECK_SIM_PERIOD))

@@ -8,6 +8,8 @@ source flow/common.tcl
 # and reads the constraints and parasitics onto it.
 set view_dir $env(VIEW_DIR)
 set part $env(PART)
+set core_period [expr {[info exists env(CORE_PERIOD)] ? $env(CORE_PERIOD) : 1176}]
+set port_set [expr {[info exists env(VIEW_PORTS)] ? $env(VIEW_PORTS) : "handshake"}]
 set failures 0
 set checks 0
 
@@ -45,6 +47,22 @@ proc finish {} {
         exit 1
     }
     puts "VIEWS CHECK PASS"
+}
+
+proc read_text {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# Port names within the get_ports of one SDC command.
+proc sdc_ports {command} {
+    set names {}
+    foreach {match list} [regexp -all -inline {get_ports \{([^\}]*)\}} $command] {
+        lappend names {*}$list
+    }
+    return $names
 }
 
 proc bytes {file offset count} {
@@ -104,30 +122,47 @@ if {$part eq "top"} {
     }
 
     # TOP
-    read_verilog checks/view_top.v
-    link_design view_top
-    create_clock -name core_clk -period 1176 [get_ports core_clk]
+    if {$port_set ni {handshake all}} {
+        error "VIEW_PORTS must be handshake or all, not $port_set"
+    }
+    if {$port_set eq "all"} {
+        read_verilog checks/view_top_all.v
+        link_design view_top_all
+    } else {
+        read_verilog checks/view_top.v
+        link_design view_top
+    }
+    create_clock -name core_clk -period $core_period [get_ports core_clk]
     create_clock -name reg_clk -period 5000 [get_ports reg_clk]
     # The block synchronizes every crossing between its clocks itself.
     set_clock_groups -asynchronous -group core_clk -group reg_clk
     set_clock_uncertainty -setup 35 [all_clocks]
     set_clock_uncertainty -hold 8 [all_clocks]
     set_propagated_clock [all_clocks]
-    set_input_delay 0 -clock core_clk [get_ports {fail_valid_in sol_ready_in}]
-    set_input_delay 0 -clock reg_clk [get_ports reg_req_in]
-    set_output_delay 0 -clock core_clk [get_ports {fail_ready_out sol_valid_out}]
-    set_output_delay 0 -clock reg_clk [get_ports reg_ack_out]
+    if {$port_set eq "handshake"} {
+        set_input_delay 0 -clock core_clk [get_ports {fail_valid_in sol_ready_in}]
+        set_input_delay 0 -clock reg_clk [get_ports reg_req_in]
+        set_output_delay 0 -clock core_clk [get_ports {fail_ready_out sol_valid_out}]
+        set_output_delay 0 -clock reg_clk [get_ports reg_ack_out]
+    }
 
     # CLOCK LATENCY
     # The top must balance its tree to the block's mean insertion delay of each clock, as the
     # integration notes state. The figure is taken at each corner from the block's own clock
     # report among the views, not from the notes, so that it follows the layout.
-    set top_flops {core_clk {u_fail_valid u_fail_ready u_sol_ready u_sol_valid} reg_clk {u_reg_req u_reg_ack}}
+    set top_clock_pins {}
+    foreach clock {core_clk reg_clk} {
+        set clock_pins {}
+        foreach pin [get_pins -of_objects [get_nets $clock]] {
+            if {![string match u_block/* [get_full_name $pin]]} {
+                lappend clock_pins $pin
+            }
+        }
+        dict set top_clock_pins $clock $clock_pins
+    }
     set latency {}
     foreach corner {slow fast} {
-        set channel [open $view_dir/reports/clocks_$corner.rpt]
-        set report [read $channel]
-        close $channel
+        set report [read_text $view_dir/reports/clocks_$corner.rpt]
         foreach clock {core_clk reg_clk} {
             set found [regexp -line "^registers\\s+$clock\\s.*insertion\\s+\\S+\\s+(\\S+)\\s+\\S+ ps" $report -> mean]
             check {$found && [string is double -strict $mean]} \
@@ -141,44 +176,127 @@ if {$part eq "top"} {
         finish
     }
 
+    # PORT GROUPS
+    # Every signal port but the clocks, a bus in one group, or the six handshake ports.
+    set groups {}
+    if {$port_set eq "all"} {
+        foreach pin $pins {
+            if {$pin ni {core_clk reg_clk}} {
+                dict lappend groups [regsub {\[\d+\]$} $pin {}] $pin
+            }
+        }
+    } else {
+        foreach pin {fail_valid fail_ready sol_valid sol_ready reg_req reg_ack} {
+            dict set groups $pin $pin
+        }
+    }
+
+    # UNTIMED PORTS
+    # The models hold the functional mode, so a port that its constraints hold constant has no
+    # arc, one that they exempt from hold has no hold arc, and an input bit that the netlist never
+    # reads has none either. Such a port is listed; any other port without a path fails.
+    set sdc_text [regsub -all {\\\n\s*} [read_text $view_dir/corby_ra_func.sdc] { }]
+    set constant {}
+    set hold_free {}
+    foreach command [split $sdc_text \n] {
+        if {[string match "set_case_analysis *" $command]} {
+            lappend constant {*}[sdc_ports $command]
+        } elseif {[string match "set_false_path -hold *" $command] && ![string match "* -to *" $command]} {
+            lappend hold_free {*}[sdc_ports $command]
+        }
+    }
+    set netlist_text [read_text $view_dir/corby_ra.v]
+    proc untimed_reason {pin check} {
+        if {$pin in $::constant} {
+            return "held constant by the functional constraints"
+        }
+        if {$check eq "hold" && $pin in $::hold_free} {
+            return "no hold check in the functional constraints"
+        }
+        if {[string match {*\[*\]} $pin] && [string first $pin $::netlist_text] < 0} {
+            return "not read by the netlist"
+        }
+        return ""
+    }
+
     # PORT PATHS
-    # Setup is judged at SS and hold at SS and FF, against zero. Setup at FF is printed only. The
-    # timer takes a latency set on a clock pin of a propagated clock as that pin's insertion, so the
-    # latency of each corner is set on the top's flops before that corner is timed.
-    set pins {core_clk {fail_valid fail_ready sol_valid sol_ready} reg_clk {reg_req reg_ack}}
+    # Setup is judged at SS and hold at SS and FF, against zero, on the worst bit of each group.
+    # Setup at FF is printed only. The timer takes a latency set on a clock pin of a propagated
+    # clock as that pin's insertion, so the latency of each corner is set on the top's flops
+    # before that corner is timed.
     set arrivals {}
+    set untimed {}
+    set untimed_checks {}
     foreach corner {slow fast} {
         foreach clock {core_clk reg_clk} {
-            set_clock_latency [dict get $latency $corner $clock] [get_pins [lmap flop [dict get $top_flops $clock] {string cat $flop/CLK}]]
+            set_clock_latency [dict get $latency $corner $clock] [dict get $top_clock_pins $clock]
             note [format "%-4s top flops on %-8s clocked at %.1f ps" $corner $clock [dict get $latency $corner $clock]]
         }
-        dict for {clock clock_ports} $pins {
-            foreach pin $clock_ports {
-                foreach {delay check} {max setup min hold} {
+        dict for {group group_pins} $groups {
+            set label $group
+            if {[llength $group_pins] > 1} {
+                set bits [lmap pin $group_pins {regsub {.*\[(\d+)\]$} $pin {\1}}]
+                set label "$group\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\]"
+            }
+            foreach {delay check} {max setup min hold} {
+                set worst {}
+                set timed 0
+                set missing {}
+                foreach pin $group_pins {
                     set paths [find_timing_paths -through [get_pins u_block/$pin] -path_delay $delay -corner $corner]
-                    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-                    if {[string is double -strict $slack]} {
-                        set slack [format %.1f $slack]
+                    if {[llength $paths] == 0} {
+                        set reason [untimed_reason $pin $check]
+                        if {$reason eq ""} {
+                            lappend missing $pin
+                        } else {
+                            dict set untimed $reason $pin 1
+                            dict set untimed_checks $reason "$check at [dict get {slow SS fast FF} $corner]" 1
+                        }
+                        continue
                     }
-                    set text [format "%-4s %-10s %-5s slack %s ps" $corner $pin $check $slack]
-                    if {$corner eq "fast" && $check eq "setup"} {
-                        note $text
-                    } else {
-                        check {[string is double -strict $slack] && $slack >= 0} $text
-                    }
-                    if {[llength $paths]} {
-                        dict set arrivals $corner $pin $delay [get_property [lindex $paths 0] arrival]
+                    incr timed
+                    set path [lindex $paths 0]
+                    set slack [get_property $path slack]
+                    if {$worst eq "" || $slack < [lindex $worst 0]} {
+                        set worst [list $slack $pin [get_property $path arrival]]
                     }
                 }
-                report_checks -through [get_pins u_block/$pin] -path_delay min_max -corner $corner -digits 1
+                if {$timed == 0 && [llength $missing] == 0} {
+                    continue
+                }
+                set slack [expr {$worst eq "" ? "none" : [format %.1f [lindex $worst 0]]}]
+                set text [format "%-4s %-10s %-5s slack %s ps" $corner $label $check $slack]
+                if {[llength $group_pins] > 1} {
+                    if {$worst ne ""} {
+                        append text " at [lindex $worst 1],"
+                    }
+                    append text " $timed of [llength $group_pins] bits timed"
+                    if {[llength $missing]} {
+                        append text ", no path through [join $missing { }]"
+                    }
+                }
+                if {$corner eq "fast" && $check eq "setup"} {
+                    note $text
+                } else {
+                    check {[string is double -strict $slack] && $slack >= 0 && [llength $missing] == 0} $text
+                }
+                if {$worst ne ""} {
+                    dict set arrivals $corner $group $delay [lindex $worst 2]
+                    report_checks -through [get_pins u_block/[lindex $worst 1]] -path_delay $delay -corner $corner -digits 1
+                }
             }
         }
     }
-    foreach pin {fail_ready sol_valid reg_ack} {
-        if {[dict exists $arrivals slow $pin max] && [dict exists $arrivals fast $pin max]} {
-            set slow [dict get $arrivals slow $pin max]
-            set fast [dict get $arrivals fast $pin max]
-            check {$fast < $slow} [format "%s clock to output faster at FF (%.1f ps) than at SS (%.1f ps)" $pin $fast $slow]
+    dict for {reason untimed_pins} $untimed {
+        set untimed_pins [lsort -dictionary [dict keys $untimed_pins]]
+        note "[llength $untimed_pins] ports untimed, $reason ([join [dict keys [dict get $untimed_checks $reason]] {, }]): [join $untimed_pins { }]"
+    }
+    dict for {group group_pins} $groups {
+        if {[get_property [get_pins u_block/[lindex $group_pins 0]] direction] ne "output"} continue
+        if {[dict exists $arrivals slow $group max] && [dict exists $arrivals fast $group max]} {
+            set slow [dict get $arrivals slow $group max]
+            set fast [dict get $arrivals fast $group max]
+            check {$fast < $slow} [format "%s clock to output faster at FF (%.1f ps) than at SS (%.1f ps)" $group $fast $slow]
         }
     }
     finish

@@ -2,7 +2,6 @@
 
 module xprop_tb;
 
-  localparam real CORE_PERIOD = 1.176;
   localparam real REG_PERIOD = 5.0;
   localparam real RESET_TIME = 200.0;
   localparam int SETTLE_CORE = 8;  // core cycles after the pins rise before outputs must be known
@@ -53,7 +52,14 @@ module xprop_tb;
   // CLOCKS AND RESETS
   // Both clocks run from time 0, and both reset pins are held low from power-up, so every
   // register starts unknown and must be set by the reset or by the data behind it.
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  real core_period = 1.176;  // ns, +period_ns for a speed grade
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period))
+      $display("XPROP core period %.3f ns", core_period);
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
+
   always #(REG_PERIOD / 2) reg_clk = ~reg_clk;
 
   initial begin
