@@ -14,8 +14,12 @@ include checks/xprop.mk
 include checks/mutant_proofs.mk
 include eco/unrepairable/eco.mk
 include checks/eco_checks.mk
+include grade/1ghz/grade.mk
+include grade/1ghz/checks.mk
+include grade/1ghz/views.mk
 
-.PHONY: all help model cases check-cases bench mutants ci signoff signoff-run clean ir-sources targets-check targets-check-test
+.PHONY: all help model cases check-cases bench mutants ci placements early-runs signoff signoff-run clean ir-sources targets-check \
+    targets-check-test
 
 all: views
 
@@ -26,7 +30,8 @@ help:
 	@echo "make place        floorplan, power grid, scan swap, placement, stitching, timing at placement"
 	@echo "make ci           what CI runs"
 	@echo "make eco-route    release 1.1: the ECO on the routed 1.0 database"
-	@echo "make signoff      1.0 and the 1.1 ECO from a clean checkout to GDS, then sign-off of both"
+	@echo "make grade-route  release 1.2: the 1 GHz grade's layout"
+	@echo "make signoff      1.0, the 1.1 ECO and the 1 GHz grade from a clean checkout to GDS, sign-off of each"
 
 # REFERENCE MODEL AND CASES
 # MODEL_DIR names another copy of the model, such as the ECO's patched one.
@@ -64,10 +69,30 @@ define run_steps
 endef
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := model mutants eco-model eco-bench synth place equiv early floorplan-check floorplan-check-test
+CI_STEPS := model mutants eco-model eco-bench synth grade-synth placements equiv early-runs floorplan-check \
+    floorplan-check-test
 
 ci:
 	$(call run_steps,$(CI_STEPS))
+
+# side_by_side TARGET, TARGET: both at once, each with a log of its own in BUILD, printed once
+# both have ended. Flags may follow a target's name.
+define side_by_side
+	@$(MAKE) --no-print-directory $(1) > $(BUILD)/$(firstword $(1)).log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory $(2) > $(BUILD)/$(firstword $(2)).log 2>&1 & second=$$!; \
+	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	cat $(BUILD)/$(firstword $(1)).log $(BUILD)/$(firstword $(2)).log; \
+	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
+endef
+
+# Release 1.0's and the grade's placements, each on cores of its own, and both early sign-off runs.
+GRADE_PIN_CPUS ?= 0-6
+
+placements:
+	$(call side_by_side,place,grade-place PIN_CPUS=$(GRADE_PIN_CPUS))
+
+early-runs:
+	$(call side_by_side,early,grade-early)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff
@@ -86,16 +111,35 @@ targets-check-test:
 	! python3 checks/targets_check.py tests/cases/targets_bad.def
 	@echo "1 passed, 0 failed"
 
+# HAND-OFF VIEWS AND OWN CHECKS
+# Every release's hand-off set: 1.0's in build/views, 1.1's in build/eco/views, the grade's in
+# build/grade/views. The grade's layout is built by its own make first.
+BASE_CHECK_STEPS := equiv scan-shift xprop floorplan-check targets-check mutant-proofs bist-record
+
+.PHONY: views checks
+views: base-views eco-views
+	@$(MAKE) --no-print-directory grade-gds
+	@$(MAKE) --no-print-directory grade-views
+
+checks:
+	$(call run_steps,$(BASE_CHECK_STEPS))
+
 # SIGN-OFF
-# Release 1.0 from a clean checkout to GDS and the views, its whole sign-off and the project's own
-# checks, then the same for the 1.1 ECO on 1.0's routed database.
-SIGNOFF_STEPS := route gds ir-sources views views-check signoff-run equiv scan-shift xprop floorplan-check targets-check \
-    mutant-proofs bist-record eco-route eco-gds eco-views eco-views-check eco-signoff-run eco-checks
+# Release 1.0, the 1.1 ECO on 1.0's routed database and the 1 GHz grade, from a clean checkout to
+# GDS, views, whole sign-off runs and own checks. The whole runs go one at a time in a lane of their
+# own, each once its layout and feed points are built; the layouts, views and own checks run in a
+# second lane beside them, on the other cores.
+SIGNOFF_RUN_STEPS := signoff-run:ir-sources eco-signoff-run:eco-gds grade-signoff-run:grade-ir-sources
+SIGNOFF_BUILD_STEPS := route gds ir-sources eco-route eco-gds grade-route grade-gds grade-ir-sources \
+    base-views views-check $(BASE_CHECK_STEPS) \
+    eco-views eco-views-check eco-checks grade-views grade-views-check grade-checks
+SIGNOFF_RUN_CPUS ?= 0-6
 
 signoff:
-	$(call run_steps,$(SIGNOFF_STEPS))
+	MAKE="$(MAKE)" bash flow/lanes.sh $(BUILD)/steps "$(SIGNOFF_RUN_CPUS) $(SIGNOFF_RUN_STEPS)" \
+	    "$(PIN_CPUS) $(SIGNOFF_BUILD_STEPS)"
 
-# SIGNOFF_FLAGS=--release makes both whole runs the release runs.
+# SIGNOFF_FLAGS=--release makes every whole run a release run.
 SIGNOFF_FLAGS ?=
 
 signoff-run:

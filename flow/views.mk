@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
 # Release 1.0's views are built from build/layout into VIEW_DIR. Release 1.1's are built by the
 # same rules from the ECO layout, which another include builds, into ECO_VIEW_DIR. Each set keeps
-# its own stamps, since the stamps carry no folder in their names.
+# its own stamps, since the stamps carry no folder in their names. A speed grade's set also names
+# the settings that its sessions see (CORE_PERIOD, FLOW_OVERRIDES), which join its stamps.
 VIEW_DIR ?= build/views
 ECO_VIEW_DIR ?= build/eco/views
 ECO_VIEW_LAYOUT ?= build/eco/layout
@@ -17,9 +18,12 @@ view_reports = $(addprefix $(1)/reports/,$(foreach mode,$(VIEW_MODES),$(foreach 
     $(foreach corner,$(VIEW_CORNERS),clocks_$(corner).rpt) ir_power.rpt)
 
 # VIEW SESSIONS
+# The settings file that a set's FLOW_OVERRIDES names, if any.
+override_file = $(patsubst FLOW_OVERRIDES=%,%,$(filter FLOW_OVERRIDES=%,$(1)))
+
 # view VIEW_DIR, LAYOUT_DIR, STAMP_DIR, NAME, FLAGS, OUTPUT: one session of flow/views.tcl on the routed database.
 define view
-$(eval $(call content_stamp,$(3)/view_$(4).stamp,flow/views.tcl $(FLOW_COMMON) $(2)/final.def,$(FLOW_SETTINGS) $(5)))
+$(eval $(call content_stamp,$(3)/view_$(4).stamp,flow/views.tcl $(FLOW_COMMON) $(call override_file,$(5)) $(2)/final.def,$(FLOW_SETTINGS) $(5)))
 $(6): $(3)/view_$(4).stamp
 	@mkdir -p $(1)
 	env $(FLOW_ENV) LAYOUT_DIR=$(2) VIEW_DIR=$(1) CORNER=slow $(5) /usr/bin/time -f "%e s %M kB" -o $(1)/$(4).time \
@@ -49,12 +53,12 @@ $(1)/corby_ra.gds: $(2)/final.gds
 endef
 
 # TIMING REPORTS
-# timing_report VIEW_DIR, STAMP_DIR, MODE, CORNER: one session a mode and a corner on the corner's own SPEF view.
+# timing_report VIEW_DIR, STAMP_DIR, MODE, CORNER, SETTINGS: one session a mode and a corner on the corner's own SPEF view.
 define timing_report
-$(eval $(call content_stamp,$(2)/view_timing_$(3)_$(4).stamp,flow/view_reports.tcl $(FLOW_COMMON) $(1)/corby_ra.odb $(1)/corby_ra_$(4).spef,$(FLOW_SETTINGS) $(3) $(4)))
+$(eval $(call content_stamp,$(2)/view_timing_$(3)_$(4).stamp,flow/view_reports.tcl $(FLOW_COMMON) $(call override_file,$(5)) $(1)/corby_ra.odb $(1)/corby_ra_$(4).spef,$(FLOW_SETTINGS) $(strip $(5) $(3) $(4))))
 $(1)/reports/timing_$(3)_$(4).rpt: $(2)/view_timing_$(3)_$(4).stamp
 	@mkdir -p $(1)/reports
-	env $(FLOW_ENV) VIEW_DIR=$(1) MODE=$(3) CORNER=$(4) REPORT=$$@ /usr/bin/time -f "%e s %M kB" -o $(1)/reports/timing_$(3)_$(4).time \
+	env $(FLOW_ENV) $(5) VIEW_DIR=$(1) MODE=$(3) CORNER=$(4) REPORT=$$@ /usr/bin/time -f "%e s %M kB" -o $(1)/reports/timing_$(3)_$(4).time \
 	    taskset -c $(PIN_CPUS) $(PNR_RUN) flow/view_reports.tcl > $(1)/reports/timing_$(3)_$(4).log 2>&1 \
 	    || { tail -20 $(1)/reports/timing_$(3)_$(4).log; exit 1; }
 	@sed -n 2,4p $$@
@@ -63,12 +67,12 @@ endef
 # CLOCK REPORTS
 # The clock check runs on the database view, whose folder stands in for the flow folder. Its own
 # copy of the extracted parasitics duplicates the SPEF view and is removed.
-# view_clocks VIEW_DIR, STAMP_DIR, CORNER
+# view_clocks VIEW_DIR, STAMP_DIR, CORNER, SETTINGS
 define view_clocks
-$(eval $(call content_stamp,$(2)/view_clocks_$(3).stamp,checks/clock_report.tcl $(FLOW_COMMON) $(1)/corby_ra.odb,$(FLOW_SETTINGS) $(3)))
+$(eval $(call content_stamp,$(2)/view_clocks_$(3).stamp,checks/clock_report.tcl $(FLOW_COMMON) $(call override_file,$(4)) $(1)/corby_ra.odb,$(FLOW_SETTINGS) $(strip $(4) $(3))))
 $(1)/reports/clocks_$(3).rpt: $(2)/view_clocks_$(3).stamp
 	@mkdir -p $(1)/reports
-	env $(FLOW_ENV) FLOW_DIR=$(1) STAGE=corby_ra CORNER=$(3) REPORT=$$@ EXTRACTED=1 \
+	env $(FLOW_ENV) $(4) FLOW_DIR=$(1) STAGE=corby_ra CORNER=$(3) REPORT=$$@ EXTRACTED=1 \
 	    taskset -c $(PIN_CPUS) $(PNR_RUN) checks/clock_report.tcl > $(1)/reports/clocks_$(3).log 2>&1; \
 	    status=$$$$?; rm -f $(1)/clocks_corby_ra_$(3).spef; [ $$$$status -eq 0 ] || { cat $$@; exit 1; }
 	@grep "^registers\|^CLOCKS" $$@
@@ -81,6 +85,7 @@ endef
 IR_FEED_PITCH := $(shell sed -n 's/^PITCH_UM = //p' flow/ir_sources.py)
 signoff_def = $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' $(1) 2>/dev/null)
 signoff_inputs = $(shell python3 -c "$$SIGNOFF_READS" $(1)) $(wildcard tb/macros/*) $(wildcard constraints/*.sdc)
+signoff_sources = $(filter %.sources.toml,$(shell python3 -c "$$SIGNOFF_READS" $(1)))
 
 # The configuration, its includes, its design file, and the RTL and bench that the design file
 # names. A design file that another rule is still to write adds only its own name.
@@ -134,8 +139,8 @@ $(1)/reports/ir_power.rpt: $(4)/view_ir_power.stamp
 	cp $(1)/signoff/power/instances.tsv $(1)/reports/power_instances.tsv
 	for net in VDD VSS; do cp $(1)/signoff/ir/$$$$net.voltage.csv $(1)/reports/ir_$$$$net.voltage.csv; done
 	{ echo "power and static IR drop from the sign-off checks power and ir on $(call signoff_def,$(3))"; \
-	  echo "feed: each rail's M7 straps where the top's M8 straps cross them, every $(IR_FEED_PITCH) um (signoff/corby_ra.sources.toml)"; \
-	  for net in VDD VSS; do echo "feed points $$$$net: $$$$(sed -n "s/^sources.$$$$net = //p" signoff/corby_ra.sources.toml | grep -o '"M7"' | wc -l)"; done; \
+	  echo "feed: each rail's M7 straps where the top's M8 straps cross them, every $(IR_FEED_PITCH) um ($(call signoff_sources,$(3)))"; \
+	  for net in VDD VSS; do echo "feed points $$$$net: $$$$(sed -n "s/^sources.$$$$net = //p" $(call signoff_sources,$(3)) | grep -o '"M7"' | wc -l)"; done; \
 	  python3 -c "$$$$IR_POWER_ITEMS" $(1)/reports/ir_power.json items; \
 	  echo "IR drop taken against a VDD of $$$$(sed -n 's/^Supply voltage *: *//p' $(1)/signoff/ir/VDD.log)"; \
 	  python3 -c "$$$$IR_POWER_ITEMS" $(1)/reports/ir_power.json notes; \
@@ -144,15 +149,15 @@ $(1)/reports/ir_power.rpt: $(4)/view_ir_power.stamp
 endef
 
 # ONE SET OF VIEWS
-# view_set VIEW_DIR, LAYOUT_DIR, SIGNOFF_CONFIG, STAMP_DIR
+# view_set VIEW_DIR, LAYOUT_DIR, SIGNOFF_CONFIG, STAMP_DIR, SETTINGS
 define view_set
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view,$(1),$(2),$(4),model_$(corner),VIEW=model CORNER=$(corner),$(1)/corby_ra_$(corner).lib)))
-$(foreach mode,$(VIEW_MODES),$(eval $(call view,$(1),$(2),$(4),sdc_$(mode),VIEW=constraints MODE=$(mode),$(1)/corby_ra_$(mode).sdc)))
-$(eval $(call view,$(1),$(2),$(4),abstract,VIEW=abstract,$(1)/corby_ra.lef))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view,$(1),$(2),$(4),model_$(corner),$(strip $(5) VIEW=model CORNER=$(corner)),$(1)/corby_ra_$(corner).lib)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call view,$(1),$(2),$(4),sdc_$(mode),$(strip $(5) VIEW=constraints MODE=$(mode)),$(1)/corby_ra_$(mode).sdc)))
+$(eval $(call view,$(1),$(2),$(4),abstract,$(strip $(5) VIEW=abstract),$(1)/corby_ra.lef))
 $(eval $(call view_outputs,$(1)))
 $(eval $(call view_copies,$(1),$(2)))
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_report,$(1),$(4),$(mode),$(corner)))))
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_clocks,$(1),$(4),$(corner))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_report,$(1),$(4),$(mode),$(corner),$(5)))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_clocks,$(1),$(4),$(corner),$(5))))
 $(eval $(call view_ir_power,$(1),$(2),$(3),$(4)))
 endef
 
@@ -164,10 +169,10 @@ $(eval $(call view_set,$(VIEW_DIR),$(LAYOUT_DIR),signoff/corby_ra.toml,$(STAMP_D
 $(eval $(call view_set,$(ECO_VIEW_DIR),$(ECO_VIEW_LAYOUT),$(ECO_VIEW_CONFIG),$(ECO_VIEW_STAMPS)))
 
 # ALL VIEWS
-.PHONY: views view-files view-reports views-check views-check-test view-test-liberty view-test-latency gds
+.PHONY: base-views view-files view-reports views-check views-check-test view-test-liberty view-test-latency gds
 .PHONY: eco-views eco-view-files eco-view-reports eco-views-check
 gds: $(LAYOUT_DIR)/final.gds
-views: $(call view_files,$(VIEW_DIR)) $(call view_reports,$(VIEW_DIR))
+base-views: $(call view_files,$(VIEW_DIR)) $(call view_reports,$(VIEW_DIR))
 view-files: $(call view_files,$(VIEW_DIR))
 view-reports: $(call view_reports,$(VIEW_DIR))
 eco-views: $(call view_files,$(ECO_VIEW_DIR)) $(call view_reports,$(ECO_VIEW_DIR))
@@ -177,12 +182,14 @@ eco-view-reports: $(call view_reports,$(ECO_VIEW_DIR))
 # VIEW CHECK
 # The views are read as the top would read them, from the set's folder as they stand: a missing
 # view fails here and is not rebuilt. A name in an SDC view that matches nothing fails too.
+# view_check VIEW_DIR, SETTINGS: a speed grade passes its CORE_PERIOD, and VIEW_PORTS=all times
+# every signal port of the block instead of the six handshake ports.
 VIEW_CHECK_PARTS := top database netlist
 
 define view_check
 	@mkdir -p $(1)
 	@failed=0; for part in $(VIEW_CHECK_PARTS); do \
-	  env $(FLOW_ENV) VIEW_DIR=$(1) PART=$$part taskset -c $(PIN_CPUS) $(PNR_RUN) checks/view_check.tcl \
+	  env $(FLOW_ENV) $(2) VIEW_DIR=$(1) PART=$$part taskset -c $(PIN_CPUS) $(PNR_RUN) checks/view_check.tcl \
 	      > $(1)/view_check_$$part.log 2>&1 || failed=1; \
 	  grep "^PASS\|^FAIL\|^INFO\|^Error\|^\[ERROR\|not found" $(1)/view_check_$$part.log; \
 	  ! grep -q "not found" $(1)/view_check_$$part.log || failed=1; \
