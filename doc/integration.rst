@@ -240,3 +240,47 @@ block with a few more cells inside it.
 The figures come from ``make eco-views`` on the ECO layout of ``runs/r10_eco.rst``, which the release run
 ``runs/r11_release_1_1.rst`` rebuilt unchanged.
 
+
+Release 1.2: the 1 GHz grade
+----------------------------
+
+Release 1.2 runs release 1.1's function at 1 GHz. It is a new layout in 1.0's outline and on 1.0's pins, so it takes
+1.0's place on the chip. The sign-off of the grade compares its layout with 1.0's and finds no change to ports, pin
+shapes, pin order or outline. Every cell inside is placed afresh, so the LEF's obstructions, the clock tree and
+every port timing differ from 1.1. The register map and the interface notes are 1.1's, ID revision 1 included.
+``make views`` builds the grade's set in ``build/grade/views``, with the same files as the sets of 1.0 and 1.1.
+
+======================  ==========  ===================  ===================
+clock                   frequency   insertion SS (ps)    insertion FF (ps)
+======================  ==========  ===================  ===================
+``core_clk``            1 GHz       293 / 305 / 331      166 / 174 / 189
+``reg_clk``             200 MHz     87 / 90 / 90         48 / 49 / 50
+======================  ==========  ===================  ===================
+
+The grade's ``core_clk`` tree is deeper than 1.0's, so its mean insertion is 36 ps later at SS and 20 ps later at FF,
+while ``reg_clk``'s is 34 ps earlier at SS. The top must balance to these figures, not to 1.0's. Skew over the ``core_clk`` registers is 38.4 ps at SS and
+22.5 ps at FF. Each SRAM clock pin arrives 0 to 18 ps after the capture flops of its collar at SS.
+
+=======================  ===================================  ================  ================
+ports                    input and output delay               driver assumed    load assumed
+=======================  ===================================  ================  ================
+``fail_``                470 ps of 1,000 ps                   BUFx2             2 fF
+``sol_``                 650 ps of 1,000 ps                   BUFx4             5 fF
+``reg_``                 2.5 ns of 5 ns                       BUFx2             5 fF
+scan and test ports      40% of their clock                   BUFx4             5 fF
+=======================  ===================================  ================  ================
+
+The budgets are 1.0's in picoseconds, so the partners keep their times and the block's share of the period shrinks.
+The grade's view check times every signal port of the block, data buses included, with the stand-in top clocked at
+the insertion delays above. The closest port is ``sol_data[22]`` with 13.8 ps of hold at FF, then ``reg_rdata[18]``
+with 26.5 ps. The closest setup is ``fail_valid`` with 438.5 ps at SS.
+
+- Power on the workload run at 1 ns is 127.1 mW, of which 112.4 mW are the macros at the specification's 4.71 mW for
+  an active 256-word macro and 2.36 mW for a 64-word one. The static drop is 2.48% of VDD and 2.46% on VSS, from the
+  same feed points as 1.0 (``signoff/corby_ra_1ghz.sources.toml``).
+- Scan has 12 chains of 1,082 and 1,083 flops. Shift stays at 100 MHz, and capture pulses the functional clocks at
+  1 GHz.
+- BIST takes 2,625 core cycles, 2.6 us at 1 GHz, against the limit of 3,000.
+- Worst setup slack at sign-off is +39.0 ps at SS and worst hold +10.8 ps at FF (shift mode).
+
+The figures come from ``make grade-views`` and the sign-off run of ``runs/r14_grade_signoff.rst``.

@@ -16,6 +16,12 @@ register file and the design revision to ID. The register file takes the count's
 handshake and status bits, so the selector and every other unit are unchanged. The change stands as patches on the
 frozen RTL, model and testbench in ``eco/unrepairable``, and the model counts the status-1 solutions of a run.
 
+Release 1.2 is a 1 GHz grade of release 1.1's function, laid out afresh in the same outline and on the same pins.
+Against 850 MHz only the core clock (1.000 ns in func, bist and capture), the crossing and reset bounds (one core
+period, now 1.000 ns) and the macro power (4.71 mW for an active 256-word macro, 2.36 mW for a 64-word one) change.
+The port budgets stay in nanoseconds, because the comparators' and the host's delays do not scale with the clock.
+Every cycle count of this specification holds at 1 GHz as it stands, and the register map is release 1.1's.
+
 The analysis method follows two reference documents. From *At-Speed BISR Analyzer for Embedded Word-Oriented
 Memories* we take the parallel sub-analyzers that each try one fixed order of spare rows and columns (the part on
 CRESTA and its algorithm) and the column repair vector that settles a multi-bit word in one step (the part on the
