@@ -20,7 +20,15 @@ r08   74eccdc           11          sign-off      +141.5      0          +5.4   
 r09   47def88           11          release       +107.8      0          +18.1      22               0            8,881
 r10   8b8574c           11          ECO sign-off  +107.5      0          +11.4      n/a              0            8,909
 r11   8b8574c           11          release 1.1   +107.5      0          +11.4      n/a              0            8,909
+r12   afae390           11          placement     -209.6      -1,675     +24.2      n/a              n/a          not recorded
+r13   cf9900a           11          routed        +32.0       0          +13.7      13               0            not recorded
+r14   cf9900a           11          sign-off      +39.0       0          +10.8      13               0            8,872
 ====  ================  ==========  ============  ==========  =========  =========  ===============  ===========  ================
+
+Runs r12 to r14 are of the 1 GHz grade (release 1.2), timed against 1,000 ps; the others against 1,176 ps. r13
+gives its last layout (L5) and the record the four before it. r12's figures are before the placement repair. The
+commits named for r12 to r14 (afae390, cf9900a) were working commits that were not kept in the history; their
+sources stand in the commits from 2f15a2a to ee6072f.
 
 Overflow is the count of tracks over the global router's adjusted capacity (a quarter of each layer's tracks held
 back) after the last global route of the run. Every such gcell edge still had free tracks, so none exceeded a layer's
@@ -32,7 +40,10 @@ overflow figure of their own.
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_capture_depth.rst``,
 ``r04_first_route.rst``, ``r05_sizing.rst``, ``r06_final_sizing.rst``, ``r07_first_signoff.rst``, ``r08_signoff_pass.rst``,
-``r09_release.rst``, ``r10_eco.rst``, ``r11_release_1_1.rst``, and the BIST record ``bist_record.rst``. The pictures ``corby_ra_placed.png`` (before fill) and
+``r09_release.rst``, ``r10_eco.rst``, ``r11_release_1_1.rst``, ``r12_grade_trial.rst``, ``r13_grade_layouts.rst``,
+``r14_grade_signoff.rst``, and the BIST record ``bist_record.rst``. The pictures ``corby_ra_placed.png`` (before fill) and
 ``corby_ra_routed.png`` (M4, M6 and M7) are of the r09 layout, drawn by ``make readme-picture``, and
 ``corby_ra_eco.png`` shows the cells that the 1.1 ECO inserted round the register file, drawn by
-``make eco-picture`` from the r10 layout, which r11 rebuilt unchanged.
+``make eco-picture`` from the r10 layout, which r11 rebuilt unchanged. ``corby_ra_1ghz_placed.png`` and
+``corby_ra_1ghz_routed.png`` are of the grade's L5 layout (r13 and r14), drawn by
+``make grade-picture``.

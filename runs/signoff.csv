@@ -33,3 +33,20 @@ corby_ra-eco,setup_slack_ns,0.107501
 corby_ra-eco,synth_cells,44407
 corby_ra-eco,timed_endpoints,122429
 corby_ra-eco,wire_length_um,420660
+corby_ra_1ghz,bench_analyzers,11
+corby_ra_1ghz,bench_bist_cycles,2625
+corby_ra_1ghz,bench_region_cycles,762
+corby_ra_1ghz,cell_area_um2,8872.35
+corby_ra_1ghz,core_area_um2,33313.6
+corby_ra_1ghz,die_area_um2,34106.7
+corby_ra_1ghz,excepted_endpoints,428
+corby_ra_1ghz,exceptions,15
+corby_ra_1ghz,hold_slack_ns,0.010754
+corby_ra_1ghz,max_delays_ns,1
+corby_ra_1ghz,period_ns,1
+corby_ra_1ghz,power_mw,127.069
+corby_ra_1ghz,region_cycles_per_round,381
+corby_ra_1ghz,setup_slack_ns,0.038992
+corby_ra_1ghz,synth_cells,44592
+corby_ra_1ghz,timed_endpoints,122429
+corby_ra_1ghz,wire_length_um,420828
