@@ -21,9 +21,9 @@ grade-views-check:
 	$(call view_check,$(GRADE_VIEW_DIR),$(GRADE_VIEW_SETTINGS) VIEW_PORTS=all)
 
 # VIEW CHECK TEST
-# The good set must pass. A copy whose slow model has the clock-to-output arcs of one bit of
-# sol_data moved 1000 ps later must fail on that bit, which the six handshake ports alone would
-# never see.
+# The good set must pass. A copy whose slow model has the clock-to-output delays of one bit of
+# sol_data moved 1000 ps later (the values of its cell_rise and cell_fall tables, not their
+# indices) must fail on that bit, which the six handshake ports alone would never see.
 GRADE_ARC_VIEW_DIR = $(GRADE_DIR)/views_bad_arc
 GRADE_ARC_PIN := sol_data[40]
 GRADE_ARC_SHIFT := 1000
@@ -39,9 +39,11 @@ grade-view-test-arc:
 	    /^ *pin\(/ { inside = index($$0, "pin(\"" pin "\")") > 0 } \
 	    inside && /cell_(rise|fall)\(/ { delay = 1; moved++ } \
 	    delay && /^ *}/ { delay = 0 } \
-	    delay && /"/ { line = $$0; $$0 = ""; \
+	    delay && /values *\(/ { table = 1 } \
+	    table && /"/ { line = $$0; $$0 = ""; \
 	        while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { $$0 = $$0 substr(line, 1, RSTART - 1) sprintf("%.2f", substr(line, RSTART, RLENGTH) + shift); line = substr(line, RSTART + RLENGTH) } \
 	        $$0 = $$0 line } \
+	    table && /\) *;/ { table = 0 } \
 	    { print } \
 	    END { if (!moved) { print "no delay table of " pin > "/dev/stderr"; exit 1 } }' \
 	    $(GRADE_VIEW_DIR)/corby_ra_slow.lib > $(GRADE_ARC_VIEW_DIR)/corby_ra_slow.lib
