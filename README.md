@@ -4,153 +4,105 @@ corby-ra is the redundancy analyzer of one DUT site in a memory-tester fail proc
 cycle from the pattern comparators, keeps each DUT region's fails in one of four fail-list banks, and searches for the
 repair with the fewest spare rows and columns while the next region is captured. Every spare line can be faulty
 itself, and the search accounts for that. A shared March C- BIST tests the block's sixteen SRAM macros at speed, and
-full scan covers the logic. The block is one flat level, `corby_ra`, in ASAP7 at 850 MHz, placed inside an L-shaped
-outline whose northeast quarter belongs to the pin-electronics timing generator. Release 1.1 adds a count of
-unrepairable regions for the tester's yield software, as an ECO on the routed 1.0 layout.
+full scan covers the logic. The block is one flat level, `corby_ra`, in ASAP7, placed inside an L-shaped outline
+whose northeast quarter belongs to the pin-electronics timing generator.
 
-![placed layout: macros filled, standard cells grey, the northeast quarter left free](runs/corby_ra_placed.png)
+The current release is 1.2, a 1 GHz grade of release 1.1's function in the same outline and on the same pins, so that
+it drops into the same place on the chip.
 
-## Release 1.1
+![1 GHz grade, routed: macros, standard cells and the northeast quarter left free](runs/corby_ra_1ghz_routed.png)
 
-Release 1.1 is commit 8b8574c. It adds the UNREPAIRABLE register (0x001C, a wrapping count of the solutions with
-status 1 that have moved) and design revision 1 in ID bits 15:12 ([doc/interface.rst](doc/interface.rst)). The RTL,
-model and testbench changes are patches in [eco/unrepairable/](eco/unrepairable), which make applies to a copy
-under `build/eco/`, so the frozen sources still build 1.0. The layout is a scripted ECO on 1.0's routed database,
-signed off by its own configuration, `signoff/corby_ra_eco.toml`, with the same limits and a `[frozen]` table
-(ports, pins, pin order, outline and placement of 1.0). The inserted cells, round the register file on the south
-edge, are drawn in [runs/corby_ra_eco.png](runs/corby_ra_eco.png).
+## Release 1.2: the 1 GHz grade
 
-Its figures come from run `r11`: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit, which
-builds 1.0 and then the ECO and runs `signoff run --release` on both configurations
-([runs/r11_release_1_1.rst](runs/r11_release_1_1.rst)). Both configurations gave SIGNOFF PASS with
-`--release`, and every own check passed on both layouts (19 steps, 0 failed). CI passed on a clean clone of the
-same commit with an empty HOME (10 passed, 0 failed, 18 minutes). After 8b8574c, 8f953d2 moved the router's own
-options of the ECO stages into a hook in `tools/` (`tools/eco_hooks.tcl`); rebuilt with it, the ECO layout is
-byte-identical to r11's (the whole `make signoff` was not rerun on it). aae1a52 let one picture script, one file of
-option defaults and one model target serve 1.0 and the ECO; the ECO layout and all three pictures came out
-byte-identical. The other later commits add records and documents only.
+Release 1.2's layout is signed off in run `r14`, a whole `signoff run signoff/corby_ra_1ghz.toml --record` on it
+([runs/r14_grade_signoff.rst](runs/r14_grade_signoff.rst)); the figures below come from that run. The grade is a new
+layout of release 1.1's RTL, synthesized at 1.000 ns, on 1.0's floorplan and pins. Its sources, stages and settings
+are in [grade/1ghz/](grade/1ghz): a second make runs 1.0's flow scripts in `build/grade/` with `CORE_PERIOD=1000` and
+the few settings that differ. Those differences are variables whose defaults are 1.0's values, so 1.0 and 1.1 still
+build exactly. Its sign-off configuration, `signoff/corby_ra_1ghz.toml`, includes the locked 1 GHz limits and a
+`[frozen]` table that holds the layout to 1.0's ports, pins, pin order and outline. No RTL change was needed. How the
+grade closed is in [runs/r12_grade_trial.rst](runs/r12_grade_trial.rst) and
+[runs/r13_grade_layouts.rst](runs/r13_grade_layouts.rst). The release run, `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of the release commit, is still to be run and named here.
 
-| target | required | measured in r11 (1.1) |
+| target | required | measured in r14 |
 |---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV, 35 ps | worst setup slack +107.5 ps over the four modes |
-| hold | SS and FF, 8 ps | worst +11.4 ps at FF, on the new path from `sol_ready` to the counter's event flop |
-| ECO: start cells moved or removed | none | 0 moved, 0 removed, 0 resized |
-| ECO: cells added | at most 600 (twice the estimate of 300) | 233 (33 scan flops, 196 logic, 4 hold buffers) |
-| frozen ports, pins, pin order, outline | unchanged | unchanged |
-| placed cells, SLVT share | about 50,000; at most 28% | 52,314; 1.0% |
-| scan | 12 chains within 5% | 12 chains of 1,079 to 1,108 flops (2.7% apart) |
-| static IR drop, power | at most 3% | 2.11%; 108.3 mW (estimates, typical-only SRAM views) |
-| region time, BIST run | at most 2,100 a round; 3,000 cycles | 381; 2,615 |
-| testbench on the patched RTL | passes, mutants caught | 9 runs pass; mutants 93% and 100% (control); 100% of lines and branches |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` for 1.1 (30 checks, `[frozen]` and the ECO goals in) and 1.0 (29 checks) |
+| core clock | 1 GHz (1.000 ns) in func, bist and capture at SS, 0.63 V, 100 C, 5% OCV, 35 ps | worst setup slack +39.0 ps over the four modes |
+| hold | SS and FF, 8 ps | worst +10.8 ps at FF (shift), +16.2 ps in func |
+| outline, ports, pins, pin order | 1.0's L, box at most 34,110 um2 | unchanged from 1.0 (`[frozen]` check), 34,107 um2 |
+| placed cells, SLVT share | about 50,000; at most 28% | 52,081; 1.6% |
+| scan | 12 chains within 5% | 12 chains of 1,082 and 1,083 flops |
+| static IR drop, power | at most 3% | 2.48%; 127.1 mW (estimates, typical-only SRAM views) |
+| region time, BIST run | at most 2,100 cycles a round; 3,000 cycles | 381; 2,625 |
+| testbench | the locked bench of 1.1 passes | 9 runs pass at 1 ns; mutants 93% and 100% (control); 100% of lines and branches |
+| view check | every port, slack judged at the block's insertion delay | pass; closest `sol_data[22]`, hold +13.8 ps at FF |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS for the grade (29 checks, `[frozen]` in) |
 
-## Release 1.0
+## Earlier releases
 
-Release 1.0 is commit 47def88. Its figures come from run `r09`: `make signoff` on a clean checkout of that commit,
-then `signoff run signoff/corby_ra.toml --release` on the result, both recorded in
-[runs/r09_release.rst](runs/r09_release.rst) and [runs/signoff.csv](runs/signoff.csv). The RTL is frozen at 7d3d7e1
-with 11 analyzers. Macro timing, power and IR drop rest on the kit's typical-only SRAM views and are estimates.
-`make signoff` still rebuilds the 1.0 layout exactly, and 1.1 starts from it.
+- 1.1 (commit 8b8574c, run r11): the UNREPAIRABLE register as an ECO on 1.0's routed layout at 850 MHz, signed off
+  with `signoff/corby_ra_eco.toml` ([runs/r11_release_1_1.rst](runs/r11_release_1_1.rst)).
+- 1.0 (commit 47def88, run r09): the block at 850 MHz, signed off with `signoff/corby_ra.toml`
+  ([runs/r09_release.rst](runs/r09_release.rst)).
 
-| target | required | measured in r09 |
-|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV, 35 ps | worst setup slack +107.8 ps over func, bist, shift, capture |
-| hold | SS and FF, 8 ps | worst +18.1 ps at FF in every mode (the flow keeps 10 ps for the top) |
-| register port, scan shift | 200 MHz asynchronous, 100 MHz | met in every mode |
-| placed cells | about 50,000 | 52,081 (44,201 from synthesis) |
-| outline | the L, 54% utilization to start, box at most 34,110 um2 | box 184.68 um square, 34,107 um2, NE quarter free |
-| SLVT share | at most 28% of cells | 1.0% |
-| analyzers | 10 to 20, set at RTL freeze | 11 (two rounds) |
-| region time per round | at most 2,100 cycles | 381 (worst region 762 cycles over two rounds) |
-| BIST run, March C- on 16 macros | at most 3,000 core cycles | 2,615 |
-| static IR drop per rail | at most 3% | 2.11% (14.8 mV, fed every 20 um where the top's M8 crosses M7) |
-| routing | signals to M7, M8 and M9 free | no wire above M7, 0 router violations, DRC and LVS clean |
-| scan | 12 chains within 5% | 12 chains of 1,079 and 1,080 flops |
-| testbench on RTL | passes, mutants caught | 9 runs pass; mutants 93% and 100% (control); 100% of lines and branches |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` and with `--release` |
+`make signoff` still rebuilds both: the 1.0 layout with r09's DEF checksum and the 1.1 layout with r11's.
 
-## Status
+## Closed
 
-Closed in 1.1:
+Release 1.2 closes the 1 GHz grade: its layout is signed off with the locked 1 GHz limits, the locked testbench and
+its `[frozen]` pins and outline, and the project's own checks pass on it (equivalence register by register, scan
+shift through every chain, the X check, the floorplan check, placed cells and SLVT share, skew and insertion delay,
+the view check on every port, the BIST record at 1 GHz on the routed netlist), all in r14. Its hand-off views are
+built beside 1.0's and 1.1's, and [doc/integration.rst](doc/integration.rst) gives what the top needs for it.
+Releases 1.0 and 1.1 stay closed as released; at this commit `make route` gave r09's 1.0 DEF checksum again.
 
-- The register change as patches on the frozen RTL, model and testbench, with bench checks of UNREPAIRABLE against
-  the model's count after every run, after core resets (cleared) and register-port resets (kept), in the first access
-  after each reset, and of ID revision 1; each check was seen to fail on an edited RTL copy. Mutants and coverage run
-  on the patched RTL.
-- The ECO stage on 1.0's routed database (`eco/unrepairable/`): cones from a synthesis of the register file alone,
-  new scan flops on existing clock leaves and in the chains, repair with every mode loaded at once, incremental
-  routing, fill and GDS, with no start cell moved or removed.
-- Sign-off of both configurations in one `make signoff`, with the project's own checks on both layouts:
-  equivalence register by register, scan shift through every chain, the X check, the floorplan check, placed cells
-  and SLVT, skew and insertion delay with the new flops listed, the view check and the BIST record
-  ([runs/r10_eco.rst](runs/r10_eco.rst)).
-- The view check judges slack: the stand-in top clocks its flops at the block's insertion delay and fails on a
-  negative port slack, and a test with a wrong latency must fail. `make eco-views` builds the 1.1 hand-off set beside
-  1.0's, and [doc/integration.rst](doc/integration.rst) gives what changed for the top.
+## Open
 
-Closed in 1.0: the specification, model, RTL, testbench, constraints and flow to GDS and the views; the whole
-sign-off with the project's own checks; the review of the changed architecture
-([doc/design_review.rst](doc/design_review.rst)); the BIST record ([runs/bist_record.rst](runs/bist_record.rst)).
-
-Open or weak:
-
-- Macro paths, power and IR drop are estimates, because the SRAM views are typical only.
-- The worst hold of 1.1 is the new input path from `sol_ready` to the counter's event flop: +11.4 ps in sign-off,
-  where the flow repaired it to 13 ps and read +18.1 ps.
-- The new flops were stitched by distance alone, so chain 11 holds 28 of them (1,108 flops against 1,079 to 1,085);
-  within the 5% target, not balanced.
-- The bench reaches a count of 34, so UNREPAIRABLE's upper bits and its wrap are covered by the equivalence proofs
-  only. That it counts one edge ahead of REGIONS is stated but cannot be seen through the register port, and is not
-  tested. No mutant of the draw fell in the new logic.
-- The view check's stand-in top registers the six handshake ports only. The data buses were timed once in a scratch
-  top with the same latencies on 1.0's views (closest: `sol_data[11]` hold +20.8 ps at FF), not by the check.
-- A second mutant draw on the patched RTL (`--seed 2`, outside the sign-off) passed the bars at 86.7% and 75%
-  (control) with nine survivors in 1.0's logic, none in the new logic; they were not followed up.
-- The mutant of the bank 3 register-file read enable is proved unobservable only at its memory collar; that no other
-  reader of the register file uses a word without its own read was read from the RTL, not proved
-  ([doc/mutant_proofs.rst](doc/mutant_proofs.rst)). The mutant proofs ran on 1.0's RTL, not on the patched copy.
-- 1.0's ECO stage repairs one mode a session, and on 1.0 its shift hold buffers cost the worst func path 7 ps in the
-  flow's reading (r09). The 1.1 stage loads every mode at once.
-- The core-reset checks of the review's fault pass and subset cases drop the reset a fixed number of cycles after a
-  region end, read once from the RTL's schedule. A change of that schedule would move the reset without the bench
-  noticing.
-- The frozen 1.0 scripts `flow/route.tcl` and `flow/eco.tcl` pass a time-limit option of the router's own to
-  detailed routing, outside `tools/`; they stay as they are so that 1.0 rebuilds exactly.
-- At power-up the three port handshake outputs are undefined for two clock edges; the interface notes require the
-  partners to stay idle through them.
-- The IR analysis assumes the top's M8 straps every 20 um; the integration notes state it.
-- No ATPG was run, so scan gives shift and capture timing and a flushed chain, not a fault coverage.
-
-Flat timing across a hierarchy does not apply, since the block is one flat level. Since the freeze at 7d3d7e1, 55bf20a
-made the reset bypass a kit cell, as the sign-off crossings report asked, and 7f89de4 removed an unused localparam and
-wire of the top level without changing its logic.
+- Macro paths, power and IR drop are estimates, because the kit's SRAM views are typical only.
+- The grade's worst hold is +10.8 ps at FF, on a shift path, and its view check's closest port is `sol_data[22]`
+  with 13.8 ps of hold at FF. Its tree is deeper than 1.0's, so the top must balance to the grade's own insertion
+  delays ([doc/integration.rst](doc/integration.rst)).
+- A second mutant draw on 1.1's sources (`--seed 2`, outside the sign-off) passed the bars at 86.7% and 75%
+  (control), with nine survivors in 1.0's logic, none in 1.1's new logic. The testbench is locked, so they stay open:
+  `corby_capture.v:518` (`h1_key_equal` stuck at 0 in `w_alloc_h1`), `corby_capture.v:70` (a product term of
+  `s_bit_count` stuck at 0), `corby_analyzer.v:350` (`cmp_row` compare stuck at 0 in `uncov_r`),
+  `corby_analyzer.v:353` (`cmp_kind == KIND_FCOL` inverted in `uncov_c`), `corby_sram_256x64.v:11` (bank 3 map
+  RAM `ce` stuck at 1), `corby_bank_ctrl.v:90` (a constant bit of `cap_select`), `corby_broadcast.v:52`
+  (`low[0] & high[0]` stuck at 0 in `node_count`), `corby_sequencer.v:510` (`rec_valid` clear value inverted) and
+  `corby_sequencer.v:234` (`4'(i) < ur_count` stuck at 0 in `ur_hit`).
+- The first draw's survivors 13 (bank 3 register-file read enable stuck at 1) and 27 (analyzer row-slot write
+  enable) remain, proved unobservable on 1.0's RTL only ([doc/mutant_proofs.rst](doc/mutant_proofs.rst)).
+- The bench counts UNREPAIRABLE to 34, so its upper bits and wrap rest on the equivalence proofs, and its one-edge
+  lead over REGIONS is documented, not tested.
+- 1.1 keeps its own weak points: the new hold path from `sol_ready` (+11.4 ps), chain 11 at 1,108 flops, and a view
+  check that times the six handshake ports only (all ports were tried on 1.0's and 1.1's views and pass, closest
+  `sol_data` hold +20.7 ps at FF, but that is not their sign-off check).
+- The release run and CI on these commits are still to be run.
+- The router's time-limit option is written twice in `tools/`, in the route hook and in the ECO hook, which the
+  stamps of different stages list.
+- No ATPG was run. The IR analysis assumes the top's M8 straps every 20 um. At power-up the handshake outputs are
+  undefined for two clock edges, as the interface notes state.
+- `tb/pending`, the pending list while the testbench is locked, is empty: nothing fails.
 
 ## Building
 
 The project needs the installed sign-off command `signoff`, which is its sign-off, the tools listed in
 [tools/README.rst](tools/README.rst) with the steps each one runs, and OpenROAD, KLayout, Yosys with ABC, Tcl with
-tcllib and Python 3. Everything is built into `build/`. The test command is `make ci`.
+tcllib and Python 3. Everything is built into `build/`, and a stage is redone when the content of its inputs changes.
+The test command is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs: reference model, testbench with coverage and mutants, the patched model and bench of 1.1, synthesis, placement, equivalence, early sign-off, floorplan check |
-| `make model` | reference model self-test and check of every case file |
-| `make bench` | the testbench runs on the RTL, through the sign-off command |
-| `make synth` | synthesis at the slow corner |
-| `make place`, `make cts`, `make global-route`, `make route` | the layout stages, each restarting from the saved database of the one before; `route` includes the post-route ECO |
-| `make gds` | the GDS, with the kit's cell layouts merged |
-| `make views` | every hand-off item in `build/views/`: database, DEF, GDS, LEF, Liberty and SPEF at SS and FF, the scan-inserted netlist, SDC by mode, and the timing, clock, IR and power reports |
-| `make views-check` | reads the views as the chip top would |
-| `make equiv`, `make scan-shift`, `make xprop`, `make bist-record`, `make mutant-proofs` | the project's own checks |
-| `make eco-src`, `make eco-bench`, `make eco-model` | release 1.1: the patched sources in `build/eco/src`, their testbench through the sign-off command, the patched model's self-test |
-| `make eco-route`, `make eco-gds` | the 1.1 ECO on 1.0's routed database, into `build/eco/layout/` |
-| `make eco-views`, `make eco-views-check`, `make eco-checks` | the 1.1 hand-off views in `build/eco/views/`, their check, and the project's own checks on the 1.1 layout |
-| `make signoff` | 1.0 from a clean checkout to GDS and views, its whole sign-off and own checks, then the same for 1.1; `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
-| `make readme-picture` | the placed and routed pictures in `runs/` |
+| `make ci` | what CI runs: model, testbench with coverage and mutants, 1.1's patched model and bench, both syntheses, 1.0's and the grade's placements side by side, equivalence, early sign-off of both side by side, floorplan check |
+| `make synth`, `make place`, `make route`, `make gds` | release 1.0's stages |
+| `make eco-route`, `make eco-gds` | release 1.1, the ECO on 1.0's routed database |
+| `make grade-synth`, `make grade-place`, `make grade-route`, `make grade-gds` | the 1 GHz grade's stages, in `build/grade/` |
+| `make views` | the hand-off sets of 1.0, 1.1 and the grade in `build/views/`, `build/eco/views/` and `build/grade/views/` |
+| `make views-check`, `make eco-views-check`, `make grade-views-check` | each set read as the chip top would |
+| `make checks`, `make eco-checks`, `make grade-checks` | the project's own checks on each layout |
+| `make signoff` | all three from a clean checkout, with a whole sign-off run of each and every own check; `SIGNOFF_FLAGS=--release` makes every run a release run |
 
-A stage is redone when the content of its inputs changes, not their dates. `make signoff` took 8,739 s (2 h 26 min) in run
-r11 on a 15-core machine (layout stages on 8 cores, the sign-off command with `-j 8`), most of it in the two
-sign-off runs. The specification is in [doc/spec.rst](doc/spec.rst), the ports and
-registers in [doc/interface.rst](doc/interface.rst), the review in [doc/design_review.rst](doc/design_review.rst) and
-what a chip integrator needs in [doc/integration.rst](doc/integration.rst). Run records are in
-[runs/](runs/README.rst).
+The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
+[doc/interface.rst](doc/interface.rst) and what a chip integrator needs in [doc/integration.rst](doc/integration.rst).
+Run records are in [runs/](runs/README.rst). The three whole sign-off runs of `make signoff` go one at a time, beside
+the builds and own checks on the other cores.
