@@ -9,6 +9,8 @@ EQUIV ?= eqcheck
 PNR_RUN = $(PNR) -exit
 PNR_ECO_HOOK := tools/eco_hooks.tcl
 PNR_ROUTE_HOOK := tools/route_hooks.tcl
+# The ECO hook takes its routing options from the route hook, so the ECO stages' stamps list both.
+PNR_ECO_HOOK_FILES := $(PNR_ECO_HOOK) $(PNR_ROUTE_HOOK)
 
 # Versions join the input stamps, so that a new release of a tool redoes its stages.
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -1)
