@@ -82,7 +82,7 @@ $(LAYOUT_DIR)/final.def: $(FLOW_DIR)/14_eco.odb
 	@test -f $@
 	@grep -h "^ECO" $(FLOW_DIR)/14_eco_shift.log $(FLOW_DIR)/14_eco_capture.log $(FLOW_DIR)/14_eco.log
 else
-$(eval $(call flow_stage,14_eco,eco_scenes,$(FLOW_DIR)/13_route.odb $(FLOW_DIR)/13_route.spef $(PNR_ECO_HOOK),INPUT=13_route OUTPUT=14_eco FINAL=1 ECO_HOOK=$(PNR_ECO_HOOK)))
+$(eval $(call flow_stage,14_eco,eco_scenes,$(FLOW_DIR)/13_route.odb $(FLOW_DIR)/13_route.spef $(PNR_ECO_HOOK_FILES),INPUT=13_route OUTPUT=14_eco FINAL=1 ECO_HOOK=$(PNR_ECO_HOOK)))
 $(LAYOUT_DIR)/final.def: $(FLOW_DIR)/14_eco.odb
 	@test -f $@
 	@grep -h "^ECO" $(FLOW_DIR)/14_eco.log

@@ -77,9 +77,9 @@ $(ECO_FLOW_DIR)/$(1).spef: $(ECO_STAMP_DIR)/$(1)_spef.stamp
 	    > $(ECO_FLOW_DIR)/$(1)_spef.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/$(1)_spef.log; exit 1; }
 endef
 
-$(eval $(call eco_stage,15_insert,$(ECO_PATCH_DIR)/insert.tcl,$(LAYOUT_DIR)/final.def $(ECO_MODULE_DIR)/cone.tcl $(ECO_PATCH_DIR)/options.tcl $(PNR_ECO_HOOK),START_DB=$(LAYOUT_DIR)/final.odb ECO_CONE=$(ECO_MODULE_DIR)/cone.tcl ECO_HOOK=$(PNR_ECO_HOOK)))
+$(eval $(call eco_stage,15_insert,$(ECO_PATCH_DIR)/insert.tcl,$(LAYOUT_DIR)/final.def $(ECO_MODULE_DIR)/cone.tcl $(ECO_PATCH_DIR)/options.tcl $(PNR_ECO_HOOK_FILES),START_DB=$(LAYOUT_DIR)/final.odb ECO_CONE=$(ECO_MODULE_DIR)/cone.tcl ECO_HOOK=$(PNR_ECO_HOOK)))
 $(eval $(call eco_stage_extract,15_insert))
-$(eval $(call eco_stage,16_repair,$(ECO_PATCH_DIR)/repair.tcl,$(ECO_FLOW_DIR)/15_insert.odb $(ECO_FLOW_DIR)/15_insert.spef flow/eco_scenes.tcl $(PNR_ECO_HOOK),INPUT=15_insert OUTPUT=16_repair FINAL=1 ECO_HOOK=$(PNR_ECO_HOOK)))
+$(eval $(call eco_stage,16_repair,$(ECO_PATCH_DIR)/repair.tcl,$(ECO_FLOW_DIR)/15_insert.odb $(ECO_FLOW_DIR)/15_insert.spef flow/eco_scenes.tcl $(PNR_ECO_HOOK_FILES),INPUT=15_insert OUTPUT=16_repair FINAL=1 ECO_HOOK=$(PNR_ECO_HOOK)))
 
 $(ECO_LAYOUT_DIR)/final.def: $(ECO_FLOW_DIR)/16_repair.odb
 	@test -f $@
