@@ -78,8 +78,6 @@ Releases 1.0 and 1.1 stay closed as released; at this commit `make route` gave r
   check that times the six handshake ports only (all ports were tried on 1.0's and 1.1's views and pass, closest
   `sol_data` hold +20.7 ps at FF, but that is not their sign-off check).
 - The release run and CI on these commits are still to be run.
-- The router's time-limit option is written twice in `tools/`, in the route hook and in the ECO hook, which the
-  stamps of different stages list.
 - No ATPG was run. The IR analysis assumes the top's M8 straps every 20 um. At power-up the handshake outputs are
   undefined for two clock edges, as the interface notes state.
 - `tb/pending`, the pending list while the testbench is locked, is empty: nothing fails.
