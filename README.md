@@ -14,18 +14,18 @@ it drops into the same place on the chip.
 
 ## Release 1.2: the 1 GHz grade
 
-Release 1.2's layout is signed off in run `r14`, a whole `signoff run signoff/corby_ra_1ghz.toml --record` on it
-([runs/r14_grade_signoff.rst](runs/r14_grade_signoff.rst)); the figures below come from that run. The grade is a new
-layout of release 1.1's RTL, synthesized at 1.000 ns, on 1.0's floorplan and pins. Its sources, stages and settings
-are in [grade/1ghz/](grade/1ghz): a second make runs 1.0's flow scripts in `build/grade/` with `CORE_PERIOD=1000` and
-the few settings that differ. Those differences are variables whose defaults are 1.0's values, so 1.0 and 1.1 still
-build exactly. Its sign-off configuration, `signoff/corby_ra_1ghz.toml`, includes the locked 1 GHz limits and a
-`[frozen]` table that holds the layout to 1.0's ports, pins, pin order and outline. No RTL change was needed. How the
-grade closed is in [runs/r12_grade_trial.rst](runs/r12_grade_trial.rst) and
-[runs/r13_grade_layouts.rst](runs/r13_grade_layouts.rst). The release run, `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of the release commit, is still to be run and named here.
+Release 1.2 is commit 019e1e1. Its figures come from run `r15`: `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of that commit, which builds 1.0, 1.1 and the grade and signs off each with `--release`
+([runs/r15_release_1_2.rst](runs/r15_release_1_2.rst)). The grade is a new layout of release 1.1's RTL, synthesized
+at 1.000 ns, on 1.0's floorplan and pins. Its sources, stages and settings are in [grade/1ghz/](grade/1ghz): a second
+make runs 1.0's flow scripts in `build/grade/` with `CORE_PERIOD=1000` and the few settings that differ. Those
+differences are variables whose defaults are 1.0's values, so 1.0 and 1.1 still build exactly. Its sign-off
+configuration, `signoff/corby_ra_1ghz.toml`, includes the locked 1 GHz limits and a `[frozen]` table that holds the
+layout to 1.0's ports, pins, pin order and outline. No RTL change was needed. How the grade closed is in
+[runs/r12_grade_trial.rst](runs/r12_grade_trial.rst), [runs/r13_grade_layouts.rst](runs/r13_grade_layouts.rst) and
+[runs/r14_grade_signoff.rst](runs/r14_grade_signoff.rst).
 
-| target | required | measured in r14 |
+| target | required | measured in r15 |
 |---|---|---|
 | core clock | 1 GHz (1.000 ns) in func, bist and capture at SS, 0.63 V, 100 C, 5% OCV, 35 ps | worst setup slack +39.0 ps over the four modes |
 | hold | SS and FF, 8 ps | worst +10.8 ps at FF (shift), +16.2 ps in func |
@@ -36,7 +36,7 @@ clean checkout of the release commit, is still to be run and named here.
 | region time, BIST run | at most 2,100 cycles a round; 3,000 cycles | 381; 2,625 |
 | testbench | the locked bench of 1.1 passes | 9 runs pass at 1 ns; mutants 93% and 100% (control); 100% of lines and branches |
 | view check | every port, slack judged at the block's insertion delay | pass; closest `sol_data[22]`, hold +13.8 ps at FF |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS for the grade (29 checks, `[frozen]` in) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` for the grade (30 checks, `[frozen]` and the record in), 1.1 (30) and 1.0 (29) in one `make signoff` (26 steps, 0 failed) |
 
 ## Earlier releases
 
@@ -45,16 +45,18 @@ clean checkout of the release commit, is still to be run and named here.
 - 1.0 (commit 47def88, run r09): the block at 850 MHz, signed off with `signoff/corby_ra.toml`
   ([runs/r09_release.rst](runs/r09_release.rst)).
 
-`make signoff` still rebuilds both: the 1.0 layout with r09's DEF checksum and the 1.1 layout with r11's.
+`make signoff` still rebuilds both: in r15 the 1.0 layout came out with r09's DEF checksum and the 1.1 layout with
+r11's.
 
 ## Closed
 
 Release 1.2 closes the 1 GHz grade: its layout is signed off with the locked 1 GHz limits, the locked testbench and
 its `[frozen]` pins and outline, and the project's own checks pass on it (equivalence register by register, scan
 shift through every chain, the X check, the floorplan check, placed cells and SLVT share, skew and insertion delay,
-the view check on every port, the BIST record at 1 GHz on the routed netlist), all in r14. Its hand-off views are
+the view check on every port, the BIST record at 1 GHz on the routed netlist), all in r15. Its hand-off views are
 built beside 1.0's and 1.1's, and [doc/integration.rst](doc/integration.rst) gives what the top needs for it.
-Releases 1.0 and 1.1 stay closed as released; at this commit `make route` gave r09's 1.0 DEF checksum again.
+`signoff lock` passes. CI passed on a clean clone of 019e1e1 with an empty HOME (11 passed, 0 failed, 19 min 15 s,
+with the machine shared with r15's whole runs). Releases 1.0 and 1.1 stay closed as released.
 
 ## Open
 
@@ -77,7 +79,6 @@ Releases 1.0 and 1.1 stay closed as released; at this commit `make route` gave r
 - 1.1 keeps its own weak points: the new hold path from `sol_ready` (+11.4 ps), chain 11 at 1,108 flops, and a view
   check that times the six handshake ports only (all ports were tried on 1.0's and 1.1's views and pass, closest
   `sol_data` hold +20.7 ps at FF, but that is not their sign-off check).
-- The release run and CI on these commits are still to be run.
 - No ATPG was run. The IR analysis assumes the top's M8 straps every 20 um. At power-up the handshake outputs are
   undefined for two clock edges, as the interface notes state.
 - `tb/pending`, the pending list while the testbench is locked, is empty: nothing fails.
@@ -102,5 +103,5 @@ The test command is `make ci`.
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst) and what a chip integrator needs in [doc/integration.rst](doc/integration.rst).
-Run records are in [runs/](runs/README.rst). The three whole sign-off runs of `make signoff` go one at a time, beside
-the builds and own checks on the other cores.
+Run records are in [runs/](runs/README.rst). `make signoff` took 7,927 s (2 h 12 min) in run r15 on a 15-core
+machine, most of it in the three whole sign-off runs, which go one at a time beside the builds and own checks.
