@@ -56,7 +56,8 @@ shift through every chain, the X check, the floorplan check, placed cells and SL
 the view check on every port, the BIST record at 1 GHz on the routed netlist), all in r15. Its hand-off views are
 built beside 1.0's and 1.1's, and [doc/integration.rst](doc/integration.rst) gives what the top needs for it.
 `signoff lock` passes. CI passed on a clean clone of 019e1e1 with an empty HOME (11 passed, 0 failed, 19 min 15 s,
-with the machine shared with r15's whole runs). Releases 1.0 and 1.1 stay closed as released.
+with the machine shared with r15's whole runs), and again on f2c6e7f, which adds only records, with the machine to
+itself (11 passed, 0 failed, 16 min 13 s). Releases 1.0 and 1.1 stay closed as released.
 
 ## Open
 
