@@ -21,14 +21,6 @@ if {[info exists env(EXTRACTED)]} {
     estimate_parasitics -placement
 }
 
-proc late_arrival {pin} {
-    set value [get_property $pin arrival_max_rise]
-    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
-        error "no clock arrives at [get_full_name $pin]"
-    }
-    return $value
-}
-
 proc summary {values} {
     set sum 0.0
     foreach value $values {

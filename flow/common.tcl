@@ -1,7 +1,6 @@
 # Setup is judged at SS and hold at SS and FF. The SRAMs have one view, which serves both corners.
-proc read_libraries {{corners slow}} {
-    global platform tech_lef macros vts threads
-    set_thread_count $threads
+proc read_lefs {} {
+    global platform tech_lef macros
     read_lef $tech_lef
     foreach vt {R L SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -9,22 +8,39 @@ proc read_libraries {{corners slow}} {
     foreach macro $macros {
         read_lef $platform/lef/$macro.lef
     }
+}
+
+# The Liberty files of one corner: the cells of every threshold voltage, then the SRAMs' views.
+proc liberty_files {corner} {
+    global platform macros vts
+    set lib_dir $platform/lib/NLDM
+    set tag [dict get {slow SS fast FF} $corner]
+    set files {}
+    foreach vt $vts {
+        lappend files \
+            $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    foreach macro $macros {
+        lappend files $lib_dir/$macro.lib
+    }
+    return $files
+}
+
+proc read_libraries {{corners slow}} {
+    global threads
+    set_thread_count $threads
+    read_lefs
     if {[llength $corners] > 1} {
         define_corners {*}$corners
     }
-    set lib_dir $platform/lib/NLDM
     foreach corner $corners {
         set flag [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-        set tag [dict get {slow SS fast FF} $corner]
-        foreach vt $vts {
-            read_liberty {*}$flag $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-            read_liberty {*}$flag $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-            read_liberty {*}$flag $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-            read_liberty {*}$flag $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-            read_liberty {*}$flag $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-        }
-        foreach macro $macros {
-            read_liberty {*}$flag $lib_dir/$macro.lib
+        foreach file [liberty_files $corner] {
+            read_liberty {*}$flag $file
         }
     }
 }
@@ -83,9 +99,7 @@ proc repair_main_modes {setup_margin hold_margin} {
     foreach mode {func bist} {
         read_constraints $mode
         repair_timing -setup -setup_margin $setup_margin
-        mark_input_stems 1
-        repair_timing -hold -hold_margin $hold_margin
-        mark_input_stems 0
+        repair_hold -hold_margin $hold_margin
     }
     read_constraints func
 }
@@ -108,6 +122,83 @@ proc mark_input_stems {value} {
                 }
             }
         }
+    }
+}
+
+# Hold repair with the stems of hold_free_inputs kept from it; the arguments are repair_timing's.
+proc repair_hold {args} {
+    mark_input_stems 1
+    repair_timing -hold {*}$args
+    mark_input_stems 0
+}
+
+# Late rising clock arrival at a pin, derates included; a pin that no clock reaches is an error.
+proc late_arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+        error "no clock arrives at [get_full_name $pin]"
+    }
+    return $value
+}
+
+# POST-ROUTE ECO
+# Master and location of every cell, by name.
+proc cell_snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $cells
+}
+
+# Legal placement after an ECO's repairs with the cells of the snapshot locked, so that only new
+# cells move, and resized ones too unless lock_resized is set.
+proc legalize_new_cells {before {lock_resized 0}} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && ($lock_resized
+            || [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName])} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+}
+
+# The cells added (by master), resized, moved and removed since the snapshot, as one ECO line.
+proc report_cell_changes {before label} {
+    set block [ord::get_db_block]
+    set added {}
+    set resized 0
+    set moved 0
+    set removed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $before $name]} {
+            dict incr added $master
+            continue
+        }
+        set old [dict get $before $name]
+        if {[lindex $old 0] ne $master} {
+            incr resized
+        } elseif {[lrange $old 1 2] ne [$inst getLocation]} {
+            incr moved
+        }
+    }
+    foreach name [dict keys $before] {
+        if {[$block findInst $name] eq "NULL"} {
+            incr removed
+        }
+    }
+    puts "ECO $label: [tcl::mathop::+ 0 {*}[dict values $added]] cells added, $resized resized, $moved moved, $removed removed"
+    foreach master [lsort [dict keys $added]] {
+        puts [format "ECO added %5d %s" [dict get $added $master] $master]
     }
 }
 

@@ -86,10 +86,6 @@ estimate_parasitics -placement
 # macro is clocked well off the mean of its collar's capture flops. With clock_macro_balance set,
 # each such tap moves to the candidate net that brings its macro closest: the nets feeding the
 # leaf buffers of the collar's capture flops, and the nets one level above them.
-proc late_arrival {pin} {
-    get_property $pin arrival_max_rise
-}
-
 proc tap_offset {macro_pin flop_pins} {
     set sum 0.0
     foreach pin $flop_pins {

@@ -37,14 +37,6 @@ proc eco_report {label} {
     }
 }
 
-proc cell_snapshot {} {
-    set cells {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    return $cells
-}
-
 read_spef $build_dir/$input.spef
 eco_report before
 
@@ -73,50 +65,8 @@ read_constraints [lindex $modes 0]
 # LEGAL PLACEMENT
 # Cells that the repairs left alone are locked, so only new and resized cells move and the
 # routing round them stays.
-set after [cell_snapshot]
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-
-# CHANGES
-set added {}
-set resized 0
-set moved 0
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $before $name]} {
-        dict incr added $master
-        continue
-    }
-    set old [dict get $before $name]
-    if {[lindex $old 0] ne $master} {
-        incr resized
-    } elseif {[lrange $old 1 2] ne [$inst getLocation]} {
-        incr moved
-    }
-}
-set removed 0
-foreach name [dict keys $before] {
-    if {![dict exists $after $name]} {
-        incr removed
-    }
-}
-puts "ECO changes: [tcl::mathop::+ 0 {*}[dict values $added]] cells added, $resized resized, $moved moved, $removed removed"
-foreach master [lsort [dict keys $added]] {
-    puts [format "ECO added %5d %s" [dict get $added $master] $master]
-}
+legalize_new_cells $before
+report_cell_changes $before changes
 
 # ROUTING
 filler_placement $fill_cells

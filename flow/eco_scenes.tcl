@@ -27,29 +27,9 @@ if {[info exists env(ECO_HOOK)]} {
 }
 
 # LIBRARIES AND SCENES
-read_lef $tech_lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macros {
-    read_lef $platform/lef/$macro.lef
-}
-set lib_dir $platform/lib/NLDM
-set macro_libs {}
-foreach macro $macros {
-    lappend macro_libs $lib_dir/$macro.lib
-}
+read_lefs
 foreach corner {slow fast} {
-    set tag [dict get {slow SS fast FF} $corner]
-    set libs($corner) $macro_libs
-    foreach vt $vts {
-        lappend libs($corner) \
-            $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-            $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-            $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
-            $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
-            $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-    }
+    set libs($corner) [liberty_files $corner]
 }
 foreach file [lsort -unique [concat $libs(slow) $libs(fast)]] {
     read_liberty $file
@@ -96,12 +76,8 @@ proc worst {kind} {
 scene_report before
 
 # REPAIRS
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
 remove_fillers
+set before [cell_snapshot]
 global_route -start_incremental
 if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
     repair_design -slew_margin 0 -cap_margin 0 {*}$footprint
@@ -110,57 +86,14 @@ if {[worst -max] < 0} {
     repair_timing -setup -setup_margin 0 {*}$footprint -skip_buffer_removal -skip_gate_cloning {*}$eco_repair_options
 }
 if {[worst -min] < $eco_hold_margin} {
-    mark_input_stems 1
-    repair_timing -hold -hold_margin $eco_hold_margin {*}$footprint -skip_buffer_removal {*}$eco_repair_options {*}$eco_hold_options
-    mark_input_stems 0
+    repair_hold -hold_margin $eco_hold_margin {*}$footprint -skip_buffer_removal {*}$eco_repair_options {*}$eco_hold_options
 }
 scene_report after
 
 # LEGAL PLACEMENT
-# Only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && ($eco_keep_footprints
-        || [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName])} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-
-# CHANGES
-set added {}
-set resized 0
-set moved 0
-set removed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $before $name]} {
-        dict incr added $master
-        continue
-    }
-    set old [dict get $before $name]
-    if {[lindex $old 0] ne $master} {
-        incr resized
-    } elseif {[lrange $old 1 2] ne [$inst getLocation]} {
-        incr moved
-    }
-}
-foreach name [dict keys $before] {
-    if {[$block findInst $name] eq "NULL" && ![string match FILLER* $name]} {
-        incr removed
-    }
-}
-puts "ECO repair: [tcl::mathop::+ 0 {*}[dict values $added]] cells added, $resized resized, $moved moved, $removed removed"
-foreach master [lsort [dict keys $added]] {
-    puts [format "ECO added %5d %s" [dict get $added $master] $master]
-}
+# Only new cells move, and resized ones too unless the caller keeps footprints.
+legalize_new_cells $before $eco_keep_footprints
+report_cell_changes $before repair
 
 # ROUTING
 filler_placement $fill_cells

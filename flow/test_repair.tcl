@@ -26,9 +26,7 @@ report_worst_slack -min
 if {$mode ne "shift"} {
     repair_timing -setup -setup_margin $cts_setup_margin
 }
-mark_input_stems 1
-repair_timing -hold -hold_margin $hold_margin
-mark_input_stems 0
+repair_hold -hold_margin $hold_margin
 report_vt_share
 
 # LEGAL PLACEMENT
