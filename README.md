@@ -57,7 +57,11 @@ the view check on every port, the BIST record at 1 GHz on the routed netlist), a
 built beside 1.0's and 1.1's, and [doc/integration.rst](doc/integration.rst) gives what the top needs for it.
 `signoff lock` passes. CI passed on a clean clone of 019e1e1 with an empty HOME (11 passed, 0 failed, 19 min 15 s,
 with the machine shared with r15's whole runs), and again on f2c6e7f, which adds only records, with the machine to
-itself (11 passed, 0 failed, 16 min 13 s). Releases 1.0 and 1.1 stay closed as released.
+itself (11 passed, 0 failed, 16 min 13 s). After the release, ecb2d58 gave the flow one copy each of the library
+list, the ECO's cell bookkeeping, the hold repair round the free input stems and the clock-arrival read. Rebuilt on
+it, the three DEFs keep r15's checksums, the three view sets are byte-identical to r15's, every own check and view
+check passes, and CI passed on a clean clone (11 passed, 0 failed, 16 min 15 s); the whole `make signoff` was not
+rerun on it. Releases 1.0 and 1.1 stay closed as released.
 
 ## Open
 
