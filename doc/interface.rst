@@ -226,6 +226,10 @@ which adds UNREPAIRABLE. Software reads ID bits 15:12 first and reads UNREPAIRAB
 because revision 0 reads 0 at 0x001C like any unused address. UNREPAIRABLE counts a solution at the first
 ``core_clk`` edge after the edge of its handshake, one edge ahead of REGIONS and OVERFLOWS.
 
+REGIONS and OVERFLOWS count a solution at the second ``core_clk`` edge after the edge of its handshake. A read
+served at core edge *t* therefore counts in REGIONS and OVERFLOWS the solutions handed over at edges up to *t* - 3, and
+in UNREPAIRABLE those up to *t* - 2. Reads while solutions move return exactly these values.
+
 Bank states are 0 free, 1 filling, 2 full (queued for analysis) and 3 analysing. A bank stays analysing until its
 solution has moved on the solution port. Every flag and counter is cleared by core reset, and none is touched by a
 register-port reset.
