@@ -332,6 +332,33 @@ proc covered_fault_column_region {} {
     return $items
 }
 
+# Row 1000 fails in spare columns 0 and 1 through two list entries, after the given number of other fault rows
+# (spare column 2 first, then 0, then 1). Spare column 2 always has a fault row, which comes last at index 0. Every
+# spare row fails where it crosses columns 0 and 2, so spare column 1 alone repairs the must-repair column and forces
+# row 1000 into the repair ahead of row 1001, which it lists between the two entries of row 1000.
+proc merged_fault_row_region {index} {
+    set items {}
+    foreach k {0 1 2} {
+        lappend items [list 2 $k 0 [expr {8 | [mask {0 2}]}]]
+    }
+    for {set n 0} {$n < $index} {incr n} {
+        lappend items [list 2 [expr {1100 + 10 * $n}] 0 [expr {1 << [lindex {2 2 2 0 0 1} $n]}]]
+    }
+    lappend items [list 2 1000 0 1] [list 2 1001 0 2] [list 2 1000 0 2]
+    if {$index == 0} {
+        lappend items [list 2 1190 0 4]
+    }
+    foreach row {1 2 3 4} {
+        lappend items [list 0 $row 12 [mask {50}]]
+    }
+    order_results $items
+    lassign [lindex [corby::gather] 0 $index] row spares
+    if {$row != 1000 || $spares != 3} {
+        error "merged fault row region $index: row 1000 is not fault row $index of both columns"
+    }
+    return $items
+}
+
 # DIRECTED
 
 # Six-spare regions behind a region with faulty spares
@@ -358,6 +385,10 @@ proc directed {} {
         }
     }
     set covered_items [covered_fault_column_region]
+    set merged_regions {}
+    for {set index 0} {$index < 7} {incr index} {
+        lappend merged_regions [merged_fault_row_region $index]
+    }
 
     file_begin directed.txt
 
@@ -977,6 +1008,35 @@ proc directed {} {
         if {$n != 4} {
             finish
         }
+    }
+
+    # fault lines of every index through the subset pass
+    comment "every fault line is uncovered, so the repair takes all three lines of one faulty spare"
+    case nine_uncovered_spare_column_fault_rows
+    region
+    foreach j {0 1 2} {
+        foreach row {1501 1502 1503} {
+            spare_column [expr {$row + 10 * $j}] [list $j]
+        }
+    }
+    must_column 11 40 {1 2 3 4}
+    finish
+
+    case nine_uncovered_spare_row_fault_columns
+    region
+    foreach k {0 1 2} group {3 8 13} {
+        spare_row $k $group [list [expr {10 + $k}] [expr {30 + $k}] [expr {50 + $k}]]
+    }
+    must_row 1900 7
+    finish
+
+    comment "row 1000 is fault row N of spare columns 0 and 1, and row 1001 of column 1 is listed between its two entries"
+    comment "at N = 7 that would take ten faults of usable spare columns, which have nine at most"
+    foreach items $merged_regions index {0 1 2 3 4 5 6} {
+        case merged_spare_column_fault_row_of_index_$index
+        region
+        emit_items $items
+        finish
     }
 
     file_end
