@@ -143,5 +143,6 @@ equiv-case:
 	$(call equiv_run,$(EQUIV_DIR)/test/$(CASE),$(EQUIV_DIR)/test/$(CASE).v,paired)
 
 # SIMULATION OF THE OWN CHECKS
-# Four-state, from X, with the cell models' timing blocks off. Usage: $(SIM_RUN) TOP -f FILES.
-SIM_RUN = $(SIM) sim -nospecify --top
+# Four-state, from X, with the cell models' timing blocks off, and the benches' shared files found
+# in checks/. Usage: $(SIM_RUN) TOP -f FILES.
+SIM_RUN = $(SIM) sim -nospecify -I checks --top
