@@ -138,6 +138,7 @@ module bist_record_tb;
   localparam int  ABORT_AFTER = 1000;  // core cycles from the start write to the core reset
   localparam real REG_PERIOD = 5.0;
   localparam real RESET_TIME = 200.0;
+  localparam string LOG_TAG = "BENCH";  // prefix of the log lines
 
   // CLOCKS AND PINS
   logic        core_clk = 1'b0;
@@ -178,13 +179,7 @@ module bist_record_tb;
     .test_mode  (1'b0)
   );
 
-  real core_period = 1.176;  // ns, +period_ns for a speed grade
-
-  initial begin
-    if ($value$plusargs("period_ns=%f", core_period))
-      $display("BENCH core period %.3f ns", core_period);
-    forever #(core_period / 2.0) core_clk = ~core_clk;
-  end
+  `include "core_clock.svh"
 
   // The register clock starts off the core grid so that the two clocks never share an edge.
   initial begin

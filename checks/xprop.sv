@@ -7,6 +7,7 @@ module xprop_tb;
   localparam int SETTLE_CORE = 8;  // core cycles after the pins rise before outputs must be known
   localparam int SETTLE_REG = 4;
   localparam int SOLUTION_WAIT = 6000;
+  localparam string LOG_TAG = "XPROP";  // prefix of the log lines
 
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -52,13 +53,7 @@ module xprop_tb;
   // CLOCKS AND RESETS
   // Both clocks run from time 0, and both reset pins are held low from power-up, so every
   // register starts unknown and must be set by the reset or by the data behind it.
-  real core_period = 1.176;  // ns, +period_ns for a speed grade
-
-  initial begin
-    if ($value$plusargs("period_ns=%f", core_period))
-      $display("XPROP core period %.3f ns", core_period);
-    forever #(core_period / 2) core_clk = ~core_clk;
-  end
+  `include "core_clock.svh"
 
   always #(REG_PERIOD / 2) reg_clk = ~reg_clk;
 
