@@ -65,11 +65,8 @@ proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# START SNAPSHOT
-set start_cells {}
-foreach inst [$block getInsts] {
-    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+# START CELLS
+set start_cells [cell_snapshot]
 
 # AREA OF THE REGISTER FILE
 # New cells start at the centre of the register file's flops.
@@ -346,41 +343,9 @@ foreach flop $new_flops {
 
 # LEGAL PLACES
 # Start cells are locked, so only the new cells are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_new_cells $start_cells 1
 global_connect
-
-# CHANGES
-set added [dict create]
-foreach inst $new_insts {
-    dict incr added [[$inst getMaster] getName]
-}
-set moved 0
-set removed 0
-foreach name [dict keys $start_cells] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        if {![string match FILLER* $name]} {
-            incr removed
-        }
-    } elseif {[lrange [dict get $start_cells $name] 1 2] ne [$inst getLocation]} {
-        incr moved
-    }
-}
-puts "ECO inserted [llength $new_insts] cells ([llength $new_flops] flops), $moved start cells moved, $removed removed"
-foreach name [lsort [dict keys $added]] {
-    puts [format "ECO added %4d %s" [dict get $added $name] $name]
-}
+report_cell_changes $start_cells insert
 
 # ROUTING
 # Every net whose pins changed loses its wires and is routed again with the new nets.
