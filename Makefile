@@ -131,8 +131,9 @@ checks:
 # second lane beside them, on the other cores.
 SIGNOFF_RUN_STEPS := signoff-run:ir-sources eco-signoff-run:eco-gds grade-signoff-run:grade-ir-sources
 SIGNOFF_BUILD_STEPS := route gds ir-sources eco-route eco-gds grade-route grade-gds grade-ir-sources \
-    base-views views-check $(BASE_CHECK_STEPS) \
-    eco-views eco-views-check eco-checks grade-views grade-views-check grade-checks
+    base-views views-check views-check-test $(BASE_CHECK_STEPS) \
+    eco-views eco-views-check eco-views-check-test eco-checks \
+    grade-views grade-views-check grade-views-check-test grade-checks
 SIGNOFF_RUN_CPUS ?= 0-6
 
 signoff:

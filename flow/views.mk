@@ -205,30 +205,42 @@ eco-views-check:
 	$(call view_check,$(ECO_VIEW_DIR))
 
 # VIEW CHECK TESTS
-# Each test links 1.0's views into a folder of its own, spoils one of them, and the check must
-# fail on it. The first cuts the slow Liberty in half. The second moves every insertion delay in
-# the clock reports 300 ps later, so that the top clocks its flops late and the hold of the
-# outputs falls below zero.
+# Each test links the views of TEST_VIEW_DIR (1.0's unless set) into a folder of its own, spoils
+# one of them, and the check must fail on it. The first cuts the slow Liberty in half. The second
+# moves every insertion delay in the clock reports 300 ps later, so that the top clocks its flops
+# late and the hold of the outputs falls below zero.
+TEST_VIEW_DIR = $(VIEW_DIR)
 BAD_VIEW_DIR = $(FLOW_DIR)/views_bad_liberty
 LATE_VIEW_DIR = $(FLOW_DIR)/views_late_clock
 
 views-check-test:
 	$(call run_steps,view-test-liberty view-test-latency)
 
+# The ECO's set gets the same two tests, spoiled in folders under the ECO's build.
+ECO_VIEW_TESTS := eco-view-test-liberty eco-view-test-latency
+.PHONY: eco-views-check-test $(ECO_VIEW_TESTS)
+
+eco-views-check-test:
+	$(call run_steps,$(ECO_VIEW_TESTS))
+
+$(ECO_VIEW_TESTS): eco-%:
+	@$(MAKE) --no-print-directory $* TEST_VIEW_DIR=$(ECO_VIEW_DIR) BAD_VIEW_DIR=$(ECO_DIR)/views_bad_liberty \
+	    LATE_VIEW_DIR=$(ECO_DIR)/views_late_clock
+
 view-test-liberty:
 	rm -rf $(BAD_VIEW_DIR) && mkdir -p $(BAD_VIEW_DIR)
-	for file in $(notdir $(call view_files,$(VIEW_DIR))) reports; do ln -s $(abspath $(VIEW_DIR))/$$file $(BAD_VIEW_DIR)/$$file; done
+	for file in $(notdir $(call view_files,$(TEST_VIEW_DIR))) reports; do ln -s $(abspath $(TEST_VIEW_DIR))/$$file $(BAD_VIEW_DIR)/$$file; done
 	rm $(BAD_VIEW_DIR)/corby_ra_slow.lib
-	head -c $$(( $$(stat -c %s $(VIEW_DIR)/corby_ra_slow.lib) / 2 )) $(VIEW_DIR)/corby_ra_slow.lib > $(BAD_VIEW_DIR)/corby_ra_slow.lib
+	head -c $$(( $$(stat -c %s $(TEST_VIEW_DIR)/corby_ra_slow.lib) / 2 )) $(TEST_VIEW_DIR)/corby_ra_slow.lib > $(BAD_VIEW_DIR)/corby_ra_slow.lib
 	! $(MAKE) --no-print-directory views-check VIEW_DIR=$(BAD_VIEW_DIR)
 	grep -q "ERROR.*$(notdir $(BAD_VIEW_DIR))/corby_ra_slow.lib" $(BAD_VIEW_DIR)/view_check_top.log
 
 view-test-latency:
 	rm -rf $(LATE_VIEW_DIR) && mkdir -p $(LATE_VIEW_DIR)/reports
-	for file in $(notdir $(call view_files,$(VIEW_DIR))); do ln -s $(abspath $(VIEW_DIR))/$$file $(LATE_VIEW_DIR)/$$file; done
+	for file in $(notdir $(call view_files,$(TEST_VIEW_DIR))); do ln -s $(abspath $(TEST_VIEW_DIR))/$$file $(LATE_VIEW_DIR)/$$file; done
 	for corner in $(VIEW_CORNERS); do \
 	  awk '$$1 == "registers" { for (i = 1; i < NF; i++) if ($$i == "insertion") for (j = i + 1; j <= i + 3; j++) $$j = sprintf("%.1f", $$j + 300) } { print }' \
-	      $(VIEW_DIR)/reports/clocks_$$corner.rpt > $(LATE_VIEW_DIR)/reports/clocks_$$corner.rpt; \
+	      $(TEST_VIEW_DIR)/reports/clocks_$$corner.rpt > $(LATE_VIEW_DIR)/reports/clocks_$$corner.rpt; \
 	done
 	! $(MAKE) --no-print-directory views-check VIEW_DIR=$(LATE_VIEW_DIR)
 	grep -q "^FAIL  slow sol_valid  hold  slack -" $(LATE_VIEW_DIR)/view_check_top.log

@@ -102,9 +102,9 @@ The test command is `make ci`.
 | `make eco-route`, `make eco-gds` | release 1.1, the ECO on 1.0's routed database |
 | `make grade-synth`, `make grade-place`, `make grade-route`, `make grade-gds` | the 1 GHz grade's stages, in `build/grade/` |
 | `make views` | the hand-off sets of 1.0, 1.1 and the grade in `build/views/`, `build/eco/views/` and `build/grade/views/` |
-| `make views-check`, `make eco-views-check`, `make grade-views-check` | each set read as the chip top would |
+| `make views-check`, `make eco-views-check`, `make grade-views-check` | each set read as the chip top would, and with `-test` copies of the set with one view spoiled, on which the check must fail |
 | `make checks`, `make eco-checks`, `make grade-checks` | the project's own checks on each layout |
-| `make signoff` | all three from a clean checkout, with a whole sign-off run of each and every own check; `SIGNOFF_FLAGS=--release` makes every run a release run |
+| `make signoff` | all three from a clean checkout, with a whole sign-off run of each, every own check and the view checks' tests; `SIGNOFF_FLAGS=--release` makes every run a release run |
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst) and what a chip integrator needs in [doc/integration.rst](doc/integration.rst).
