@@ -376,6 +376,79 @@ proc six_spares_after_faulty_spares {first last} {
     }
 }
 
+# BIT-COUNT SPLITS
+# A block is an aligned run of 2 to 64 map bits. A split puts low bits in its lower half and high bits in its upper
+# half, 1 to 4 bits in all.
+
+proc block_splits {bits} {
+    set splits {}
+    for {set size 64} {$size >= 2} {set size [expr {$size / 2}]} {
+        set half [expr {$size / 2}]
+        for {set start 0} {$start < 64} {incr start $size} {
+            set low 0
+            set high 0
+            foreach b $bits {
+                if {$b >= $start && $b < $start + $half} {
+                    incr low
+                } elseif {$b >= $start + $half && $b < $start + $size} {
+                    incr high
+                }
+            }
+            if {$low + $high > 0} {
+                lappend splits [list $size $start $low $high]
+            }
+        }
+    }
+    return $splits
+}
+
+proc every_split {total} {
+    set splits {}
+    for {set size 64} {$size >= 2} {set size [expr {$size / 2}]} {
+        set most [expr {min($size / 2, 4)}]
+        for {set start 0} {$start < 64} {incr start $size} {
+            for {set low 0} {$low <= $most} {incr low} {
+                set high [expr {$total - $low}]
+                if {$high >= 0 && $high <= $most} {
+                    lappend splits [list $size $start $low $high]
+                }
+            }
+        }
+    }
+    return $splits
+}
+
+# Bits are spread over each half, or packed at its top.
+proc split_bits {split placement} {
+    lassign $split size start low high
+    set half [expr {$size / 2}]
+    set bits {}
+    foreach {base count} [list $start $low [expr {$start + $half}] $high] {
+        for {set i 0} {$i < $count} {incr i} {
+            if {$placement eq "spread"} {
+                lappend bits [expr {$base + $i * ($half / $count)}]
+            } else {
+                lappend bits [expr {$base + $half - $count + $i}]
+            }
+        }
+    }
+    return [lsort -integer $bits]
+}
+
+# Rows 10 to 12 fail on all four columns, so each column reaches a count of three. Row 20 makes the first columns
+# must-repair and row 21 the rest, which brings the region to four must-repair columns, so it is unrepairable.
+proc must_columns_at_once {first rest} {
+    region
+    foreach row {10 11 12} {
+        word $row 3 [lsort -integer [concat $first $rest]]
+    }
+    if {[llength $first] > 0} {
+        word 20 3 $first
+    }
+    word 21 3 $rest
+    finish
+}
+
 proc directed {} {
     set searched [search_orders 3000]
     set order_regions {}
@@ -1036,6 +1109,79 @@ proc directed {} {
         case merged_spare_column_fault_row_of_index_$index
         region
         emit_items $items
+        finish
+    }
+
+    # new must-repair columns counted in every block split
+    comment "each region makes its fourth must-repair column with one word, after 0 to 3 made by another word"
+    set done {}
+    set count 0
+    foreach split [every_split 4] {
+        if {$split ni $done} {
+            set bits [split_bits $split spread]
+            case must_columns_at_once_[incr count]
+            must_columns_at_once {} $bits
+            lappend done {*}[block_splits $bits]
+        }
+    }
+    set open {}
+    foreach total {3 2 1} {
+        foreach split [every_split $total] {
+            if {$split ni $done} {
+                lappend open $split
+            }
+        }
+    }
+    foreach split $open {
+        if {$split in $done} {
+            continue
+        }
+        set rest [split_bits $split top]
+        set want [expr {4 - [llength $rest]}]
+        set first {}
+        foreach other $open {
+            set bits [split_bits $other top]
+            if {$other ni $done && $other ne $split && [llength $bits] == $want} {
+                set shared 0
+                foreach b $bits {
+                    if {$b in $rest} {
+                        set shared 1
+                    }
+                }
+                if {!$shared} {
+                    set first $bits
+                    break
+                }
+            }
+        }
+        if {$first eq {}} {
+            for {set b 63} {[llength $first] < $want} {incr b -1} {
+                if {$b ni $rest} {
+                    lappend first $b
+                }
+            }
+            set first [lsort -integer $first]
+        }
+        case must_columns_at_once_[incr count]
+        must_columns_at_once $first $rest
+        lappend done {*}[block_splits $first] {*}[block_splits $rest]
+    }
+
+    # two-bit words with the bits in the two halves of every block
+    comment "five two-bit words in five rows are unrepairable, but four of them and a single bit are not"
+    set pairs {}
+    for {set size 64} {$size >= 2} {set size [expr {$size / 2}]} {
+        for {set start 0} {$start < 64} {incr start $size} {
+            lappend pairs [list $start [expr {$start + $size / 2}]]
+        }
+    }
+    lappend pairs {*}[lrange $pairs 0 1]
+    for {set i 0} {$i < [llength $pairs]} {incr i 5} {
+        case word_bits_in_block_halves_[expr {$i / 5 + 1}]
+        region
+        foreach pair [lrange $pairs $i [expr {$i + 4}]] group {0 1 2 3 4} {
+            word [expr {30 + $group}] $group $pair
+        }
         finish
     }
 
