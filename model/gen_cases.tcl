@@ -1185,6 +1185,39 @@ proc directed {} {
         finish
     }
 
+    # repeats at every distance
+    case repeat_distances_in_full_list
+    comment "a repeat 1 to 10 cycles behind its first copy, after other new words or after idle cycles, in a"
+    comment "region of exactly 256 distinct words, so a repeat that takes a second slot overflows the list (status 2)"
+    region
+    set fill 0
+    set extra 16
+    for {set i 0} {$i < 3} {incr i} {
+        word $fill [expr {$fill % 16}] [list [expr {$fill / 16}]]
+        incr fill
+    }
+    foreach gap {0 1} {
+        for {set distance [expr {$gap ? 2 : 1}]} {$distance <= 10} {incr distance} {
+            idle 12
+            set first $fill
+            for {set i 0} {$i < ($gap ? 1 : $distance)} {incr i} {
+                word $fill [expr {$fill % 16}] [list [expr {$fill / 16}]]
+                incr fill
+            }
+            if {$gap} {
+                idle [expr {$distance - 1}]
+            }
+            word $first [expr {$first % 16}] [list [expr {$first / 16}] $extra]
+            incr extra
+        }
+    }
+    idle 12
+    while {$fill < 256} {
+        word $fill [expr {$fill % 16}] [list [expr {$fill / 16}]]
+        incr fill
+    }
+    finish
+
     file_end
 }
 
