@@ -172,3 +172,11 @@ eco-bist-record-rtl: $(ECO_CHECK_DESIGN)
 
 eco-bist-record-netlist: $(ECO_CHECK_LAYOUT)/final.def $(ECO_CHECK_LAYOUT)/final.v $(ECO_NETLIST_CELLS)
 	$(call bist_record_run,$(ECO_BIST_DIR)/netlist,$(BIST_NETLIST_CELLS) $(ECO_CHECK_LAYOUT)/final.v,+view=netlist $(ECO_CHECK_SIM_PERIOD))
+
+# MUTANT PROOFS
+# The proofs of checks/mutant_proofs.mk on the patched RTL, in the checks folder.
+.PHONY: eco-mutant-proofs eco-mutant-proofs-test
+
+eco-mutant-proofs eco-mutant-proofs-test: eco-%: $(ECO_CHECK_DESIGN)
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $* \
+	    MUTANT_PROOF_RTL=$(dir $(ECO_CHECK_DESIGN))rtl MUTANT_PROOF_DIR=$(ECO_CHECKS_DIR)/mutant_proofs

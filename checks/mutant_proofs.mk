@@ -1,16 +1,28 @@
 # MUTANT PROOFS
 # Each proof joins the original unit and a copy with one mutant in a miter and proves that no compared output
 # ever differs, from a start of zeros. A sed script gives the mutant and renames the modules it touches. A proof
-# that times out or ends without a verdict fails.
+# that times out or ends without a verdict fails. The RTL is read from MUTANT_PROOF_RTL, 1.0's folder by default.
 MUTANT_PROOF_DIR ?= build/mutant_proofs
+MUTANT_PROOF_RTL ?= rtl
 MUTANT_PROOF_SECONDS ?= 1200
+MUTANT_PROOF_ENGINE := dprove
 MUTANT_PROOFS := analyzer_rows rf_read
 
-analyzer_rows_RTL := rtl/corby_clock_gate.v rtl/corby_analyzer.v rtl/corby_selector.v
-analyzer_rows_MUTATED := rtl/corby_analyzer.v
-rf_read_RTL := rtl/corby_clock_gate.v rtl/corby_mbist.v rtl/corby_rf_64x64.v rtl/corby_mem_collar.v \
-    checks/mutant_proofs/regfile_model.v
-rf_read_MUTATED := rtl/corby_rf_64x64.v rtl/corby_mem_collar.v
+analyzer_rows_RTL = $(MUTANT_PROOF_RTL)/corby_clock_gate.v $(MUTANT_PROOF_RTL)/corby_analyzer.v \
+    $(MUTANT_PROOF_RTL)/corby_selector.v
+analyzer_rows_MUTATED = $(MUTANT_PROOF_RTL)/corby_analyzer.v
+
+rf_read_RTL = $(MUTANT_PROOF_RTL)/corby_clock_gate.v $(MUTANT_PROOF_RTL)/corby_mbist.v \
+    $(MUTANT_PROOF_RTL)/corby_rf_64x64.v $(MUTANT_PROOF_RTL)/corby_mem_collar.v checks/mutant_proofs/regfile_model.v
+rf_read_MUTATED = $(MUTANT_PROOF_RTL)/corby_rf_64x64.v $(MUTANT_PROOF_RTL)/corby_mem_collar.v
+
+# The merged map memory leaves too many registers for dprove, so PDR with abstraction of unused registers
+# proves this one.
+MUTANT_PROOFS += map_read
+map_read_ENGINE := pdr -t
+map_read_RTL = $(MUTANT_PROOF_RTL)/corby_clock_gate.v $(MUTANT_PROOF_RTL)/corby_mbist.v \
+    $(MUTANT_PROOF_RTL)/corby_sram_256x64.v $(MUTANT_PROOF_RTL)/corby_mem_collar.v checks/mutant_proofs/sram_model.v
+map_read_MUTATED = $(MUTANT_PROOF_RTL)/corby_sram_256x64.v $(MUTANT_PROOF_RTL)/corby_mem_collar.v
 
 # $(1) proof, $(2) sed script, $(3) folder. Leaves equal, differ or undecided in $(3)/verdict.
 define mutant_proof
@@ -28,11 +40,11 @@ define mutant_proof
 	    hierarchy -top miter; opt_clean; write_rtlil $(3)/miter.il" > /dev/null 2>&1 || { tail -5 $(3)/miter.log; exit 1; }
 	cd $(3) && yosys -q -l aiger.log $(CURDIR)/checks/mutant_proofs/aiger.ys > /dev/null 2>&1 || { tail -5 aiger.log; exit 1; }
 	cd $(3) && timeout $(MUTANT_PROOF_SECONDS) yosys-abc -c "read_aiger miter.aig; fold; strash; scleanup; \
-	    &get; &lcorr; &scl; &scorr; &put; dprove" > abc.log 2>&1; echo $$? > abc.exit
-	@if grep -q "^Networks are equivalent" $(3)/abc.log; then echo equal > $(3)/verdict; \
+	    &get; &lcorr; &scl; &scorr; &put; $(or $($(1)_ENGINE),$(MUTANT_PROOF_ENGINE))" > abc.log 2>&1; echo $$? > abc.exit
+	@if grep -q -E "^(Networks are equivalent|Property proved)" $(3)/abc.log; then echo equal > $(3)/verdict; \
 	elif grep -q -E "NOT EQUIVALENT|was asserted in frame" $(3)/abc.log; then echo differ > $(3)/verdict; \
 	else echo undecided > $(3)/verdict; fi
-	@echo "$(1) with $(notdir $(2)): $$(cat $(3)/verdict), $$(grep -h -E '^Networks are|asserted in frame' $(3)/abc.log | head -1)"
+	@echo "$(1) with $(notdir $(2)): $$(cat $(3)/verdict), $$(grep -h -E '^Networks are|^Property proved|asserted in frame' $(3)/abc.log | head -1)"
 endef
 
 .PHONY: mutant-proofs mutant-proofs-test $(addprefix mutant-proof-,$(MUTANT_PROOFS)) \

@@ -3,8 +3,8 @@ corby-ra mutant proofs
 
 The sign-off mutants check draws one-bit mutants from the RTL and runs the testbench on each. A mutant that no run
 catches must get a better test, or a proof that no port of ``corby_ra`` can ever see it. These notes give the proofs
-that we wrote for the survivors of the last whole run, and the directed case that answered the one survivor that a
-port can see.
+that we wrote for the survivors of the last whole run and of the draw with seed 2, and the directed case that
+answered the one survivor that a port can see.
 
 How a proof is made
 -------------------
@@ -18,17 +18,28 @@ design that the unit needs is its own RTL, unchanged.
   is free in every cycle.
 - The clock gates keep their function. A small cell model (``clock_gate_model.v``) latches the enable while the clock
   is low, and the clock is a free input, so every gated register sees exactly the edges that the cell passes.
-- A macro is modelled by ``regfile_model.v``, which is the testbench model of the register file without its fault
-  table. The fault table is empty in every run that the mutants check makes.
+- A macro is modelled by the testbench model without its fault table (``regfile_model.v`` for the register file,
+  ``sram_model.v`` for the map SRAM). The fault table is empty in every run that the mutants check makes.
 - The miter is mapped to an AIG by Yosys and proved by ABC's ``dprove`` after signal correspondence. The
   correspondence merges the registers that it proves equal in both copies, among them the 4,096 memory bits of the
-  register file. Only "Networks are equivalent" counts as equal. A counterexample is "differ", and a time-out
-  (``MUTANT_PROOF_SECONDS``, 1200 s by default) or any other end is "undecided", which fails.
+  register file and the 16,384 of the map SRAM. Only "Networks are equivalent" counts as equal. A counterexample is
+  "differ", and a time-out (``MUTANT_PROOF_SECONDS``, 1200 s by default) or any other end is "undecided", which
+  fails.
+- The merged map SRAM still leaves 33,215 registers in the AIG, on which ``dprove`` does not end within the
+  time-out. The map_read proof therefore runs ABC's ``pdr -t`` instead (``map_read_ENGINE``), which proves the
+  property on an abstraction that drops the registers it does not need, and refines it after each false
+  counterexample. Its "Property proved" counts as equal.
 
 ``make mutant-proofs`` runs every proof and fails unless each one ends equal. ``make mutant-proofs-test`` runs the
 same miters with an observable mutant in place of the proved one (the ``_bad.sed`` scripts), and fails unless each
 one ends differ. Work files go to ``build/mutant_proofs/``. Each proof takes several minutes on one core, so neither
 target is part of CI.
+
+The proofs read the RTL in ``MUTANT_PROOF_RTL``, which is ``rtl/`` (release 1.0) by default. ``make
+eco-mutant-proofs`` and ``make eco-mutant-proofs-test`` run them on release 1.1's patched copy in
+``build/eco/src/rtl/``, which the 1 GHz grade builds unchanged, with work files in ``build/eco/checks/mutant_proofs/``.
+Release 1.1 changes only ``corby_ra.v`` and ``corby_reg_file.v``, which no proof reads, so every file of the three
+miters is the same in both folders.
 
 Proofs
 ------
@@ -44,7 +55,13 @@ rf_read        13      the register-file collar (``KIND`` 3) with its         ``
                        macro and the BIST controller. ``bist_fail``,
                        ``busy``, ``done``, and ``rdata_q`` in every cycle
                        two after the macro read enable was high
+map_read       13 of   a map collar (``KIND`` 0) with its macro and the       ``we_in`` of the macro stuck at 1
+               seed 2  BIST controller. ``bist_fail``, ``busy``,
+                       ``done``, and ``rdata_q`` in every cycle two after
+                       the macro chip enable was high
 =============  ======  ====================================================  =================================
+
+Mutant numbers are those of the default draw, except where a seed is given.
 
 Mutant 27, row slot write enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -78,6 +95,40 @@ without its own read two cycles earlier is a reading of the RTL, and it is not m
   pipeline is drained, and the sequencer takes a bank before it starts its gather, so neither select changes between
   a read and its use.
 
+Mutant 13 of the seed 2 draw, map SRAM chip enable of bank 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant ties ``ce_in`` of the bank 3 map SRAM (``fakeram_256x64`` in ``corby_sram_256x64``) to 1, so the macro
+reads on every edge and writes whenever ``we_in`` is high. The collar never raises ``we_in`` without ``ce_in``,
+because ``macro_we`` is ``bist_write`` or ``func_wen`` and each is a term of ``macro_ce``. The writes are therefore
+those of the original, and only the extra reads remain. They pass to the macro output and one edge later to the
+capture flop. In a cycle two after ``ce_in`` was high, both designs hold the same word, because both read the same
+address of the same memory on that edge. A write cycle counts as a read here, since the macro returns the old word
+while it writes.
+
+The proof covers the map collar with its macro and the BIST controller. It compares ``bist_fail``, ``busy`` and
+``done`` in every cycle and ``rdata_q`` in every cycle two after ``ce_in`` was high, in function or BIST mode. These
+are all the outputs of the collar. A BIST compare falls two cycles after a BIST read or write, so ``bist_fail``
+never differs.
+
+The proof stops at the collar. The map word of a bank reaches ``cap_map_q`` in the bank controller, and from there
+``old_word`` in capture, and ``map_q`` of the broadcast, where ``bank_map`` is selected by ``ana_bank``. That no user
+takes a word without its own read two cycles earlier is a reading of the RTL, and it is not machine-checked.
+
+- Capture uses the word in stage M only when ``m_use_map`` is set. That needs ``w_read`` one cycle earlier and
+  ``r_map_read``, which drives ``cap_map_ren``, two cycles earlier. ``w_read`` and ``m_use_map`` are registers on
+  the ungated core clock. Capture closes a region only once its pipeline is drained, so ``cap_select`` does not
+  change between a read and its use.
+- The sequencer raises ``seq_map_ren`` together with ``issue_kind`` at ``KIND_MAIN`` in ``S_PASS1``, and
+  ``rec_from_ram`` follows two cycles later. ``ana_bank`` and ``read_select`` are loaded only at ``seq_take``.
+- ``issue_kind`` has no reset. A core reset in ``S_PASS1`` leaves it at ``KIND_MAIN``, so ``rec_from_ram`` stays
+  high with ``rec_valid`` low until the next start record, and stage A of the broadcast then loads a word that
+  differs in the mutant. An analyzer takes such a body only into stages whose valid flag (``in_valid``, then
+  ``cmp_valid``) is low, and every update of its cover state and results needs one of these flags, so the body
+  reaches no output.
+- A BIST start is accepted only when every bank is free, capture is empty and analysis is idle, so no function
+  read is waiting for its word when the collar changes mode.
+
 Mutant 98, fault column 6 of analyzer 9
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -93,20 +144,34 @@ that order 9 alone succeeds.
 Results
 -------
 
-The table gives the runs of ``make mutant-proofs`` and ``make mutant-proofs-test`` on the RTL of this commit, each
-proof on one core.
+The table gives the runs of each proof and its test on release 1.0's RTL (``rtl/``) and on release 1.1's
+(``build/eco/src/rtl/``, by ``make eco-mutant-proofs`` and ``make eco-mutant-proofs-test``), each proof on one core,
+with ABC's own time.
 
-=====================================  =========  ============================================
-run                                    verdict    ABC result
-=====================================  =========  ============================================
-analyzer_rows                          equal      networks are equivalent, 74 s
-rf_read                                equal      networks are equivalent, 321 s
-analyzer_rows, ``rr_count`` mutant     differ     output asserted in frame 1
-rf_read, ``wen`` mutant                differ     output asserted in frame 5
-=====================================  =========  ============================================
+=====================================  ===  =========  ============================================
+run                                    RTL  verdict    ABC result
+=====================================  ===  =========  ============================================
+analyzer_rows                          1.0  equal      networks are equivalent, 74 s
+rf_read                                1.0  equal      networks are equivalent, 321 s
+analyzer_rows, ``rr_count`` mutant     1.0  differ     output asserted in frame 1
+rf_read, ``wen`` mutant                1.0  differ     output asserted in frame 5
+map_read                               1.0  equal      property proved, 132 s
+map_read, ``we_in`` mutant             1.0  differ     output asserted in frame 5
+analyzer_rows                          1.1  equal      networks are equivalent, 69 s
+rf_read                                1.1  equal      networks are equivalent, 329 s
+map_read                               1.1  equal      property proved, 129 s
+analyzer_rows, ``rr_count`` mutant     1.1  differ     output asserted in frame 1
+rf_read, ``wen`` mutant                1.1  differ     output asserted in frame 5
+map_read, ``we_in`` mutant             1.1  differ     output asserted in frame 5
+=====================================  ===  =========  ============================================
 
 Before ``dprove`` we tried ABC's ``pdr`` alone. It proved analyzer_rows after 823 s without signal correspondence
 and 406 s with it, and had not finished rf_read after 700 s.
+
+On map_read, ``dprove`` reached no verdict within 1200 s, and ``pdr`` without abstraction had not ended after
+880 s. Gate-level abstraction (``&gla``) kept about 420 registers but gave false counterexamples, at frame 25 after
+20 frames and at frame 137 after 80. A macro model with 4 words ended equal under ``dprove`` in 114 s. We did not
+keep it, because the step from 4 words to 256 would rest on a reading of the collar.
 
 The directed case was run on the RTL and on a copy of the RTL with mutant 98. The original passes every bench run,
 and the mutant fails the directed run at solution 267 (case ``covered_fault_column_of_index_6``), where it gives
