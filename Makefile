@@ -132,7 +132,7 @@ checks:
 SIGNOFF_RUN_STEPS := signoff-run:ir-sources eco-signoff-run:eco-gds grade-signoff-run:grade-ir-sources
 SIGNOFF_BUILD_STEPS := route gds ir-sources eco-route eco-gds grade-route grade-gds grade-ir-sources \
     base-views views-check views-check-test $(BASE_CHECK_STEPS) \
-    eco-views eco-views-check eco-views-check-test eco-checks \
+    eco-views eco-views-check eco-views-check-test eco-checks eco-mutant-proofs \
     grade-views grade-views-check grade-views-check-test grade-checks
 SIGNOFF_RUN_CPUS ?= 0-6
 

@@ -24,6 +24,14 @@ map_read_RTL = $(MUTANT_PROOF_RTL)/corby_clock_gate.v $(MUTANT_PROOF_RTL)/corby_
     $(MUTANT_PROOF_RTL)/corby_sram_256x64.v $(MUTANT_PROOF_RTL)/corby_mem_collar.v checks/mutant_proofs/sram_model.v
 map_read_MUTATED = $(MUTANT_PROOF_RTL)/corby_sram_256x64.v $(MUTANT_PROOF_RTL)/corby_mem_collar.v
 
+# One capture drives both bank controls here, and its probed copy is the mutated file. The proof takes about
+# 16 minutes on one free core, so it gets twice the common time-out.
+MUTANT_PROOFS += bank_select
+bank_select_SECONDS := 2400
+bank_select_RTL = $(MUTANT_PROOF_RTL)/corby_clock_gate.v $(MUTANT_PROOF_RTL)/corby_merge_cam.v \
+    $(MUTANT_PROOF_RTL)/corby_bank_ctrl.v
+bank_select_MUTATED = $(MUTANT_PROOF_RTL)/corby_capture.v $(MUTANT_PROOF_RTL)/corby_bank_ctrl.v
+
 # $(1) proof, $(2) sed script, $(3) folder. Leaves equal, differ or undecided in $(3)/verdict.
 define mutant_proof
 	@mkdir -p $(3)
@@ -39,7 +47,7 @@ define mutant_proof
 	    miter -equiv -flatten -make_assert $(1)_original $(1)_mutant miter; \
 	    hierarchy -top miter; opt_clean; write_rtlil $(3)/miter.il" > /dev/null 2>&1 || { tail -5 $(3)/miter.log; exit 1; }
 	cd $(3) && yosys -q -l aiger.log $(CURDIR)/checks/mutant_proofs/aiger.ys > /dev/null 2>&1 || { tail -5 aiger.log; exit 1; }
-	cd $(3) && timeout $(MUTANT_PROOF_SECONDS) yosys-abc -c "read_aiger miter.aig; fold; strash; scleanup; \
+	cd $(3) && timeout $(or $($(1)_SECONDS),$(MUTANT_PROOF_SECONDS)) yosys-abc -c "read_aiger miter.aig; fold; strash; scleanup; \
 	    &get; &lcorr; &scl; &scorr; &put; $(or $($(1)_ENGINE),$(MUTANT_PROOF_ENGINE))" > abc.log 2>&1; echo $$? > abc.exit
 	@if grep -q -E "^(Networks are equivalent|Property proved)" $(3)/abc.log; then echo equal > $(3)/verdict; \
 	elif grep -q -E "NOT EQUIVALENT|was asserted in frame" $(3)/abc.log; then echo differ > $(3)/verdict; \
@@ -56,8 +64,10 @@ $(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
 $(addprefix mutant-proof-bad-,$(MUTANT_PROOFS)): mutant-proof-bad-%:
 	$(call mutant_proof,$*,checks/mutant_proofs/$*_bad.sed,$(MUTANT_PROOF_DIR)/bad_$*)
 
-# Every proof must end equal.
-mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+# Every proof must end equal. The proofs run side by side, one core each, and a proof that stops
+# leaves no verdict, which counts as failed.
+mutant-proofs:
+	@$(MAKE) --no-print-directory -j $(words $(MUTANT_PROOFS)) $(addprefix mutant-proof-,$(MUTANT_PROOFS)) || true
 	@passed=0; failed=0; \
 	for proof in $(MUTANT_PROOFS); do \
 	  if [ "$$(cat $(MUTANT_PROOF_DIR)/$$proof/verdict 2>/dev/null)" = equal ]; then passed=$$((passed + 1)); \
@@ -67,7 +77,8 @@ mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 	[ $$failed -eq 0 ]
 
 # The same miters with an observable mutant instead must end differ.
-mutant-proofs-test: $(addprefix mutant-proof-bad-,$(MUTANT_PROOFS))
+mutant-proofs-test:
+	@$(MAKE) --no-print-directory -j $(words $(MUTANT_PROOFS)) $(addprefix mutant-proof-bad-,$(MUTANT_PROOFS)) || true
 	@passed=0; failed=0; \
 	for proof in $(MUTANT_PROOFS); do \
 	  if [ "$$(cat $(MUTANT_PROOF_DIR)/bad_$$proof/verdict 2>/dev/null)" = differ ]; then passed=$$((passed + 1)); \

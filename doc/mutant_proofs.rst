@@ -15,7 +15,7 @@ of each file it touches and renames the modules in it, so that both copies can b
 design that the unit needs is its own RTL, unchanged.
 
 - Both copies start from all zeros, as the sign-off check assumes. Every input, the resets and ``scan_en`` included,
-  is free in every cycle.
+  is free in every cycle. The one exception is ``scan_en`` in bank_select, which is held low.
 - The clock gates keep their function. A small cell model (``clock_gate_model.v``) latches the enable while the clock
   is low, and the clock is a free input, so every gated register sees exactly the edges that the cell passes.
 - A macro is modelled by the testbench model without its fault table (``regfile_model.v`` for the register file,
@@ -59,6 +59,12 @@ map_read       13 of   a map collar (``KIND`` 0) with its macro and the       ``
                seed 2  BIST controller. ``bist_fail``, ``busy``,
                        ``done``, and ``rdata_q`` in every cycle two after
                        the macro chip enable was high
+bank_select    28 of   capture with the original and the mutant bank          ``cap_select`` one bank ahead of
+               seed 2  control, ``scan_en`` low. Every bank control output,   the bank that is allocated
+                       with collar write address and data masked by the
+                       write enable and read address by the read enable,
+                       every capture output, and the map and register-file
+                       read data in every cycle in which capture uses them
 =============  ======  ====================================================  =================================
 
 Mutant numbers are those of the default draw, except where a seed is given.
@@ -129,6 +135,49 @@ takes a word without its own read two cycles earlier is a reading of the RTL, an
 - A BIST start is accepted only when every bank is free, capture is empty and analysis is idle, so no function
   read is waiting for its word when the collar changes mode.
 
+Mutant 28 of the seed 2 draw, bank select after a close
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant makes a region close load ``cap_select`` with bank 2 instead of no bank, so from the close to the next
+allocation the capture enables and read data of the collars are routed to bank 2. When the next bank is free, the
+allocation falls in the cycle of the close and wins, so the mutant acts only while the next region waits for a bank or
+no record follows the close.
+
+Capture opens a region only with an allocation, and a close waits until the pipeline and the write queue are drained.
+No record is taken between the close and the next allocation, so every capture enable stays low. The register-file
+read data of bank 2 does reach stage M in the first cycle after the close, because ``m_use_rf`` can still be set from
+the valid bits of the closed region. It goes into ``s_merged``, ``s_bits`` and ``s_count``, and a cycle later into
+``h1_merged`` and the must-repair bit of stage T. Every use of these is gated by a valid bit that is low then.
+
+The proof has one capture, which drives both the original and the mutant bank control and takes its read data from the
+original. The sed script gives a copy of capture two outputs, ``map_used`` and ``rf_used``, which are ``m_valid`` with
+``m_use_map`` and with ``m_use_rf``. The read data are compared in the cycles in which these are high. That capture
+reads ``map_q`` and ``rf_q`` only in ``old_word``, and that the word of stage M reaches no register or output without
+a valid bit when ``m_valid`` is low, is a reading of the RTL. With both, the one capture stands for the two captures
+of the two designs. A first miter with two whole copies of capture and the bank control ended undecided after
+1200 s, because signal correspondence merged almost nothing.
+
+``scan_en`` is held low because a high ``scan_en`` opens every clock gate of capture. The column counts of one group
+would then take ``count_new`` of the stage M word in the first cycle after a close, which differs between the two
+designs, and the next allocation does not clear them. In the netlist a high ``scan_en`` shifts the scan chains, and
+the sign-off configuration holds it low in function (its ``[[inserted]]`` table), which is also how the sign-off
+treats a mutant that shows only when a clock gate's test pin rises. This proof therefore answers the mutant for
+function with ``scan_en`` low, and not for every input.
+
+Mutant 96 of the seed 2 draw, record valid in reset (not proved)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant sets the sequencer's ``rec_valid`` to 1 while the core reset is applied, so the broadcast hands the
+analyzers valid records in the second and third cycles after the reset ends. Their kind and body are whatever
+``stage_kind`` and the list registers hold, because those have no reset: END after a finished analysis, and MAIN,
+FCOL or SUBSET after a reset in mid-analysis. The analyzers are held in reset while it lasts, so only those two
+records act. They can change ``rr_count``, ``cc_count``, the step count, the failed flag, ``best_valid``, the
+uncovered flags and the round state. Every analysed round starts with a START record that loads all of these again,
+the selector reads results only after a round end that follows that START, and a bank with status 1 or 2 reaches the
+selector without analysis. By this reading no output ever shows the mutant. It is not machine-checked. The analyzer
+registers really differ until the next START, so a miter of the analysis side is not inductive, and one with the
+sequencer and all eleven analyzers was not tried. The mutant therefore stays a survivor.
+
 Mutant 98, fault column 6 of analyzer 9
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -157,6 +206,8 @@ analyzer_rows, ``rr_count`` mutant     1.0  differ     output asserted in frame 
 rf_read, ``wen`` mutant                1.0  differ     output asserted in frame 5
 map_read                               1.0  equal      property proved, 132 s
 map_read, ``we_in`` mutant             1.0  differ     output asserted in frame 5
+bank_select                            1.0  equal      networks are equivalent, 957 s
+bank_select, ``cap_select`` mutant     1.0  differ     output asserted in frame 7
 analyzer_rows                          1.1  equal      networks are equivalent, 69 s
 rf_read                                1.1  equal      networks are equivalent, 329 s
 map_read                               1.1  equal      property proved, 129 s
