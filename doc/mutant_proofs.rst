@@ -193,28 +193,30 @@ that order 9 alone succeeds.
 Results
 -------
 
-The table gives the runs of each proof and its test on release 1.0's RTL (``rtl/``) and on release 1.1's
-(``build/eco/src/rtl/``, by ``make eco-mutant-proofs`` and ``make eco-mutant-proofs-test``), each proof on one core,
-with ABC's own time.
+The table gives the runs of ``make mutant-proofs`` and ``make mutant-proofs-test`` on release 1.0's RTL (``rtl/``)
+and of ``make eco-mutant-proofs`` and ``make eco-mutant-proofs-test`` on release 1.1's (``build/eco/src/rtl/``), at
+commit ca8c78c, with the four proofs of each target side by side on one core each, and ABC's own time.
 
-=====================================  ===  =========  ============================================
-run                                    RTL  verdict    ABC result
-=====================================  ===  =========  ============================================
-analyzer_rows                          1.0  equal      networks are equivalent, 74 s
-rf_read                                1.0  equal      networks are equivalent, 321 s
-analyzer_rows, ``rr_count`` mutant     1.0  differ     output asserted in frame 1
-rf_read, ``wen`` mutant                1.0  differ     output asserted in frame 5
-map_read                               1.0  equal      property proved, 132 s
-map_read, ``we_in`` mutant             1.0  differ     output asserted in frame 5
-bank_select                            1.0  equal      networks are equivalent, 957 s
-bank_select, ``cap_select`` mutant     1.0  differ     output asserted in frame 7
-analyzer_rows                          1.1  equal      networks are equivalent, 69 s
-rf_read                                1.1  equal      networks are equivalent, 329 s
-map_read                               1.1  equal      property proved, 129 s
-analyzer_rows, ``rr_count`` mutant     1.1  differ     output asserted in frame 1
-rf_read, ``wen`` mutant                1.1  differ     output asserted in frame 5
-map_read, ``we_in`` mutant             1.1  differ     output asserted in frame 5
-=====================================  ===  =========  ============================================
+======================================  ===  =========  ============================================
+run                                     RTL  verdict    ABC result
+======================================  ===  =========  ============================================
+analyzer_rows                           1.0  equal      networks are equivalent, 73 s
+rf_read                                 1.0  equal      networks are equivalent, 290 s
+map_read                                1.0  equal      property proved, 118 s
+bank_select                             1.0  equal      networks are equivalent, 801 s
+analyzer_rows, ``rr_count`` mutant      1.0  differ     output asserted in frame 1
+rf_read, ``wen`` mutant                 1.0  differ     output asserted in frame 5
+map_read, ``we_in`` mutant              1.0  differ     output asserted in frame 5
+bank_select, ``cap_select`` mutant      1.0  differ     output asserted in frame 7
+analyzer_rows                           1.1  equal      networks are equivalent, 74 s
+rf_read                                 1.1  equal      networks are equivalent, 285 s
+map_read                                1.1  equal      property proved, 116 s
+bank_select                             1.1  equal      networks are equivalent, 785 s
+analyzer_rows, ``rr_count`` mutant      1.1  differ     output asserted in frame 1
+rf_read, ``wen`` mutant                 1.1  differ     output asserted in frame 5
+map_read, ``we_in`` mutant              1.1  differ     output asserted in frame 5
+bank_select, ``cap_select`` mutant      1.1  differ     output asserted in frame 7
+======================================  ===  =========  ============================================
 
 Before ``dprove`` we tried ABC's ``pdr`` alone. It proved analyzer_rows after 823 s without signal correspondence
 and 406 s with it, and had not finished rf_read after 700 s.
