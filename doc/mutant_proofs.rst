@@ -190,6 +190,19 @@ the three columns of the C steps of order 9, which become fault columns 5 to 7. 
 2 and all three spare columns (subset 60), so the mutant gives status 1 instead of that repair. The generator checks
 that order 9 alone succeeds.
 
+Mutant 90 of the seed 3 draw, U_C merge with a high entry (not proved)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant removes the compare of one ``uc_hit`` entry, so a column that is already that entry of ``U_C`` is
+appended again instead of merged. The directed cases ``merged_spare_row_fault_column_of_index_0`` to ``_5`` kill
+the mutant at entries 0 to 5, which we checked on the RTL with a copy of the sequencer for each entry. Entries 6 to 8
+never hit. A hit needs a column that an earlier spare row listed, read from a later spare row's entry, and the gather
+reads the register file in entry order 16k + g. Every entry that is listed before spare row k is read comes from the
+usable spare rows below k, which have at most three faults each. For k = 2 that is at most six entries (indices 0 to
+5), and for k = 1 at most three, so an entry of index 6 or more is always a column of spare row 2 and is never met
+again. By this reading the mutant at entries 6 to 8 shows at no output. It is not machine-checked, and the draw does
+not say which entry it changed, so the mutant stays a survivor.
+
 Results
 -------
 

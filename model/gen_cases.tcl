@@ -359,6 +359,38 @@ proc merged_fault_row_region {index} {
     return $items
 }
 
+# Column (6, 40) fails in two usable spare rows, through rf entries 16k + 6, and is first listed at the given U_C
+# index. Rows 100 and 200 are must-repair, so the repair uses both spare rows and one spare column for each of the
+# first row's faults. Up to index 2 the rows are 0 and 1 and spare row 2 is unusable. From index 3 on, spare row 0
+# lists three faults ahead and crosses every spare column, so rows 1 and 2 take the repair.
+proc merged_fault_column_region {index} {
+    set items {}
+    if {$index < 3} {
+        set rows {0 1}
+        set ahead $index
+        lappend items [list 1 2 9 [mask {1 2 3 4}]]
+    } else {
+        set rows {1 2}
+        set ahead [expr {$index - 3}]
+        lappend items [list 1 0 4 [mask {1 2 3}]] [list 2 0 0 [expr {8 | [mask {0 1 2}]}]]
+    }
+    set first {}
+    for {set n 0} {$n < $ahead} {incr n} {
+        lappend first [expr {20 + $n}]
+    }
+    lappend first 40
+    lappend items [list 1 [lindex $rows 0] 6 [mask $first]] [list 1 [lindex $rows 1] 6 [mask {40}]]
+    foreach row {100 200} {
+        lappend items [list 0 $row 2 [mask {0 9 18 27}]]
+    }
+    order_results $items
+    lassign [lindex [corby::gather] 1 $index] column spares
+    if {$column != 6 * 64 + 40 || $spares != [expr {(1 << [lindex $rows 0]) | (1 << [lindex $rows 1])}]} {
+        error "merged fault column region $index: column (6, 40) is not fault column $index of both rows"
+    }
+    return $items
+}
+
 # DIRECTED
 
 # Six-spare regions behind a region with faulty spares
@@ -461,6 +493,10 @@ proc directed {} {
     set merged_regions {}
     for {set index 0} {$index < 7} {incr index} {
         lappend merged_regions [merged_fault_row_region $index]
+    }
+    set merged_column_regions {}
+    for {set index 0} {$index < 6} {incr index} {
+        lappend merged_column_regions [merged_fault_column_region $index]
     }
 
     file_begin directed.txt
@@ -1217,6 +1253,30 @@ proc directed {} {
         incr fill
     }
     finish
+
+    comment "column (6, 40) fails in two spare rows and is fault column N of both, N = 0 to 5"
+    comment "a later spare row only lists columns of earlier ones, which hold six entries at most, so N stops at 5"
+    foreach items $merged_column_regions index {0 1 2 3 4 5} {
+        case merged_spare_row_fault_column_of_index_$index
+        region
+        emit_items $items
+        finish
+    }
+
+    comment "spare row K fails in 16 cells over four groups, and each lower spare row in four cells of one group"
+    comment "all of them are unusable, so must-repair row 100 takes the next spare row, or none is left (status 1)"
+    for {set k 0} {$k < 3} {incr k} {
+        case unusable_spare_row_of_sixteen_faults_$k
+        region
+        for {set lower 0} {$lower < $k} {incr lower} {
+            spare_row $lower 1 {1 2 3 4}
+        }
+        foreach group {8 9 10 11} {
+            spare_row $k $group {10 20 30 40}
+        }
+        must_row 100 2
+        finish
+    }
 
     file_end
 }
