@@ -32,6 +32,13 @@ bank_select_RTL = $(MUTANT_PROOF_RTL)/corby_clock_gate.v $(MUTANT_PROOF_RTL)/cor
     $(MUTANT_PROOF_RTL)/corby_bank_ctrl.v
 bank_select_MUTATED = $(MUTANT_PROOF_RTL)/corby_capture.v $(MUTANT_PROOF_RTL)/corby_bank_ctrl.v
 
+# The analysis side is cut off here. Its two inputs to the bank control are held to what the sequencer and
+# the selector can do, which the proof notes give.
+MUTANT_PROOFS += capture_idle
+capture_idle_RTL = $(MUTANT_PROOF_RTL)/corby_clock_gate.v $(MUTANT_PROOF_RTL)/corby_merge_cam.v \
+    $(MUTANT_PROOF_RTL)/corby_capture.v $(MUTANT_PROOF_RTL)/corby_bank_ctrl.v
+capture_idle_MUTATED = $(MUTANT_PROOF_RTL)/corby_capture.v
+
 # $(1) proof, $(2) sed script, $(3) folder. Leaves equal, differ or undecided in $(3)/verdict.
 define mutant_proof
 	@mkdir -p $(3)

@@ -3,7 +3,7 @@ corby-ra mutant proofs
 
 The sign-off mutants check draws one-bit mutants from the RTL and runs the testbench on each. A mutant that no run
 catches must get a better test, or a proof that no port of ``corby_ra`` can ever see it. These notes give the proofs
-that we wrote for the survivors of the last whole run and of the draw with seed 2, and the directed case that
+that we wrote for the survivors of the last whole run and of the draws with seeds 2 and 3, and the directed case that
 answered the one survivor that a port can see.
 
 How a proof is made
@@ -65,6 +65,11 @@ bank_select    28 of   capture with the original and the mutant bank          ``
                        write enable and read address by the read enable,
                        every capture output, and the map and register-file
                        read data in every cycle in which capture uses them
+capture_idle   26 of   capture and the bank control, the sequencer and       ``cap_idle`` without its buffer
+               seed 3  selector inputs held to what those units can do.      term
+                       The term of ``cap_idle`` and ``first_accept`` that
+                       the start decision takes, and the filling bank
+                       state
 =============  ======  ====================================================  =================================
 
 Mutant numbers are those of the default draw, except where a seed is given.
@@ -163,6 +168,27 @@ designs, and the next allocation does not clear them. In the netlist a high ``sc
 the sign-off configuration holds it low in function (its ``[[inserted]]`` table), which is also how the sign-off
 treats a mutant that shows only when a clock gate's test pin rises. This proof therefore answers the mutant for
 function with ``scan_en`` low, and not for every input.
+
+Mutant 26 of the seed 3 draw, capture idle with a region open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant drops ``!region_open`` from ``cap_idle``, so capture counts as idle whenever its intake buffer is empty.
+``cap_idle`` feeds only ``first_accept`` in capture and ``bist_idle`` in ``corby_ra``, and the register file takes
+both only in ``start_accepted``, as ``bist_idle && !first_accept``. No register of capture reads either. The two
+designs therefore keep the same state in every cycle, and differ only if ``bank_state == 0 && cap_idle &&
+!first_accept`` differs. That needs a region open with every bank free. A region opens only with an allocation,
+which makes the bank at the fill pointer filling, and closes only with the close that makes it full. The sequencer
+takes only a full bank (``seq_take`` needs ``head_valid``) and the selector frees only the analysing bank at the free
+pointer, after its solution has moved, so the filling bank keeps its state while the region is open.
+
+Each side of the miter has its own capture, the original or the mutant, with a bank control. Both compare the start
+term. The mutant side also gives a second output, which is 1 when no region is open or the bank behind the fill
+pointer is filling, and the original side gives the constant 1 there. The miter thus asserts this lemma as well, which
+makes the property inductive. ``seq_take`` is the free request with ``head_valid`` and without the core reset, as in
+the sequencer, and ``sol_taken`` is the free request only when the bank at the free pointer is analysing. That the
+selector gives one ``sol_taken`` for each bank taken, in the same order, is a reading of the RTL and is not
+machine-checked. Without the lemma, ``dprove`` had no verdict after a few minutes, and ``pdr -t`` was still at frame
+13 after 150 s.
 
 Mutant 96 of the seed 2 draw, record valid in reset (not proved)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
