@@ -38,8 +38,8 @@ target is part of CI.
 The proofs read the RTL in ``MUTANT_PROOF_RTL``, which is ``rtl/`` (release 1.0) by default. ``make
 eco-mutant-proofs`` and ``make eco-mutant-proofs-test`` run them on release 1.1's patched copy in
 ``build/eco/src/rtl/``, which the 1 GHz grade builds unchanged, with work files in ``build/eco/checks/mutant_proofs/``.
-Release 1.1 changes only ``corby_ra.v`` and ``corby_reg_file.v``, which no proof reads, so every file of the three
-miters is the same in both folders.
+Release 1.1 changes only ``corby_ra.v`` and ``corby_reg_file.v``, which no proof reads, so every file that the
+proofs read is the same in both folders.
 
 Proofs
 ------
@@ -59,6 +59,9 @@ map_read       13 of   a map collar (``KIND`` 0) with its macro and the       ``
                seed 2  BIST controller. ``bist_fail``, ``busy``,
                        ``done``, and ``rdata_q`` in every cycle two after
                        the macro chip enable was high
+analyzer_gate  105 of  analyzer 2 (``INDEX`` 2, ``ANALYZERS`` 11) and the    the gate closed while the compare
+               seed 3  selector, the other analyzers free. Every analyzer    stage holds the last record
+                       output and every selector output
 bank_select    28 of   capture with the original and the mutant bank          ``cap_select`` one bank ahead of
                seed 2  control, ``scan_en`` low. Every bank control output,   the bank that is allocated
                        with collar write address and data masked by the
@@ -203,6 +206,26 @@ the selector reads results only after a round end that follows that START, and a
 selector without analysis. By this reading no output ever shows the mutant. It is not machine-checked. The analyzer
 registers really differ until the next START, so a miter of the analysis side is not inductive, and one with the
 sequencer and all eleven analyzers was not tried. The mutant therefore stays a survivor.
+
+Mutant 105 of the seed 3 draw, analyzer clock gate always open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant ties the ``in_valid`` term of the clock enable of analyzer 2 to 1, so its clock runs in every cycle in
+which the analyzer is active. Analyzer 2 runs orders 2 and 13 and is active in both rounds. The extra edges fall only
+where the original gate is closed, with no record in ``rec``, the input register or the compare stage. On such an
+edge the input register and the compare stage registers load the idle record, and ``last_row`` and ``last_cols``
+return to 0. Every other register of the analyzer needs a valid flag or ``rst`` to change.
+
+The idle body stays behind low valid flags, and the cover state, the best subset and the uncovered flags are updated
+only from a valid record in the compare stage. ``last_row`` and ``last_cols`` are read only together with
+``cmp_row_ahead`` and ``cmp_ahead``, which are set only when the record ahead was in the compare stage one cycle
+earlier. Between two such records every edge is enabled in both designs. So no analyzer output, and nothing that
+the selector reads, differs. A high ``scan_en`` opens both gates alike.
+
+The proof is the miter of analyzer_rows on analyzer 2, with every analyzer output compared and no field masked.
+``dprove`` stopped undecided after 113 s, when its inner PDR run reached its own 60 s limit, so the proof runs
+``pdr`` alone (``analyzer_gate_ENGINE``). Its bad mutant drops the ``cmp_valid`` term, so the last record of a
+burst is never decided.
 
 Mutant 98, fault column 6 of analyzer 9
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
