@@ -332,6 +332,74 @@ proc covered_fault_column_region {} {
     return $items
 }
 
+# Four single-bit words take the first four steps of the order (R before C at the last two steps), each with a
+# later word that needs the same choice, so the order and its neighbour end pass 1 with the same two rows and two
+# columns and every lower order costs more or fails. Spare row 0 fails in both held columns and in one open column,
+# which comes at the given place among its fault columns, and spare row 2 fails in one open column. Spare rows
+# {0, 1} and {1, 2} with all three spare columns (subsets 59 and 62) then both cost 5, and the first one must win.
+proc covered_fault_column_tie_region {order place} {
+    set steps [lrange [lindex $corby::orders $order] 0 3]
+    set group [expr {2 + $order % 13}]
+    while 1 {
+        set rows [distinct 8 0 2047]
+        set bits [distinct 12 0 63]
+        set held {}
+        foreach step $steps b [lrange $bits 0 3] {
+            if {$step eq "C"} {
+                lappend held $b
+            }
+        }
+        lassign [lsort -integer $held] low high
+        if {$high - $low >= 2 && $low + 1 ni $bits} {
+            break
+        }
+    }
+    set items {}
+    set witnesses {}
+    foreach step $steps i {0 1 2 3} {
+        set row [lindex $rows $i]
+        set b [lindex $bits $i]
+        lappend items [list 0 $row $group [expr {1 << $b}]]
+        if {$step eq "R"} {
+            set map [mask [lrange $bits [expr {4 + 2 * $i}] [expr {5 + 2 * $i}]]]
+            lappend witnesses [list 0 $row [expr {$group + 1}] $map]
+        } else {
+            lappend witnesses [list 0 [lindex $rows [expr {4 + $i}]] $group [expr {1 << $b}]]
+        }
+    }
+    lappend items {*}$witnesses
+
+    set spares [list [list 1 0 $group [mask $held]] [list 1 2 [expr {$group + 1}] [expr {1 << [lindex $bits 5]}]]]
+    switch $place {
+        0 {lappend spares [list 1 0 [expr {$group - 1}] [expr {1 << [lindex $bits 4]}]]}
+        1 {lset spares 0 3 [mask [list $low [expr {$low + 1}] $high]]}
+        2 {lappend spares [list 1 0 [expr {$group + 1}] [expr {1 << [lindex $bits 4]}]]}
+    }
+    set items [concat $spares $items]
+
+    # checks
+    set results [order_results $items]
+    lassign [selection $results -1] winner solution
+    set best [lindex $results $order 0]
+    if {$winner != $order || [lrange $best 0 1] ne {5 59} || [lindex $results [expr {$order + 1}] 0] ne $best} {
+        error "covered fault column tie $order $place: order $winner wins with [lindex $results $winner 0]"
+    }
+    lassign [corby::gather] urows ucols
+    set held_columns [lindex [corby::pass_one [lindex $corby::orders $order]] 1]
+    foreach item $ucols index {0 1 2 3} {
+        lassign $item column rows_mask
+        set open [expr {$column ni $held_columns}]
+        if {$rows_mask != ($index < 3 ? 1 : 4) || $open != ($index == $place || $index == 3)} {
+            error "covered fault column tie $order $place: fault columns $ucols, held columns $held_columns"
+        }
+    }
+    set results [order_results [concat [list [list 1 0 0 [mask {60 61 62 63}]]] $items]]
+    if {[lrange [lindex $results $order 0] 0 1] ne {5 62}} {
+        error "covered fault column tie $order $place: without spare row 0 order $order gives [lindex $results $order 0]"
+    }
+    return $items
+}
+
 # Row 1000 fails in spare columns 0 and 1 through two list entries, after the given number of other fault rows
 # (spare column 2 first, then 0, then 1). Spare column 2 always has a fault row, which comes last at index 0. Every
 # spare row fails where it crosses columns 0 and 2, so spare column 1 alone repairs the must-repair column and forces
@@ -497,6 +565,12 @@ proc directed {} {
     set merged_column_regions {}
     for {set index 0} {$index < 6} {incr index} {
         lappend merged_column_regions [merged_fault_column_region $index]
+    }
+    set tie_regions {}
+    foreach order {2 5 7 11 13 16} {
+        foreach place {0 1 2} {
+            lappend tie_regions [list $order $place [covered_fault_column_tie_region $order $place]]
+        }
     }
 
     file_begin directed.txt
@@ -1275,6 +1349,15 @@ proc directed {} {
             spare_row $k $group {10 20 30 40}
         }
         must_row 100 2
+        finish
+    }
+
+    comment "orders N and N + 1 tie on subsets 59 and 62, and 59 uses spare row 0, whose fault columns are held but one"
+    foreach item $tie_regions {
+        lassign $item order place items
+        case covered_fault_columns_tie_order_${order}_open_$place
+        region
+        emit_items $items
         finish
     }
 
