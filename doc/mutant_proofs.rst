@@ -239,6 +239,18 @@ the three columns of the C steps of order 9, which become fault columns 5 to 7. 
 2 and all three spare columns (subset 60), so the mutant gives status 1 instead of that repair. The generator checks
 that order 9 alone succeeds.
 
+Mutant 25 of the seed 3 draw, must-repair flag of a stored word (not proved)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant removes one AND-OR term of the bit count that gives a stored word its must-repair flag (``t_must_repair``,
+popcount of the merged word above 3), so for one split of a word's bits between the halves of one block the flag is
+not set. We found no input on which the flag shows at a port. A word with four or more failing bits can never take a
+C step, because the columns already held and its uncovered bits are always more than three, so an order repairs it by
+a row with the flag or without it, and both keep to three rows. The model, run twice on each region with the flag as
+computed and with every flag cleared, gave the same solution on 20,000 small random regions with one four-bit word and
+on 60,000 larger ones with several words of four or five bits and random spare faults. This is evidence and a reading
+of the rules, not a proof, and no miter of the solution port was tried, so the mutant stays a survivor.
+
 Mutant 90 of the seed 3 draw, U_C merge with a high entry (not proved)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -257,27 +269,36 @@ Results
 
 The table gives the runs of ``make mutant-proofs`` and ``make mutant-proofs-test`` on release 1.0's RTL (``rtl/``)
 and of ``make eco-mutant-proofs`` and ``make eco-mutant-proofs-test`` on release 1.1's (``build/eco/src/rtl/``), at
-commit ca8c78c, with the four proofs of each target side by side on one core each, and ABC's own time.
+commit 1ddade1, with the six proofs of each target side by side on one core each, and ABC's own time. Each target
+ended 6 passed, 0 failed.
 
 ======================================  ===  =========  ============================================
 run                                     RTL  verdict    ABC result
 ======================================  ===  =========  ============================================
-analyzer_rows                           1.0  equal      networks are equivalent, 73 s
-rf_read                                 1.0  equal      networks are equivalent, 290 s
-map_read                                1.0  equal      property proved, 118 s
-bank_select                             1.0  equal      networks are equivalent, 801 s
+analyzer_rows                           1.0  equal      networks are equivalent, 84 s
+rf_read                                 1.0  equal      networks are equivalent, 338 s
+map_read                                1.0  equal      property proved, 134 s
+bank_select                             1.0  equal      networks are equivalent, 883 s
+capture_idle                            1.0  equal      networks are equivalent, 195 s
+analyzer_gate                           1.0  equal      property proved, 259 s
 analyzer_rows, ``rr_count`` mutant      1.0  differ     output asserted in frame 1
 rf_read, ``wen`` mutant                 1.0  differ     output asserted in frame 5
 map_read, ``we_in`` mutant              1.0  differ     output asserted in frame 5
 bank_select, ``cap_select`` mutant      1.0  differ     output asserted in frame 7
-analyzer_rows                           1.1  equal      networks are equivalent, 74 s
-rf_read                                 1.1  equal      networks are equivalent, 285 s
-map_read                                1.1  equal      property proved, 116 s
-bank_select                             1.1  equal      networks are equivalent, 785 s
+capture_idle, buffer term mutant        1.0  differ     output asserted in frame 3
+analyzer_gate, no ``cmp_valid`` term    1.0  differ     output asserted in frame 7
+analyzer_rows                           1.1  equal      networks are equivalent, 83 s
+rf_read                                 1.1  equal      networks are equivalent, 342 s
+map_read                                1.1  equal      property proved, 132 s
+bank_select                             1.1  equal      networks are equivalent, 889 s
+capture_idle                            1.1  equal      networks are equivalent, 186 s
+analyzer_gate                           1.1  equal      property proved, 264 s
 analyzer_rows, ``rr_count`` mutant      1.1  differ     output asserted in frame 1
 rf_read, ``wen`` mutant                 1.1  differ     output asserted in frame 5
 map_read, ``we_in`` mutant              1.1  differ     output asserted in frame 5
 bank_select, ``cap_select`` mutant      1.1  differ     output asserted in frame 7
+capture_idle, buffer term mutant        1.1  differ     output asserted in frame 3
+analyzer_gate, no ``cmp_valid`` term    1.1  differ     output asserted in frame 7
 ======================================  ===  =========  ============================================
 
 Before ``dprove`` we tried ABC's ``pdr`` alone. It proved analyzer_rows after 823 s without signal correspondence
