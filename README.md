@@ -63,30 +63,50 @@ it, the three DEFs keep r15's checksums, the three view sets are byte-identical 
 check passes, and CI passed on a clean clone (11 passed, 0 failed, 16 min 15 s); the whole `make signoff` was not
 rerun on it. Releases 1.0 and 1.1 stay closed as released.
 
+After the release the testbench was extended, with no change to any RTL, constraint, flow script or layout. The
+directed cases now sweep every block of the word encoder and of capture's bit counts, every fault line of U_R and
+U_C in every order, the U_R and U_C merges at each index, repeats of a word at every distance through the merge
+pipeline, spare rows of sixteen faults and orders tied on cost. The bist run adds a BIST with a fault in every macro.
+The directed and random runs read the counters while solutions move, and the regport run times a hand-over at each
+edge round a read, so UNREPAIRABLE's one-edge lead over REGIONS is tested
+([doc/interface.rst](doc/interface.rst)). Six mutant proofs (two of them from the first draw, which now also pass on
+1.1's RTL) run in `make signoff` on both RTL folders ([doc/mutant_proofs.rst](doc/mutant_proofs.rst)). Each new test
+and proof was seen to fail on its mutant or bad miter, and the draws it answers are recorded in r16 to r18.
+
 ## Open
 
 - Macro paths, power and IR drop are estimates, because the kit's SRAM views are typical only.
 - The grade's worst hold is +10.8 ps at FF, on a shift path, and its view check's closest port is `sol_data[22]`
   with 13.8 ps of hold at FF. Its tree is deeper than 1.0's, so the top must balance to the grade's own insertion
   delays ([doc/integration.rst](doc/integration.rst)).
-- A second mutant draw on 1.1's sources (`--seed 2`, outside the sign-off) passed the bars at 86.7% and 75%
-  (control), with nine survivors in 1.0's logic, none in 1.1's new logic. The testbench is locked, so they stay open:
-  `corby_capture.v:518` (`h1_key_equal` stuck at 0 in `w_alloc_h1`), `corby_capture.v:70` (a product term of
-  `s_bit_count` stuck at 0), `corby_analyzer.v:350` (`cmp_row` compare stuck at 0 in `uncov_r`),
-  `corby_analyzer.v:353` (`cmp_kind == KIND_FCOL` inverted in `uncov_c`), `corby_sram_256x64.v:11` (bank 3 map
-  RAM `ce` stuck at 1), `corby_bank_ctrl.v:90` (a constant bit of `cap_select`), `corby_broadcast.v:52`
-  (`low[0] & high[0]` stuck at 0 in `node_count`), `corby_sequencer.v:510` (`rec_valid` clear value inverted) and
-  `corby_sequencer.v:234` (`4'(i) < ur_count` stuck at 0 in `ur_hit`).
-- The first draw's survivors 13 (bank 3 register-file read enable stuck at 1) and 27 (analyzer row-slot write
-  enable) remain, proved unobservable on 1.0's RTL only ([doc/mutant_proofs.rst](doc/mutant_proofs.rst)).
-- The bench counts UNREPAIRABLE to 34, so its upper bits and wrap rest on the equivalence proofs, and its one-edge
-  lead over REGIONS is documented, not tested.
+- Two mutant draws beyond the sign-off's own, on 1.1's sources. The held-out draw (`--seed 3`) caught 27 of 30 and
+  16 of 20 (control) as it came ([runs/r17_mutant_draw_seed_3.rst](runs/r17_mutant_draw_seed_3.rst)), and 28 of 30
+  and 18 of 20 after its answers ([runs/r18_mutant_draw_seed_3_rerun.rst](runs/r18_mutant_draw_seed_3_rerun.rst)).
+  The second draw (`--seed 2`) caught 26 of 30 and 15 of 20 before the bench was extended and 28 of 30 and 19 of 20
+  after ([runs/r16_mutant_draw_seed_2.rst](runs/r16_mutant_draw_seed_2.rst)).
+  The command does not read our proofs, so its figures count proved mutants as survivors. Three survivors have
+  neither a test nor a proof:
+  - `corby_sequencer.v:510` (seed 2), the reset value of `rec_valid`. Two stale records reach the analyzers after a
+    core reset, and by reading the next START reloads everything they touch, but no miter of the analysis side was
+    made.
+  - `corby_capture.v:70` in `t_must_repair` (seed 3), one term of the bit count behind a stored word's must-repair
+    flag. No input was found on which the flag shows, and the model gave the same solutions with every flag cleared
+    on 80,000 random regions, but that is evidence, not a proof.
+  - `corby_sequencer.v:158` (seed 3), one entry's compare in the U_C merge. The new cases kill it at entries 0 to 5,
+    and by reading entries 6 to 8 can never be hit, so the drawn one is among those, unproved.
+- Two proofs hold with a condition. `bank_select` (seed 2, `corby_bank_ctrl.v:90`) holds with `scan_en` low, as the
+  sign-off's own `[[inserted]]` table holds it in function, and with `scan_en` high in one cycle after a close the
+  column counts would differ. Every proof stops at a unit boundary, and what lies beyond it (which users read a word,
+  what the selector does with a taken bank) is a reading of the RTL ([doc/mutant_proofs.rst](doc/mutant_proofs.rst)).
+- The bench reads UNREPAIRABLE, REGIONS and OVERFLOWS while solutions move, but no run reaches the upper bits of a
+  counter or its wrap (the directed run counts UNREPAIRABLE to 158 and REGIONS to 411). Those rest on the RTL, a
+  32-bit counter that adds one, and on the equivalence proofs that hold every netlist to it.
 - 1.1 keeps its own weak points: the new hold path from `sol_ready` (+11.4 ps), chain 11 at 1,108 flops, and a view
   check that times the six handshake ports only (all ports were tried on 1.0's and 1.1's views and pass, closest
   `sol_data` hold +20.7 ps at FF, but that is not their sign-off check).
 - No ATPG was run. The IR analysis assumes the top's M8 straps every 20 um. At power-up the handshake outputs are
   undefined for two clock edges, as the interface notes state.
-- `tb/pending`, the pending list while the testbench is locked, is empty: nothing fails.
+- `tb/pending`, the testbench's pending list, is empty: nothing fails.
 
 ## Building
 
@@ -104,6 +124,7 @@ The test command is `make ci`.
 | `make views` | the hand-off sets of 1.0, 1.1 and the grade in `build/views/`, `build/eco/views/` and `build/grade/views/` |
 | `make views-check`, `make eco-views-check`, `make grade-views-check` | each set read as the chip top would, and with `-test` copies of the set with one view spoiled, on which the check must fail |
 | `make checks`, `make eco-checks`, `make grade-checks` | the project's own checks on each layout |
+| `make mutant-proofs`, `make eco-mutant-proofs` | the mutant proofs on 1.0's and on 1.1's RTL, with `-test` miters that must find their mutant |
 | `make signoff` | all three from a clean checkout, with a whole sign-off run of each, every own check and the view checks' tests; `SIGNOFF_FLAGS=--release` makes every run a release run |
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
