@@ -27,11 +27,13 @@ r15   019e1e1           11          release 1.2   +39.0       0          +10.8  
 r16   90b608c           11          mutant draw   n/a         n/a        n/a        n/a              n/a          n/a
 r17   90b608c           11          mutant draw   n/a         n/a        n/a        n/a              n/a          n/a
 r18   6896884           11          mutant draw   n/a         n/a        n/a        n/a              n/a          n/a
+r19   988cff7           11          release runs  +39.0       0          +10.8      13               0            8,872
 ====  ================  ==========  ============  ==========  =========  =========  ===============  ===========  ================
 
 Runs r12 to r15 are of the 1 GHz grade (release 1.2), timed against 1,000 ps; the others against 1,176 ps. Runs r16
 to r18 are mutant draws of the sign-off's mutant check with other seeds on release 1.1's sources, outside the
-sign-off, and build no layout. r13
+sign-off, and build no layout. r19 signed off 1.0, 1.1 and the grade again with the extended testbench; its row gives
+the grade's figures, and 1.0's and 1.1's are those of r09 and r11, from the same layouts. r13
 gives its last layout (L5) and the record the four before it. r12's figures are before the placement repair. The
 commits named for r12 to r14 (afae390, cf9900a) were working commits that were not kept in the history; their
 sources stand in the commits from 2f15a2a to ee6072f.
@@ -48,7 +50,7 @@ Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_capture
 ``r04_first_route.rst``, ``r05_sizing.rst``, ``r06_final_sizing.rst``, ``r07_first_signoff.rst``, ``r08_signoff_pass.rst``,
 ``r09_release.rst``, ``r10_eco.rst``, ``r11_release_1_1.rst``, ``r12_grade_trial.rst``, ``r13_grade_layouts.rst``,
 ``r14_grade_signoff.rst``, ``r15_release_1_2.rst``, ``r16_mutant_draw_seed_2.rst``, ``r17_mutant_draw_seed_3.rst``,
-``r18_mutant_draw_seed_3_rerun.rst``, and the BIST record ``bist_record.rst``. The pictures ``corby_ra_placed.png`` (before fill) and
+``r18_mutant_draw_seed_3_rerun.rst``, ``r19_signoff_bench_update.rst``, and the BIST record ``bist_record.rst``. The pictures ``corby_ra_placed.png`` (before fill) and
 ``corby_ra_routed.png`` (M4, M6 and M7) are of the r09 layout, drawn by ``make readme-picture``, and
 ``corby_ra_eco.png`` shows the cells that the 1.1 ECO inserted round the register file, drawn by
 ``make eco-picture`` from the r10 layout, which r11 rebuilt unchanged. ``corby_ra_1ghz_placed.png`` and

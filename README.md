@@ -71,7 +71,11 @@ The directed and random runs read the counters while solutions move, and the reg
 edge round a read, so UNREPAIRABLE's one-edge lead over REGIONS is tested
 ([doc/interface.rst](doc/interface.rst)). Six mutant proofs (two of them from the first draw, which now also pass on
 1.1's RTL) run in `make signoff` on both RTL folders ([doc/mutant_proofs.rst](doc/mutant_proofs.rst)). Each new test
-and proof was seen to fail on its mutant or bad miter, and the draws it answers are recorded in r16 to r18.
+and proof was seen to fail on its mutant or bad miter, and the draws it answers are recorded in r16 to r18. This bench update is commit 988cff7, and run r19 (`make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of it) gave SIGNOFF PASS for `corby_ra`, `corby_ra-eco` and
+`corby_ra_1ghz`, every own check passing, and the DEF checksums of r09, r11 and r15
+([runs/r19_signoff_bench_update.rst](runs/r19_signoff_bench_update.rst)). CI passed on a clean clone of 988cff7 (11
+passed, 0 failed, 20 min 11 s beside r19's runs).
 
 ## Open
 
@@ -129,5 +133,5 @@ The test command is `make ci`.
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst) and what a chip integrator needs in [doc/integration.rst](doc/integration.rst).
-Run records are in [runs/](runs/README.rst). `make signoff` took 7,927 s (2 h 12 min) in run r15 on a 15-core
+Run records are in [runs/](runs/README.rst). `make signoff` took 7,606 s (2 h 7 min) in run r19 on a 15-core
 machine, most of it in the three whole sign-off runs, which go one at a time beside the builds and own checks.
