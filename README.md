@@ -71,11 +71,14 @@ The directed and random runs read the counters while solutions move, and the reg
 edge round a read, so UNREPAIRABLE's one-edge lead over REGIONS is tested
 ([doc/interface.rst](doc/interface.rst)). Six mutant proofs (two of them from the first draw, which now also pass on
 1.1's RTL) run in `make signoff` on both RTL folders ([doc/mutant_proofs.rst](doc/mutant_proofs.rst)). Each new test
-and proof was seen to fail on its mutant or bad miter, and the draws it answers are recorded in r16 to r18. This bench update is commit 988cff7, and run r19 (`make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of it) gave SIGNOFF PASS for `corby_ra`, `corby_ra-eco` and
-`corby_ra_1ghz`, every own check passing, and the DEF checksums of r09, r11 and r15
-([runs/r19_signoff_bench_update.rst](runs/r19_signoff_bench_update.rst)). CI passed on a clean clone of 988cff7 (11
-passed, 0 failed, 20 min 11 s beside r19's runs).
+and proof was seen to fail on its mutant or bad miter, and the draws it answers are recorded in r16 to r18. The 1.1
+insertion now uses the flow's cell bookkeeping, the X and BIST record benches share one core clock file, and `make
+signoff` also runs the three view checks' own tests.
+
+The bench update is commit 988cff7, signed off in run r19 ([runs/r19_signoff_bench_update.rst](runs/r19_signoff_bench_update.rst)):
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout gave SIGNOFF PASS for `corby_ra`, `corby_ra-eco` and
+`corby_ra_1ghz`, every own check passing, and the DEF checksums of r09, r11 and r15. CI passed on a clean clone of
+988cff7 (11 passed, 0 failed, 20 min 11 s beside r19's runs).
 
 ## Open
 
