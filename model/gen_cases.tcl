@@ -480,23 +480,33 @@ proc six_spares_after_faulty_spares {first last} {
 # A block is an aligned run of 2 to 64 map bits. A split puts low bits in its lower half and high bits in its upper
 # half, 1 to 4 bits in all.
 
+# Every block as {size start}, the largest first.
+proc blocks {} {
+    set found {}
+    for {set size 64} {$size >= 2} {set size [expr {$size / 2}]} {
+        for {set start 0} {$start < 64} {incr start $size} {
+            lappend found [list $size $start]
+        }
+    }
+    return $found
+}
+
 proc block_splits {bits} {
     set splits {}
-    for {set size 64} {$size >= 2} {set size [expr {$size / 2}]} {
+    foreach block [blocks] {
+        lassign $block size start
         set half [expr {$size / 2}]
-        for {set start 0} {$start < 64} {incr start $size} {
-            set low 0
-            set high 0
-            foreach b $bits {
-                if {$b >= $start && $b < $start + $half} {
-                    incr low
-                } elseif {$b >= $start + $half && $b < $start + $size} {
-                    incr high
-                }
+        set low 0
+        set high 0
+        foreach b $bits {
+            if {$b >= $start && $b < $start + $half} {
+                incr low
+            } elseif {$b >= $start + $half && $b < $start + $size} {
+                incr high
             }
-            if {$low + $high > 0} {
-                lappend splits [list $size $start $low $high]
-            }
+        }
+        if {$low + $high > 0} {
+            lappend splits [list $size $start $low $high]
         }
     }
     return $splits
@@ -504,14 +514,13 @@ proc block_splits {bits} {
 
 proc every_split {total} {
     set splits {}
-    for {set size 64} {$size >= 2} {set size [expr {$size / 2}]} {
+    foreach block [blocks] {
+        lassign $block size start
         set most [expr {min($size / 2, 4)}]
-        for {set start 0} {$start < 64} {incr start $size} {
-            for {set low 0} {$low <= $most} {incr low} {
-                set high [expr {$total - $low}]
-                if {$high >= 0 && $high <= $most} {
-                    lappend splits [list $size $start $low $high]
-                }
+        for {set low 0} {$low <= $most} {incr low} {
+            set high [expr {$total - $low}]
+            if {$high >= 0 && $high <= $most} {
+                lappend splits [list $size $start $low $high]
             }
         }
     }
@@ -1280,10 +1289,9 @@ proc directed {} {
     # two-bit words with the bits in the two halves of every block
     comment "five two-bit words in five rows are unrepairable, but four of them and a single bit are not"
     set pairs {}
-    for {set size 64} {$size >= 2} {set size [expr {$size / 2}]} {
-        for {set start 0} {$start < 64} {incr start $size} {
-            lappend pairs [list $start [expr {$start + $size / 2}]]
-        }
+    foreach block [blocks] {
+        lassign $block size start
+        lappend pairs [list $start [expr {$start + $size / 2}]]
     }
     lappend pairs {*}[lrange $pairs 0 1]
     for {set i 0} {$i < [llength $pairs]} {incr i 5} {
