@@ -16,19 +16,21 @@ rf_read_RTL = $(MUTANT_PROOF_RTL)/corby_clock_gate.v $(MUTANT_PROOF_RTL)/corby_m
     $(MUTANT_PROOF_RTL)/corby_rf_64x64.v $(MUTANT_PROOF_RTL)/corby_mem_collar.v checks/mutant_proofs/regfile_model.v
 rf_read_MUTATED = $(MUTANT_PROOF_RTL)/corby_rf_64x64.v $(MUTANT_PROOF_RTL)/corby_mem_collar.v
 
-# The same miter for the analyzer clock gate, on analyzer 2, which is active in both rounds. dprove stops
-# undecided when its inner PDR run reaches 60 s, so PDR runs alone here (about 220 s).
+# The unit of analyzer_rows for the analyzer clock gate, on analyzer 2, which is active in both rounds, with
+# no row slot masked. dprove stops undecided when its inner PDR run reaches 60 s, so PDR runs alone here
+# (about 220 s).
 MUTANT_PROOFS += analyzer_gate
 analyzer_gate_ENGINE := pdr
-analyzer_gate_RTL = $(analyzer_rows_RTL)
+analyzer_gate_RTL = $(analyzer_rows_RTL) checks/mutant_proofs/analyzer_rows.sv
 analyzer_gate_MUTATED = $(MUTANT_PROOF_RTL)/corby_analyzer.v
 
-# The merged map memory leaves too many registers for dprove, so PDR with abstraction of unused registers
-# proves this one.
+# The unit of rf_read on the map collar. The merged map memory leaves too many registers for dprove, so PDR
+# with abstraction of unused registers proves this one.
 MUTANT_PROOFS += map_read
 map_read_ENGINE := pdr -t
 map_read_RTL = $(MUTANT_PROOF_RTL)/corby_clock_gate.v $(MUTANT_PROOF_RTL)/corby_mbist.v \
-    $(MUTANT_PROOF_RTL)/corby_sram_256x64.v $(MUTANT_PROOF_RTL)/corby_mem_collar.v checks/mutant_proofs/sram_model.v
+    $(MUTANT_PROOF_RTL)/corby_sram_256x64.v $(MUTANT_PROOF_RTL)/corby_mem_collar.v checks/mutant_proofs/sram_model.v \
+    checks/mutant_proofs/rf_read.sv
 map_read_MUTATED = $(MUTANT_PROOF_RTL)/corby_sram_256x64.v $(MUTANT_PROOF_RTL)/corby_mem_collar.v
 
 # One capture drives both bank controls here, and its probed copy is the mutated file. The proof takes about

@@ -301,6 +301,12 @@ capture_idle, buffer term mutant        1.1  differ     output asserted in frame
 analyzer_gate, no ``cmp_valid`` term    1.1  differ     output asserted in frame 7
 ======================================  ===  =========  ============================================
 
+The miters of analyzer_gate and map_read were then made instances of the analyzer_rows and rf_read units, with the
+analyzer index, the row-slot mask and the collar kind as parameters, in place of their own copies of those units.
+The four proofs and their tests were run again on both RTL folders: every proof equal (analyzer_rows 61 and 62 s,
+rf_read 238 and 234 s, map_read 100 and 103 s, analyzer_gate 215 and 214 s on 1.0's and 1.1's RTL), every bad miter
+differing, analyzer_gate's at frame 9 now, where PDR found a longer trace than before.
+
 Before ``dprove`` we tried ABC's ``pdr`` alone. It proved analyzer_rows after 823 s without signal correspondence
 and 406 s with it, and had not finished rf_read after 700 s.
 

@@ -1,5 +1,7 @@
 module analyzer_rows_unit #(
-  parameter bit MUTANT = 0
+  parameter bit MUTANT = 0,
+  parameter int INDEX = 3,
+  parameter bit MASK_ROWS = 1   // clear the unused row slots before the compare
 ) (
   input  logic           clk,
   input  logic           rst,
@@ -28,7 +30,6 @@ module analyzer_rows_unit #(
 );
 
   localparam int ANALYZERS = 11;
-  localparam int INDEX = 3;
   localparam int RESULT = 96;
 
   // ANALYZER UNDER TEST
@@ -74,7 +75,7 @@ module analyzer_rows_unit #(
   always_comb begin
     result_seen = result;
     for (int k = 0; k < 3; k++) begin
-      if (2'(k) >= result[84 +: 2]) begin
+      if (MASK_ROWS && 2'(k) >= result[84 +: 2]) begin
         result_seen[51 + 11*k +: 11] = '0;
       end
     end

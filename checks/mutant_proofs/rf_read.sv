@@ -1,5 +1,6 @@
 module rf_read_unit #(
-  parameter bit MUTANT = 0
+  parameter bit MUTANT = 0,
+  parameter int KIND = 3        // 3 register file, 0 map SRAM
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -43,11 +44,11 @@ module rf_read_unit #(
     .bist_clear (bist_clear)
   );
 
-  // REGISTER FILE COLLAR, ORIGINAL OR MUTANT
+  // COLLAR, ORIGINAL OR MUTANT
   logic [63:0] rdata_q;
 
   if (MUTANT) begin : g_mutant
-    corby_mem_collar_mutant #(.KIND(3)) u_rf (
+    corby_mem_collar_mutant #(.KIND(KIND)) u_collar (
       .clk        (clk),
       .func_wen   (func_wen),
       .func_waddr (func_waddr),
@@ -66,7 +67,7 @@ module rf_read_unit #(
       .bist_fail  (bist_fail)
     );
   end else begin : g_original
-    corby_mem_collar #(.KIND(3)) u_rf (
+    corby_mem_collar #(.KIND(KIND)) u_collar (
       .clk        (clk),
       .func_wen   (func_wen),
       .func_waddr (func_waddr),
@@ -88,11 +89,17 @@ module rf_read_unit #(
 
   // READ DATA TWO CYCLES AFTER A READ
   // The read enable that the collar gives the macro, in function or BIST, is delayed to the capture flop.
+  // The map SRAM reads on its chip enable, so a write cycle counts there, because the macro reads the old
+  // word in it.
   logic read_request;
   logic read_pending;
   logic read_captured;
 
-  assign read_request = bist_mode ? (bist_re && (bist_addr[7:6] == 2'b00)) : func_ren;
+  if (KIND == 3) begin : g_rf_read
+    assign read_request = bist_mode ? (bist_re && (bist_addr[7:6] == 2'b00)) : func_ren;
+  end else begin : g_map_read
+    assign read_request = bist_mode ? (bist_we || bist_re) : (func_wen || func_ren);
+  end
 
   always_ff @(posedge clk) begin
     read_pending <= read_request;
