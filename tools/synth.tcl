@@ -56,6 +56,10 @@ set_dont_touch [get_cells -hierarchical -quiet *u_icg*]
 # The reset bypass muxes are kit cells kept as written, so that no consensus term passes the raw reset.
 set_dont_touch [get_cells -hierarchical -quiet *u_bypass*]
 
+# The design revision's tie cells stay as written, the unused one of each pair too, so that a
+# change of metal alone can move a bit's net from one to the other.
+set_dont_touch [get_cells -hierarchical -quiet *u_revision*]
+
 # CONSTRAINTS
 # The functional mode sets the clocks for mapping.
 read_sdc -read_dir constraints -read_dir /opt/signoff constraints/func.sdc
