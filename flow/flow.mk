@@ -47,7 +47,11 @@ $(eval $(call flow_stage,3_pins,pins,$(FLOW_DIR)/2_macros.odb))
 $(eval $(call flow_stage,4_taps,taps,$(FLOW_DIR)/3_pins.odb))
 $(eval $(call flow_stage,5_power,power,$(FLOW_DIR)/4_taps.odb))
 $(eval $(call flow_stage,6_scan_swap,scan_swap,$(FLOW_DIR)/5_power.odb))
-$(eval $(call flow_stage,7_global_place,global_place,$(FLOW_DIR)/6_scan_swap.odb))
+# SPARES=1 places the spare cell groups (flow/spares.tcl) between the scan swap and global
+# placement; unset, global placement reads the scan swap's database, as at release 1.0.
+PLACE_INPUT := $(if $(SPARES),6_spares,6_scan_swap)
+$(eval $(call flow_stage,6_spares,spares,$(FLOW_DIR)/6_scan_swap.odb))
+$(eval $(call flow_stage,7_global_place,global_place,$(FLOW_DIR)/$(PLACE_INPUT).odb,$(if $(SPARES),INPUT=6_spares)))
 $(eval $(call flow_stage,8_scan_stitch,scan_stitch,$(FLOW_DIR)/7_global_place.odb))
 $(eval $(call flow_stage,9_detail_place,detail_place,$(FLOW_DIR)/8_scan_stitch.odb))
 

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-open_stage 6_scan_swap
+open_stage [expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "6_scan_swap"}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT

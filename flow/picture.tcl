@@ -13,7 +13,8 @@ read_def $env(PICTURE_DEF)
 # west and east pins sit, so the cells' density shows between them. The routed one keeps M4, M6
 # and M7, one colour each; with every layer drawn, M5 covers the rest at this scale. The inserted
 # one shows cells alone, without fill, and highlights the instances that PICTURE_HIGHLIGHT names
-# (selection needs the viewer, so that session runs with -gui).
+# (selection needs the viewer, so that session runs with -gui). A routed picture highlights them too
+# when PICTURE_HIGHLIGHT is given.
 set kind $env(PICTURE_KIND)
 set shown [dict get {placed {M4} routed {M4 M6 M7} inserted {}} $kind]
 set options {}
@@ -25,6 +26,8 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
 set hidden {"Nets/Power" "Nets/Ground" "Misc/Instances/Names" "Blockages/Placement" "Blockages/Routing"}
 if {$kind eq "inserted"} {
     lappend hidden "Instances/Physical/Fill cell"
+}
+if {[info exists env(PICTURE_HIGHLIGHT)]} {
     foreach pattern $env(PICTURE_HIGHLIGHT) {
         select -type Inst -name $pattern -highlight 0
     }
