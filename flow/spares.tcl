@@ -96,15 +96,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc near_macro {x0 y0 x1 y1} {
-    foreach box $::macro_boxes {
-        lassign $box mx0 my0 mx1 my1
-        if {$x0 < $mx1 + $::spare_macro_clearance && $x1 > $mx0 - $::spare_macro_clearance &&
-            $y0 < $my1 + $::spare_macro_clearance && $y1 > $my0 - $::spare_macro_clearance} {
-            return 1
+# Each macro, grown by the clearance, is a taken stretch of every row height it covers.
+foreach box $macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    dict for {height stretches} $taken {
+        if {$height < $my1 + $spare_macro_clearance && $height + $row_height > $my0 - $spare_macro_clearance} {
+            dict set taken $height [lsort -real -index 0 [concat $stretches \
+                [list [list [expr {$mx0 - $spare_macro_clearance}] [expr {$mx1 + $spare_macro_clearance}]]]]]
         }
     }
-    return 0
 }
 
 # The free position in row INDEX nearest to x for a cell WIDTH wide, on the row's sites, or {}.
@@ -122,7 +122,7 @@ proc free_position {index x width} {
             if {$left + $width > $end + 0.0001} {
                 set left [expr {$left - $site}]
             }
-            if {$left >= $start - 0.0001 && ![near_macro $left $ry0 [expr {$left + $width}] $ry1]} {
+            if {$left >= $start - 0.0001} {
                 set distance [expr {abs($left + $width / 2.0 - $x)}]
                 if {$best eq "" || $distance < [lindex $best 1]} {
                     set best [list $left $distance]
