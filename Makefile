@@ -17,6 +17,9 @@ include checks/eco_checks.mk
 include grade/1ghz/grade.mk
 include grade/1ghz/checks.mk
 include grade/1ghz/views.mk
+include spares/spares.mk
+include spares/checks.mk
+include spares/views.mk
 
 .PHONY: all help model cases check-cases bench mutants ci placements early-runs signoff signoff-run clean ir-sources targets-check \
     targets-check-test
@@ -31,7 +34,8 @@ help:
 	@echo "make ci           what CI runs"
 	@echo "make eco-route    release 1.1: the ECO on the routed 1.0 database"
 	@echo "make grade-route  release 1.2: the 1 GHz grade's layout"
-	@echo "make signoff      1.0, the 1.1 ECO and the 1 GHz grade from a clean checkout to GDS, sign-off of each"
+	@echo "make spares-route release 1.3: the layout with spare cells and revision cells"
+	@echo "make signoff      1.0, the 1.1 ECO, the 1 GHz grade and 1.3 from a clean checkout to GDS, sign-off of each"
 
 # REFERENCE MODEL AND CASES
 # MODEL_DIR names another copy of the model, such as the ECO's patched one.
@@ -69,8 +73,8 @@ define run_steps
 endef
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := model mutants eco-model eco-bench synth grade-synth placements equiv early-runs floorplan-check \
-    floorplan-check-test
+CI_STEPS := model mutants eco-model eco-bench spares-bench synth grade-synth spares-synth placements equiv early-runs \
+    floorplan-check floorplan-check-test
 
 ci:
 	$(call run_steps,$(CI_STEPS))
@@ -113,27 +117,33 @@ targets-check-test:
 
 # HAND-OFF VIEWS AND OWN CHECKS
 # Every release's hand-off set: 1.0's in build/views, 1.1's in build/eco/views, the grade's in
-# build/grade/views. The grade's layout is built by its own make first.
+# build/grade/views and 1.3's in build/spares/views. The grade's and 1.3's layouts are built by
+# their own makes first.
 BASE_CHECK_STEPS := equiv scan-shift xprop floorplan-check targets-check mutant-proofs bist-record
 
 .PHONY: views checks
 views: base-views eco-views
 	@$(MAKE) --no-print-directory grade-gds
 	@$(MAKE) --no-print-directory grade-views
+	@$(MAKE) --no-print-directory spares-gds
+	@$(MAKE) --no-print-directory spares-views
 
 checks:
 	$(call run_steps,$(BASE_CHECK_STEPS))
 
 # SIGN-OFF
-# Release 1.0, the 1.1 ECO on 1.0's routed database and the 1 GHz grade, from a clean checkout to
-# GDS, views, whole sign-off runs and own checks. The whole runs go one at a time in a lane of their
+# Release 1.0, the 1.1 ECO on 1.0's routed database, the 1 GHz grade and release 1.3, from a clean
+# checkout to GDS, views, whole sign-off runs and own checks, the proofs' own tests included. The whole runs go one at a time in a lane of their
 # own, each once its layout and feed points are built; the layouts, views and own checks run in a
 # second lane beside them, on the other cores.
-SIGNOFF_RUN_STEPS := signoff-run:ir-sources eco-signoff-run:eco-gds grade-signoff-run:grade-ir-sources
+SIGNOFF_RUN_STEPS := signoff-run:ir-sources eco-signoff-run:eco-gds grade-signoff-run:grade-ir-sources \
+    spares-signoff-run:spares-ir-sources
 SIGNOFF_BUILD_STEPS := route gds ir-sources eco-route eco-gds grade-route grade-gds grade-ir-sources \
-    base-views views-check views-check-test $(BASE_CHECK_STEPS) \
-    eco-views eco-views-check eco-views-check-test eco-checks eco-mutant-proofs \
-    grade-views grade-views-check grade-views-check-test grade-checks
+    spares-route spares-gds spares-ir-sources \
+    base-views views-check views-check-test $(BASE_CHECK_STEPS) mutant-proofs-test \
+    eco-views eco-views-check eco-views-check-test eco-checks eco-mutant-proofs eco-mutant-proofs-test \
+    grade-views grade-views-check grade-views-check-test grade-checks \
+    spares-views spares-views-check spares-views-check-test spares-checks
 SIGNOFF_RUN_CPUS ?= 0-6
 
 signoff:
