@@ -39,6 +39,7 @@ $(1)/ref.v: $(2) $(3)
 	$$(SYNTH) ref --top corby_ra --remove-port scan_out \
 	    --lib $$(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	    --lib $$(EQUIV_LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+	    --lib $$(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
 	    $$(foreach macro,$$(EQUIV_MACROS),--lib $$(EQUIV_LIB_DIR)/$$(macro).lib) \
 	    --findings $$(@D)/findings.txt -o $$@ $$(shell $$(EQUIV_FILES) $(2)) > $$(@D)/ref.log 2>&1 \
 	    || { tail -20 $$(@D)/ref.log; exit 1; }
@@ -72,14 +73,17 @@ endef
 # $(1) job folder, $(2) netlist, $(3) free or paired. The netlist copy loses scan_out from its port
 # list and keeps it as a wire, so the chain ends stay but are not compared. The scan lockup latch
 # has no register of the RTL to pair with, so the copy puts a wire in its place. It lies on the
-# shift path alone, which scan_en held at 0 closes.
+# shift path alone, which scan_en held at 0 closes. Unused spare flops (spare_*, release 1.3, D on
+# their group's tie) are links of the chains alone, and get a wire from SI to QN for the same reason.
 define equiv_run
 	rm -rf $(1) && mkdir -p $(1)/in
 	sed -E -e '1,/\);/ s/scan_out, *//' -e 's/^( *)output +\[11:0\] +scan_out;/\1wire [11:0] scan_out;/' $(2) \
 	    | perl -0777 -pe 's/\n\s*DLL\w+\s+scan_lockup\s*\(\s*\.CLK\([^)]*\),\s*\.D\(([^)]*)\),\s*\.Q\(([^)]*)\)\);/\n assign $$2 = $$1;/' \
+	    | perl -0777 -pe 's{(\n\s*SDFH\w+\s+spare_\w+\s*\((.*?)\);)}{my ($$all, $$pins) = ($$1, $$2); my ($$q) = $$pins =~ /\.QN\(([^)]*)\)/; my ($$s) = $$pins =~ /\.SI\(([^)]*)\)/; $$pins =~ /\.D\(spare_g\d+_(low|high)\)/ ? "\n assign $$q = $$s;" : $$all}gse' \
 	    > $(1)/in/net.v
 	@grep -q '^ *wire \[11:0\] scan_out;' $(1)/in/net.v || { echo "scan_out not found in $(2)"; exit 1; }
 	@! grep -q ' scan_lockup ' $(1)/in/net.v || { echo "the lockup latch in $(2) was not replaced"; exit 1; }
+	@! grep -Eq '\.D\(spare_g[0-9]+_(low|high)\)' $(1)/in/net.v || { echo "a spare flop in $(2) was not replaced"; exit 1; }
 	$(call equiv_inputs_$(3),$(1))
 	sed -e "s|@LIBERTY@|$(shell echo $(EQUIV_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" \
 	    -e 's/@WALL_S@/$(EQUIV_WALL_S)/' -e 's/@THREADS@/$(EQUIV_THREADS)/' tools/equiv_job.yaml > $(1)/job.yaml
