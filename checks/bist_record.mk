@@ -6,8 +6,10 @@ BIST_DIR ?= build/bist
 BIST_NETLIST ?= $(LAYOUT_DIR)/final.v
 BIST_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BIST_MACROS = tb/macros/corby_fault_pkg.sv $(wildcard tb/macros/fake*.v)
-# The RTL instantiates the clock gate (SEQ) and the reset bypass (AO) cells of the kit.
-BIST_RTL_CELLS = $(SCAN_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SCAN_CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v
+# The RTL instantiates the clock gate (SEQ) and the reset bypass (AO) cells of the kit, and in
+# release 1.3 the revision's tie cells (SIMPLE).
+BIST_RTL_CELLS = $(SCAN_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SCAN_CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
+    $(SCAN_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 BIST_NETLIST_CELLS = $(SCAN_CELLS) $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
 
 # $(1) folder, $(2) design files, $(3) plusargs. Leaves the exit code in $(1)/bist.exit.

@@ -6,8 +6,10 @@ XPROP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 XPROP_MACROS = tb/macros/corby_fault_pkg.sv $(wildcard tb/macros/fake*.v)
 XPROP_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 XPROP_CELLS = $(wildcard $(XPROP_CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
-# The RTL instantiates the clock gate (SEQ) and the reset bypass (AO) cells of the kit.
-XPROP_RTL_CELLS = $(XPROP_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(XPROP_CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v
+# The RTL instantiates the clock gate (SEQ) and the reset bypass (AO) cells of the kit, and in
+# release 1.3 the revision's tie cells (SIMPLE).
+XPROP_RTL_CELLS = $(XPROP_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(XPROP_CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
+    $(XPROP_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 # $(1) folder, $(2) design files, $(3) plusargs. Leaves the exit code in $(1)/xprop.exit.
 define xprop_run
