@@ -38,7 +38,12 @@ foreach control $hidden {
 
 # Standard cells are drawn only at 0.25 um a pixel or finer.
 set resolution [expr {[info exists env(PICTURE_RESOLUTION)] ? $env(PICTURE_RESOLUTION) : 0.25}]
+# With the viewer open, the image needs its area, so a highlighted picture takes the die's by default.
 if {[info exists env(PICTURE_AREA)]} {
     lappend options -area $env(PICTURE_AREA)
+} elseif {[info exists env(PICTURE_HIGHLIGHT)]} {
+    set die [[ord::get_db_block] getDieArea]
+    set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+    lappend options -area [lmap edge [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($edge) / $micron} }]
 }
 save_image -resolution $resolution {*}$options $env(PICTURE)

@@ -84,7 +84,8 @@ spares-early: $(SPARES_DESIGN)
 SPARES_PICTURE := $(SPARES_DIR)/layout/corby_ra_spares.png
 
 $(SPARES_PICTURE): $(SPARES_DIR)/layout/final.def flow/picture.tcl
-	env FLOW_DIR=$(SPARES_DIR)/flow PICTURE_DEF=$< PICTURE=$@ PICTURE_KIND=routed PICTURE_HIGHLIGHT="spare_*" \
+	env FLOW_DIR=$(SPARES_DIR)/flow NETLIST=$(SPARES_DIR)/layout/final.v FLOW_OVERRIDES=$(SPARES_SETTINGS) \
+	    PICTURE_DEF=$< PICTURE=$@ PICTURE_KIND=routed PICTURE_HIGHLIGHT="spare_*" \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/picture.tcl > $(SPARES_DIR)/layout/picture.log 2>&1 \
 	    || { tail -20 $(SPARES_DIR)/layout/picture.log; exit 1; }
 
