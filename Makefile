@@ -73,8 +73,8 @@ define run_steps
 endef
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := model mutants eco-model eco-bench spares-bench synth grade-synth spares-synth placements equiv early-runs \
-    floorplan-check floorplan-check-test
+CI_STEPS := model mutants eco-model release-benches synth release-synths placements equiv early-runs floorplan-check \
+    floorplan-check-test
 
 ci:
 	$(call run_steps,$(CI_STEPS))
@@ -90,7 +90,15 @@ define side_by_side
 endef
 
 # Release 1.0's and the grade's placements, each on cores of its own, and both early sign-off runs.
+# The benches of releases 1.1 and 1.3 run side by side, and so do the grade's and 1.3's syntheses.
 GRADE_PIN_CPUS ?= 0-6
+
+.PHONY: release-benches release-synths
+release-benches:
+	$(call side_by_side,eco-bench,spares-bench)
+
+release-synths:
+	$(call side_by_side,grade-synth,spares-synth)
 
 placements:
 	$(call side_by_side,place,grade-place PIN_CPUS=$(GRADE_PIN_CPUS))
