@@ -222,8 +222,9 @@ address    name          access  bits
 =========  ============  ======  =======================================================================================
 
 Two revisions of the block exist. Revision 0 is release 1.0. Revision 1 is release 1.1, an ECO on the 1.0 layout,
-which adds UNREPAIRABLE. Software reads ID bits 15:12 first and reads UNREPAIRABLE only where they are 1 or more,
-because revision 0 reads 0 at 0x001C like any unused address. UNREPAIRABLE counts a solution at the first
+which adds UNREPAIRABLE, and releases 1.2 and 1.3, which have 1.1's function. Software reads ID bits 15:12 first and
+reads UNREPAIRABLE only where they are 1 or more, because revision 0 reads 0 at 0x001C like any unused address. In
+release 1.3 the four bits come from tie cells that a later change of metal can set to another revision. UNREPAIRABLE counts a solution at the first
 ``core_clk`` edge after the edge of its handshake, one edge ahead of REGIONS and OVERFLOWS.
 
 REGIONS and OVERFLOWS count a solution at the second ``core_clk`` edge after the edge of its handshake. A read

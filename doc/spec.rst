@@ -22,6 +22,10 @@ period, now 1.000 ns) and the macro power (4.71 mW for an active 256-word macro,
 The port budgets stay in nanoseconds, because the comparators' and the host's delays do not scale with the clock.
 Every cycle count of this specification holds at 1 GHz as it stands, and the register map is release 1.1's.
 
+Release 1.3 is release 1.1's function laid out afresh at 850 MHz, again in 1.0's outline and on 1.0's pins, with spare
+cells and a design revision that metal alone can change (see Spare cells and design revision). A later change of
+function can then be made on its routed database without new base layers. It reads revision 1, like 1.1 and 1.2.
+
 The analysis method follows two reference documents. From *At-Speed BISR Analyzer for Embedded Word-Oriented
 Memories* we take the parallel sub-analyzers that each try one fixed order of spare rows and columns (the part on
 CRESTA and its algorithm) and the column repair vector that settles a multi-bit word in one step (the part on the
@@ -536,6 +540,82 @@ pair crossed, so the M6 pitch was halved and the macro M5 straps made four times
 run named in the README replaces these estimates. The assumption is passed to the
 chip integrator with the hand-off, and the IR analysis feeds the rails at those points. The drop in the top's own M8
 and M9 adds to ours and comes out of the chip's budget, not this one.
+
+Spare cells and design revision
+-------------------------------
+
+Release 1.3 carries groups of spare cells, placed and fixed before the standard cells, so that a small change of
+function can be wired from them in metal alone. Its design revision (ID bits 15:12) comes from tie cells that such a
+change can reconnect. Releases 1.0 to 1.2 carry neither. The values below are set in ``spares/settings.tcl`` and placed
+by ``flow/spares.tcl``.
+
+Spare groups
+~~~~~~~~~~~~
+
+The 1.1 insertion (a 32-bit counter, its event flop and one more read-mux input) took 229 cells: 33 scan flops, 55
+inverters, about 80 two-input AND, OR and NOR gates, 20 OA211 and a few AO33, XOR and buffers. A group holds the
+kinds such a change uses, with two of the commonest, in the RVT cells that most of the block uses:
+
+==================================  =====  ====================================================
+cell                                count  tied to
+==================================  =====  ====================================================
+``SDFHx1`` scan flop                2      D low; CLK on ``core_clk``, SE on ``scan_en``, SI in a chain
+``INVx1``, ``INVx3``                2, 1   low
+``BUFx2``, ``BUFx4``                1, 1   low
+``NAND2x1``, ``NAND3x1``            2, 1   high
+``NOR2x1``, ``NOR3x1``              2, 1   low
+``AOI21x1``, ``AOI22x1``            1, 1   high
+``OAI21x1``, ``OAI22x1``            1, 1   low
+``XOR2x1``, ``XNOR2x1``             1, 1   low
+``AO22x1``                          1      low (with a spare inverter on its select, the 2:1 mux the library lacks)
+``TIEHIx1``, ``TIELOx1``            1, 1   the group's two tie nets
+==================================  =====  ====================================================
+
+Every spare input is on one of its group's tie nets (``spare_gNN_high`` or ``spare_gNN_low``), NAND and AOI inputs
+high and the rest low, so the high tie drives 14 of the group's 43 inputs and the low tie 29. Outputs are open. Cells are named
+``spare_gNN_KIND_I``, and the gates, ties and tie nets are held from every repair, resize and buffer removal. The
+spare flops are left free of that hold, because the tree builder stops on a held sink, and the spare check finds them
+by name and master afterwards.
+
+Spare flops sit on ``core_clk`` from the start, so they are sinks of its tree and links of the 12 chains (stitched by
+place with the rest). A flop taken into use then adds no clock sink and leaves the chains as they are. Register reads
+are served on ``core_clk`` (``u_reg_file``), and the ``reg_clk`` side holds only the request and read-data registers
+and the handshake synchronizers, so we give ``reg_clk`` no spares. A change there would need base layers, and a spare
+flop on ``reg_clk`` would have to sit ahead of chain 0's lockup latch.
+
+Grid
+~~~~
+
+Forty groups stand on a grid with a pitch of 26 um, from 13 um inside the core's corner, over the L less its
+northeast quarter. Eight more go where a change of function is likeliest, two for each of the register file's read
+path, the selector, the sequencer's control and capture. A placement without timing finds where each of these units
+lands, and its flops are cut into two halves along the unit's longer side, one group at the centre of each half. That
+gives 48 groups, 1,056 cells, about 2% of the placed cells. Each cell takes the nearest free site to its group's
+point and keeps 6 um from every macro. This keeps the spares out of the 10 um channels between a bank's RAMs, whose
+6 um of rows hold the bank's collars and capture flops. The congestion report of 1.0's global route lists 22
+overflowing gcells, every one within 6 um of a macro and 20 of them in bank 0's channel beside its address RAM and
+register file, so that band is where spares would crowd the wiring most.
+
+On an open grid of 26 um no standard cell is farther than 26 / sqrt(2) = 18.4 um from a group, and the 95th
+percentile of that distance is 15.6 um. The cells of the west leg's bank channel are the farthest, up to about 44 um
+from a group. The spare check (``checks/spare_check.py``, ``make spares-check``) reads the routed DEF. For every kind
+it takes the distance from each standard cell to the nearest spare of that kind and fails above 48 um at worst or
+18 um at the 95th percentile. It also fails on a group without its full mix, a spare that is not fixed, an input off
+its tie net, an output in use, or a revision other than the one expected.
+
+Design revision
+~~~~~~~~~~~~~~~
+
+``corby_revision`` (``u_reg_file.u_revision``) holds a ``TIEHIx1`` (``g_bit[N].u_high``) and a ``TIELOx1``
+(``g_bit[N].u_low``) for each of ID bits 15:12. A bit's net leaves the cell of its value, and the other cell stays
+with its output open, so a metal change can move the net to it without adding, moving or removing a cell. Its
+parameter ``VALUE`` is 1 in release 1.3.
+
+Synthesis keeps all eight cells as they are written (they are held by name), so the bits reach the read mux as nets
+from tie cells instead of constants folded into it. The layout holds them like the spares. The equivalence checks
+read the same kit cells in the RTL and the netlist, so they see each bit as the constant of the cell that drives it,
+and the unused cell, which drives nothing, lies outside every compared cone. A metal change of the revision must
+come with the RTL's ``VALUE`` changed to match, and the checks then prove the pair equal again.
 
 Test
 ----
