@@ -141,22 +141,25 @@ checks:
 
 # SIGN-OFF
 # Release 1.0, the 1.1 ECO on 1.0's routed database, the 1 GHz grade and release 1.3, from a clean
-# checkout to GDS, views, whole sign-off runs and own checks, the proofs' own tests included. The whole runs go one at a time in a lane of their
-# own, each once its layout and feed points are built; the layouts, views and own checks run in a
-# second lane beside them, on the other cores.
+# checkout to GDS, views, whole sign-off runs and own checks, the proofs' own tests included. The
+# whole runs go one at a time in a lane of their own, each once its layout and feed points are
+# built. The layouts, views and own checks run in a second lane beside them, and the mutant proofs
+# with their tests in a third, the ones on 1.1's RTL once the second lane has built its sources.
 SIGNOFF_RUN_STEPS := signoff-run:ir-sources eco-signoff-run:eco-gds grade-signoff-run:grade-ir-sources \
     spares-signoff-run:spares-ir-sources
 SIGNOFF_BUILD_STEPS := route gds ir-sources eco-route eco-gds grade-route grade-gds grade-ir-sources \
     spares-route spares-gds spares-ir-sources \
-    base-views views-check views-check-test $(BASE_CHECK_STEPS) mutant-proofs-test \
-    eco-views eco-views-check eco-views-check-test eco-checks eco-mutant-proofs eco-mutant-proofs-test \
+    base-views views-check views-check-test $(filter-out mutant-proofs,$(BASE_CHECK_STEPS)) \
+    eco-views eco-views-check eco-views-check-test eco-checks \
     grade-views grade-views-check grade-views-check-test grade-checks \
     spares-views spares-views-check spares-views-check-test spares-checks
+SIGNOFF_PROOF_STEPS := mutant-proofs mutant-proofs-test eco-mutant-proofs:eco-route eco-mutant-proofs-test
 SIGNOFF_RUN_CPUS ?= 0-6
+SIGNOFF_PROOF_CPUS ?= 11-14
 
 signoff:
 	MAKE="$(MAKE)" bash flow/lanes.sh $(BUILD)/steps "$(SIGNOFF_RUN_CPUS) $(SIGNOFF_RUN_STEPS)" \
-	    "$(PIN_CPUS) $(SIGNOFF_BUILD_STEPS)"
+	    "$(PIN_CPUS) $(SIGNOFF_BUILD_STEPS)" "$(SIGNOFF_PROOF_CPUS) $(SIGNOFF_PROOF_STEPS)"
 
 # SIGNOFF_FLAGS=--release makes every whole run a release run.
 SIGNOFF_FLAGS ?=
