@@ -284,3 +284,40 @@ with 26.5 ps. The closest setup is ``fail_valid`` with 438.5 ps at SS.
 - Worst setup slack at sign-off is +39.0 ps at SS and worst hold +10.8 ps at FF (shift mode).
 
 The figures come from ``make grade-views`` and the sign-off run of ``runs/r14_grade_signoff.rst``.
+
+
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 has release 1.1's function at 850 MHz, laid out afresh in 1.0's outline and on 1.0's pins with spare
+cells and revision cells (see the specification). It is a drop-in for 1.0 and 1.1: the sign-off of 1.3 compares its
+layout with 1.0's and finds no change to ports, pin shapes, pin order or outline. Every cell inside is placed
+afresh, so the LEF's obstructions, the clock tree and every port timing differ from 1.1. The register map and the
+interface notes are 1.1's, ID revision 1 included. ``make views`` builds 1.3's set in ``build/spares/views``, with
+the same files as the other sets.
+
+======================  ==========  ===================  ===================
+clock                   frequency   insertion SS (ps)    insertion FF (ps)
+======================  ==========  ===================  ===================
+``core_clk``            850 MHz     271 / 281 / 303      152 / 160 / 173
+``reg_clk``             200 MHz     106 / 113 / 114      59 / 63 / 64
+======================  ==========  ===================  ===================
+
+The mean ``core_clk`` insertion is 12.5 ps later than 1.0's at SS and 5.8 ps later at FF, and ``reg_clk``'s 11.3 ps
+earlier at SS, so the top balances to these figures, not to 1.0's. The tree reaches 13,025 register pins, the 96 spare
+flops among them, with 32.2 ps of skew at SS and 21.1 ps at FF. Each SRAM clock pin arrives within -16.4 to +20.8 ps
+of the capture flops of its collar at SS.
+
+- The port budgets are 1.0's. 1.3's view check times every signal port with the stand-in top clocked at the
+  insertion delays above. The closest port is ``reg_rdata[27]`` with 26.1 ps of hold at FF, then ``sol_data[2]`` with
+  27.5 ps. The closest setup is ``fail_valid`` with 480.1 ps at SS.
+- 48 spare groups of 22 cells (1,056 cells, ``spare_gNN_KIND_I``) are fixed in the core, and the revision's eight tie
+  cells sit in ``u_reg_file.u_revision``. A later revision of this block will be a change of metal on its routed
+  database (``spares/rehearsal``), so its LEF, pins and base layers stay those of 1.3, and the top takes only new
+  timing views and a new GDS.
+- Power on the workload run is 108.6 mW, of which 5.0 mW are the clock network with the spare flops' load, against
+  108.3 mW for 1.1. The static drop is 2.12% of VDD and 2.09% on VSS (14.8 mV, at bank 1's SCL macro), from the same
+  feed points as 1.0 (``signoff/corby_ra_spares.sources.toml``).
+- Scan has 12 chains of 1,090 and 1,091 flops.
+
+The figures come from ``make spares-views`` on the layout of ``runs/r20_spares_layouts.rst``.
