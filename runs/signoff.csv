@@ -33,6 +33,23 @@ corby_ra-eco,setup_slack_ns,0.107501
 corby_ra-eco,synth_cells,44407
 corby_ra-eco,timed_endpoints,122429
 corby_ra-eco,wire_length_um,420660
+corby_ra-spares,bench_analyzers,11
+corby_ra-spares,bench_bist_cycles,2615
+corby_ra-spares,bench_region_cycles,762
+corby_ra-spares,cell_area_um2,9003.51
+corby_ra-spares,core_area_um2,33313.6
+corby_ra-spares,die_area_um2,34106.7
+corby_ra-spares,excepted_endpoints,428
+corby_ra-spares,exceptions,15
+corby_ra-spares,hold_slack_ns,0.015198
+corby_ra-spares,max_delays_ns,1.176
+corby_ra-spares,period_ns,1.176
+corby_ra-spares,power_mw,108.578
+corby_ra-spares,region_cycles_per_round,381
+corby_ra-spares,setup_slack_ns,0.085276
+corby_ra-spares,synth_cells,44439
+corby_ra-spares,timed_endpoints,122909
+corby_ra-spares,wire_length_um,423896
 corby_ra_1ghz,bench_analyzers,11
 corby_ra_1ghz,bench_bist_cycles,2625
 corby_ra_1ghz,bench_region_cycles,762
