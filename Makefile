@@ -20,6 +20,7 @@ include grade/1ghz/views.mk
 include spares/spares.mk
 include spares/checks.mk
 include spares/views.mk
+include spares/rehearsal/rehearsal.mk
 
 .PHONY: all help model cases check-cases bench mutants ci placements early-runs signoff signoff-run clean ir-sources targets-check \
     targets-check-test
@@ -35,6 +36,7 @@ help:
 	@echo "make eco-route    release 1.1: the ECO on the routed 1.0 database"
 	@echo "make grade-route  release 1.2: the 1 GHz grade's layout"
 	@echo "make spares-route release 1.3: the layout with spare cells and revision cells"
+	@echo "make spares-rehearsal  release 1.3: the metal-only ECO rehearsal on the spare cells"
 	@echo "make signoff      1.0, the 1.1 ECO, the 1 GHz grade and 1.3 from a clean checkout to GDS, sign-off of each"
 
 # REFERENCE MODEL AND CASES
