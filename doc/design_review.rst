@@ -315,3 +315,83 @@ interface notes, which now state what the RTL does.
        the intake buffer holds two records, the following records are kept on the port. 50 cycles after the first
        record has moved, STATUS 15:8 must read 0xAB with bit 3 clear and ``fail_ready`` must be low. ``sol_ready``
        then rises, and the five solutions must come in order, equal to the model's.
+
+Review of release 1.3's spare cells and revision
+------------------------------------------------
+
+Release 1.3 adds spare cells and a revision held by tie cells (Spare cells and design revision in the
+specification). A review made from the requirements, the specification, the interface and integration notes and the
+rehearsal's record alone worked later changes of function through the scheme and recomputed its figures. It found no
+case that the scheme must serve and cannot, six points where a check or a document would fail or mislead (R1 to R6),
+and unclear text (R7). The layout was already built and signed off when it reported, so the fixes below are to the
+documents, and the rest stand in the README's open list with their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - id
+     - failing case or case worked
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Revision 1 to 2 moves ID bit 13 from its TIELO to its TIEHI cell. The timer took the TIELO output as a constant
+       in 1.3, so the path from ``req_addr[1]`` through the ID decode into ``rdata[13]`` was never timed. After the
+       move its shift-mode hold is +5.6 ps, under the flow's 10 ps margin. Bits 14 and 15 are alike.
+     - medium
+     - Not fixed in 1.3's layout, which passes sign-off as built. The specification now says that a change of the
+       revision is timed again with its change, and that a spare buffer can restore the margin. Timing 1.3 with all
+       four bits at 1 (revision 15) would cover every value and is left to the next layout.
+     - run r22's timing run
+   * - R2
+     - After any change that takes spares into use, the spare check fails on their inputs and outputs (r22's four
+       spares), and it does not say whether spares in use count for the distance bounds.
+     - medium
+     - Not fixed. The specification states the limit. The fix is a list of spares in use, written by the change's
+       stage and read by the check, which then checks every other spare and measures free ones only.
+     - r22's run of the check
+   * - R3
+     - A fix in the register port's ``reg_clk`` side that needs one more flop. No ``reg_clk`` spare exists, and a
+       ``core_clk`` spare moved onto ``reg_clk`` stays in a ``core_clk`` chain, where the 170 ps between the trees
+       breaks hold on its scan link. The introduction and the integration notes promised any later change in metal.
+     - medium
+     - Documents fixed: the promise covers small changes of the ``core_clk`` logic, and a ``reg_clk`` change needs
+       base layers, with the reason. Two ``reg_clk`` spare flops at the head of chain 0 are left to the next layout.
+     - specification, integration notes
+   * - R4
+     - A metal change reroutes nets (12 in r22), and the LEF's routing obstructions follow the block's wires, so the
+       LEF can change while the notes said the top takes only timing views and a GDS.
+     - medium
+     - Integration notes fixed: the top takes a new LEF with the new timing views and GDS. Pins and outline stay, as
+       the ``[frozen]`` check holds them.
+     - integration notes
+   * - R5
+     - The grid figures were given without the core size. On a 180 um box the row and column at 91 um fall into the
+       northeast quarter (33 groups), and on the empty L the outer corners lie farther than 18.4 um from a point.
+       The 44 um and 48 um figures follow from the macros' places, which the grid text does not give.
+     - medium
+     - Specification fixed: the core is 1.0's, 182.52 um, with seven lines each way and 40 points; the corner
+       distance (18.7 um) and the spread of a group are stated, and the 43.9 um channel figure is given as measured
+       in r20, with the bounds' margins over it.
+     - specification, ``make spares-check``
+   * - R6
+     - A change the size of the 1.1 insertion (33 flops) near the register file needs 17 groups at two flops each,
+       only 8 of them within 48 um, spread over a third of the L, and the mix has no AND2, OR2, OA211 or AO33.
+     - medium
+     - Specification fixed: it states that the stock serves small changes, a few flops and some tens of gates near
+       one unit, and that a change of 1.1's size takes base layers.
+     - specification
+   * - R7
+     - "Every spare input is tied" and "outputs are open" do not hold for the flops' CLK, SE, SI and QN; "the L less
+       its northeast quarter" and "the register file's read path" as a unit were unclear.
+     - low
+     - Specification reworded.
+     - specification
+
+The cases that pass as worked: the counts (48 groups of 22, 1,056 cells, 2.07% of the placed cells, 43 data inputs a
+group with 14 on the high tie and 29 on the low), the open-grid figures (18.38 um and 15.58 um), the 6 um clearance
+against the 10 um bank channels and 1.0's overflow, the chain lengths with the spare flops, a spare flop with D low
+in shift, capture and the X check, a tie net of 29 loads, a new flop with a synchronous reset from an AOI21, a mux from
+AO22 and an inverter, an XOR, a change over two groups, every revision value 0 to 15 in metal, the equivalence
+checks before and after a change, and the distance from the rehearsal's change to its group (7.7 um).

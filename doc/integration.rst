@@ -312,9 +312,10 @@ of the capture flops of its collar at SS.
   insertion delays above. The closest port is ``reg_rdata[27]`` with 26.1 ps of hold at FF, then ``sol_data[2]`` with
   27.5 ps. The closest setup is ``fail_valid`` with 480.1 ps at SS.
 - 48 spare groups of 22 cells (1,056 cells, ``spare_gNN_KIND_I``) are fixed in the core, and the revision's eight tie
-  cells sit in ``u_reg_file.u_revision``. A later revision of this block will be a change of metal on its routed
-  database (``spares/rehearsal``), so its LEF, pins and base layers stay those of 1.3, and the top takes only new
-  timing views and a new GDS.
+  cells sit in ``u_reg_file.u_revision``. A later small change of the block's ``core_clk`` logic can be a change of
+  metal on its routed database (``spares/rehearsal``). Its pins, outline and base layers stay those of 1.3, and the
+  top takes new timing views, a new LEF (whose routing obstructions follow the block's wires) and a new GDS. A
+  change on the register port's ``reg_clk`` side, or one as large as the 1.1 insertion, needs base layers.
 - Power on the workload run is 108.6 mW, of which 5.0 mW are the clock network with the spare flops' load, against
   108.3 mW for 1.1. The static drop is 2.12% of VDD and 2.09% on VSS (14.8 mV, at bank 1's SCL macro), from the same
   feed points as 1.0 (``signoff/corby_ra_spares.sources.toml``).

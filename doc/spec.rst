@@ -23,8 +23,9 @@ The port budgets stay in nanoseconds, because the comparators' and the host's de
 Every cycle count of this specification holds at 1 GHz as it stands, and the register map is release 1.1's.
 
 Release 1.3 is release 1.1's function laid out afresh at 850 MHz, again in 1.0's outline and on 1.0's pins, with spare
-cells and a design revision that metal alone can change (see Spare cells and design revision). A later change of
-function can then be made on its routed database without new base layers. It reads revision 1, like 1.1 and 1.2.
+cells and a design revision that metal alone can change (see Spare cells and design revision). A later small change
+of the ``core_clk`` logic can then be made on its routed database without new base layers. It reads revision 1, like
+1.1 and 1.2.
 
 The analysis method follows two reference documents. From *At-Speed BISR Analyzer for Embedded Word-Oriented
 Memories* we take the parallel sub-analyzers that each try one fixed order of spare rows and columns (the part on
@@ -571,8 +572,10 @@ cell                                count  tied to
 ``TIEHIx1``, ``TIELOx1``            1, 1   the group's two tie nets
 ==================================  =====  ====================================================
 
-Every spare input is on one of its group's tie nets (``spare_gNN_high`` or ``spare_gNN_low``), NAND and AOI inputs
-high and the rest low, so the high tie drives 14 of the group's 43 inputs and the low tie 29. Outputs are open. Cells are named
+Every spare data input (the flops' D among them) is on one of its group's tie nets (``spare_gNN_high`` or
+``spare_gNN_low``), NAND and AOI inputs high and the rest low, so the high tie drives 14 of the group's 43 data inputs
+and the low tie 29. The flops' CLK, SE and SI are on the clock tree, the scan enable and the chain. Outputs are open,
+except the flops' QN, which drives the next scan input, on some links through a hold buffer. Cells are named
 ``spare_gNN_KIND_I``, and the gates, ties and tie nets are held from every repair, resize and buffer removal. The
 spare flops are left free of that hold, because the tree builder stops on a held sink, and the spare check finds them
 by name and master afterwards.
@@ -580,15 +583,18 @@ by name and master afterwards.
 Spare flops sit on ``core_clk`` from the start, so they are sinks of its tree and links of the 12 chains (stitched by
 place with the rest). A flop taken into use then adds no clock sink and leaves the chains as they are. Register reads
 are served on ``core_clk`` (``u_reg_file``), and the ``reg_clk`` side holds only the request and read-data registers
-and the handshake synchronizers, so we give ``reg_clk`` no spares. A change there would need base layers, and a spare
-flop on ``reg_clk`` would have to sit ahead of chain 0's lockup latch.
+and the handshake synchronizers, 59 flops whose function the four-phase handshake fixes, so we give ``reg_clk`` no
+spares. A change there needs base layers. A ``core_clk`` spare flop moved onto ``reg_clk`` in metal does not serve,
+because it stays in a ``core_clk`` chain, and the 170 ps between the two trees' insertion at SS would break hold on
+its scan link, which is why chain 0 has its lockup latch.
 
 Grid
 ~~~~
 
-Forty groups stand on a grid with a pitch of 26 um, from 13 um inside the core's corner, over the L less its
-northeast quarter. Eight more go where a change of function is likeliest, two for each of the register file's read
-path, the selector, the sequencer's control and capture. A placement without timing finds where each of these units
+Forty groups stand on a grid with a pitch of 26 um over 1.3's core (182.52 um square, 1.0's), seven lines each way
+from 13 um inside the core's corner to 13.5 um short of its far edges, over the box less its northeast quarter. Eight
+more go where a change of function is likeliest, two for each of the register file (``u_reg_file``, whose read path
+serves the register port), the selector, the sequencer and capture. A placement without timing finds where each of these units
 lands, and its flops are cut into two halves along the unit's longer side, one group at the centre of each half. That
 gives 48 groups, 1,056 cells, about 2% of the placed cells. Each cell takes the nearest free site to its group's
 point and keeps 6 um from every macro. This keeps the spares out of the 10 um channels between a bank's RAMs, whose
@@ -597,11 +603,20 @@ overflowing gcells, every one within 6 um of a macro and 20 of them in bank 0's 
 register file, so that band is where spares would crowd the wiring most.
 
 On an open grid of 26 um no standard cell is farther than 26 / sqrt(2) = 18.4 um from a group, and the 95th
-percentile of that distance is 15.6 um. The cells of the west leg's bank channel are the farthest, up to about 44 um
-from a group. The spare check (``checks/spare_check.py``, ``make spares-check``) reads the routed DEF. For every kind
+percentile of that distance is 15.6 um. At the core's outer corners the nearest point lies 18.7 um away, and a
+group's 22 cells spread over a few micrometres, which adds to the distance of each kind. The macros and the 6 um
+clearance push the groups near the banks away from their points, and the cells of the west leg's bank channel are
+the farthest. That figure is measured, not derived: 43.9 um in the first layout with the groups placed as intended
+(r20), with a 95th percentile of 15.5 um. The bounds leave about 4 um and 2.5 um over those figures. The spare check (``checks/spare_check.py``, ``make spares-check``) reads the routed DEF. For every kind
 it takes the distance from each standard cell to the nearest spare of that kind and fails above 48 um at worst or
 18 um at the 95th percentile. It also fails on a group without its full mix, a spare that is not fixed, an input off
-its tie net, an output in use, or a revision other than the one expected.
+its tie net, an output in use, or a revision other than the one expected. After a change that takes spares into use
+it fails on those, because it has no list of spares in use yet.
+
+The stock serves small changes, a few flops and some tens of gates near one unit. The targeted groups and the grid
+groups within 48 um of the register file hold about 16 flops. A change of the 1.1 insertion's size (33 flops and
+some 200 gates) would need 17 groups spread over a third of the L, resynthesized onto the spare kinds, with its carry
+chains timed across the hops between groups, so such a change takes base layers.
 
 Design revision
 ~~~~~~~~~~~~~~~
@@ -616,6 +631,12 @@ from tie cells instead of constants folded into it. The layout holds them like t
 read the same kit cells in the RTL and the netlist, so they see each bit as the constant of the cell that drives it,
 and the unused cell, which drives nothing, lies outside every compared cone. A metal change of the revision must
 come with the RTL's ``VALUE`` changed to match, and the checks then prove the pair equal again.
+
+The timer takes a tie cell's output as a constant, so 1.3's sign-off times no path through the revision's read-mux
+terms whose bit reads 0 (bits 13 to 15). A change that sets such a bit opens those paths, and the rehearsal that set
+bit 13 (r22) found a shift-mode hold path into ``rdata[13]`` at +5.6 ps, under the flow's 10 ps margin. A change of
+the revision is therefore timed again with its change, and a spare buffer on that branch can restore the margin in
+metal alone.
 
 Test
 ----
