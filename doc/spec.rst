@@ -594,24 +594,25 @@ Grid
 Forty groups stand on a grid with a pitch of 26 um over 1.3's core (182.52 um square, 1.0's), seven lines each way
 from 13 um inside the core's corner to 13.5 um short of its far edges, over the box less its northeast quarter. Eight
 more go where a change of function is likeliest, two for each of the register file (``u_reg_file``, whose read path
-serves the register port), the selector, the sequencer and capture. A placement without timing finds where each of these units
-lands, and its flops are cut into two halves along the unit's longer side, one group at the centre of each half. That
-gives 48 groups, 1,056 cells, about 2% of the placed cells. Each cell takes the nearest free site to its group's
-point and keeps 6 um from every macro. This keeps the spares out of the 10 um channels between a bank's RAMs, whose
-6 um of rows hold the bank's collars and capture flops. The congestion report of 1.0's global route lists 22
+serves the register port), the selector, the sequencer and capture. A placement without timing finds where each of
+these units lands, and its flops are cut into two halves along the unit's longer side, one group at the centre of each
+half. That gives 48 groups, 1,056 cells, about 2% of the placed cells. Each cell takes the nearest free site to its
+group's point and keeps 6 um from every macro. This keeps the spares out of the 10 um channels between a bank's RAMs,
+whose 6 um of rows hold the bank's collars and capture flops. The congestion report of 1.0's global route lists 22
 overflowing gcells, every one within 6 um of a macro and 20 of them in bank 0's channel beside its address RAM and
 register file, so that band is where spares would crowd the wiring most.
 
-On an open grid of 26 um no standard cell is farther than 26 / sqrt(2) = 18.4 um from a group, and the 95th
-percentile of that distance is 15.6 um. At the core's outer corners the nearest point lies 18.7 um away, and a
-group's 22 cells spread over a few micrometres, which adds to the distance of each kind. The macros and the 6 um
-clearance push the groups near the banks away from their points, and the cells of the west leg's bank channel are
-the farthest. That figure is measured, not derived: 43.9 um in the first layout with the groups placed as intended
-(r20), with a 95th percentile of 15.5 um. The bounds leave about 4 um and 2.5 um over those figures. The spare check (``checks/spare_check.py``, ``make spares-check``) reads the routed DEF. For every kind
-it takes the distance from each standard cell to the nearest spare of that kind and fails above 48 um at worst or
-18 um at the 95th percentile. It also fails on a group without its full mix, a spare that is not fixed, an input off
-its tie net, an output in use, or a revision other than the one expected. After a change that takes spares into use
-it fails on those, because it has no list of spares in use yet.
+On an open grid of 26 um no standard cell is farther than 26 / sqrt(2) = 18.4 um from a group, and the 95th percentile
+of that distance is 15.6 um. At the core's outer corners the nearest point lies 18.7 um away, and a group's 22 cells
+spread over a few micrometres, which adds to the distance of each kind. The macros and the 6 um clearance push the
+groups near the banks away from their points, and the cells of the west leg's bank channel are the farthest. That
+figure is measured, not derived: 43.9 um in the first layout with the groups placed as intended (r20), with a 95th
+percentile of 15.5 um. The bounds leave about 4 um and 2.5 um over those figures. The spare check
+(``checks/spare_check.py``, ``make spares-check``) reads the routed DEF. For every kind it takes the distance from
+each standard cell to the nearest spare of that kind and fails above 48 um at worst or 18 um at the 95th percentile.
+It also fails on a group without its full mix, a spare that is not fixed, an input off its tie net, an output in use,
+or a revision other than the one expected. After a change that takes spares into use it fails on those, because it has
+no list of spares in use yet.
 
 The stock serves small changes, a few flops and some tens of gates near one unit. The targeted groups and the grid
 groups within 48 um of the register file hold about 16 flops. A change of the 1.1 insertion's size (33 flops and
@@ -623,8 +624,8 @@ Design revision
 
 ``corby_revision`` (``u_reg_file.u_revision``) holds a ``TIEHIx1`` (``g_bit[N].u_high``) and a ``TIELOx1``
 (``g_bit[N].u_low``) for each of ID bits 15:12. A bit's net leaves the cell of its value, and the other cell stays
-with its output open, so a metal change can move the net to it without adding, moving or removing a cell. Its
-parameter ``VALUE`` is 1 in release 1.3.
+with its output on a net of its own, so a metal change can move the bit's net to it without adding, moving or removing
+a cell. Its parameter ``VALUE`` is 1 in release 1.3.
 
 Synthesis keeps all eight cells as they are written (they are held by name), so the bits reach the read mux as nets
 from tie cells instead of constants folded into it. The layout holds them like the spares. The equivalence checks
