@@ -7,82 +7,114 @@ itself, and the search accounts for that. A shared March C- BIST tests the block
 full scan covers the logic. The block is one flat level, `corby_ra`, in ASAP7, placed inside an L-shaped outline
 whose northeast quarter belongs to the pin-electronics timing generator.
 
-The current release is 1.2, a 1 GHz grade of release 1.1's function in the same outline and on the same pins, so that
-it drops into the same place on the chip.
+The current release is 1.3: release 1.1's function laid out afresh at 850 MHz in 1.0's outline and on 1.0's pins,
+with spare cells and a design revision that a change of metal alone can set, so that a later small change of its
+`core_clk` logic needs no new base layers.
 
-![1 GHz grade, routed: macros, standard cells and the northeast quarter left free](runs/corby_ra_1ghz_routed.png)
+![Release 1.3, routed, with its spare cell groups highlighted](runs/corby_ra_spares_routed.png)
 
-## Release 1.2: the 1 GHz grade
+## Release 1.3: spare cells and a metal-programmable revision
 
-Release 1.2 is commit 019e1e1. Its figures come from run `r15`: `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of that commit, which builds 1.0, 1.1 and the grade and signs off each with `--release`
-([runs/r15_release_1_2.rst](runs/r15_release_1_2.rst)). The grade is a new layout of release 1.1's RTL, synthesized
-at 1.000 ns, on 1.0's floorplan and pins. Its sources, stages and settings are in [grade/1ghz/](grade/1ghz): a second
-make runs 1.0's flow scripts in `build/grade/` with `CORE_PERIOD=1000` and the few settings that differ. Those
-differences are variables whose defaults are 1.0's values, so 1.0 and 1.1 still build exactly. Its sign-off
-configuration, `signoff/corby_ra_1ghz.toml`, includes the locked 1 GHz limits and a `[frozen]` table that holds the
-layout to 1.0's ports, pins, pin order and outline. No RTL change was needed. How the grade closed is in
-[runs/r12_grade_trial.rst](runs/r12_grade_trial.rst), [runs/r13_grade_layouts.rst](runs/r13_grade_layouts.rst) and
-[runs/r14_grade_signoff.rst](runs/r14_grade_signoff.rst).
+Release 1.3 is commit e48fa14. Its figures come from run `r23`: `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of that commit, which builds 1.0, 1.1, the grade and 1.3 and signs off each with `--release`
+([runs/r23_release_1_3.rst](runs/r23_release_1_3.rst)). 48 groups of 22 spare cells (1,056 cells, about 2% of the
+placed cells) stand on a 26 um grid over both legs of the L and at the centres of the register file, the selector,
+the sequencer and capture, placed and fixed before the standard cells, with every data input on a tie cell of its group.
+Their flops are scan flops on `core_clk`, stitched into the 12 chains. ID bits 15:12 come from a pair of tie cells
+each, so that metal alone can move a bit's net to the other value. The sources are 1.1's with one RTL patch for the
+revision cells ([spares/](spares)), and a second make runs 1.0's flow scripts in `build/spares/` with the spare
+stage switched on. The specification gives the group, its mix, the grid and the revision cells
+([doc/spec.rst](doc/spec.rst)), and `checks/spare_check.py` holds the routed layout to them. How the layout closed is
+in [runs/r20_spares_layouts.rst](runs/r20_spares_layouts.rst) and
+[runs/r21_spares_signoff.rst](runs/r21_spares_signoff.rst). A metal-only change was rehearsed on the routed
+database (revision 2 and a sticky copy of a STATUS bit from one spare flop and three spare gates) and is recorded in
+[runs/r22_spares_rehearsal.rst](runs/r22_spares_rehearsal.rst). Its stage, `make spares-rehearsal`, is where the
+next change starts.
 
-| target | required | measured in r15 |
+| target | required | measured in r23 |
 |---|---|---|
-| core clock | 1 GHz (1.000 ns) in func, bist and capture at SS, 0.63 V, 100 C, 5% OCV, 35 ps | worst setup slack +39.0 ps over the four modes |
-| hold | SS and FF, 8 ps | worst +10.8 ps at FF (shift), +16.2 ps in func |
+| core clock | 850 MHz (1.176 ns) in func, bist and capture at SS, 0.63 V, 100 C, 5% OCV, 35 ps | worst setup slack +85.3 ps in all three (1.0: +107.8 ps) |
+| hold | SS and FF, 8 ps | worst +15.2 ps at FF; `sol_ready` hold +31.3 ps (1.1: +11.4 ps) |
 | outline, ports, pins, pin order | 1.0's L, box at most 34,110 um2 | unchanged from 1.0 (`[frozen]` check), 34,107 um2 |
-| placed cells, SLVT share | about 50,000; at most 28% | 52,081; 1.6% |
-| scan | 12 chains within 5% | 12 chains of 1,082 and 1,083 flops |
-| static IR drop, power | at most 3% | 2.48%; 127.1 mW (estimates, typical-only SRAM views) |
-| region time, BIST run | at most 2,100 cycles a round; 3,000 cycles | 381; 2,625 |
-| testbench | the locked bench of 1.1 passes | 9 runs pass at 1 ns; mutants 93% and 100% (control); 100% of lines and branches |
-| view check | every port, slack judged at the block's insertion delay | pass; closest `sol_data[22]`, hold +13.8 ps at FF |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` for the grade (30 checks, `[frozen]` and the record in), 1.1 (30) and 1.0 (29) in one `make signoff` (26 steps, 0 failed) |
+| placed cells, SLVT share | about 50,000; at most 28% | 52,924; 1.0% |
+| spare cells | about 2%, spread over both legs | 1,056 in 48 groups; nearest spare of each kind at most 43.9 um, 15.5 um at the 95th percentile |
+| design revision | ID 15:12 reads 1, settable in metal | reads 1 from its tie cells; set to 2 in metal in r22 |
+| scan | 12 chains within 5% | 12 chains of 1,090 and 1,091 flops, the 96 spare flops among them |
+| static IR drop, power | at most 3% | 2.12%; 108.6 mW (estimates, typical-only SRAM views) |
+| region time, BIST run | at most 2,100 cycles a round; 3,000 cycles | 381; 2,615 |
+| testbench | the locked bench of 1.1 passes | 9 runs pass on the RTL and the routed netlist; mutants 93% and 100% (control); 100% of lines and branches |
+| view check | every port, slack judged at the block's insertion delay | pass; closest `reg_rdata[27]`, hold +26.1 ps at FF |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` for 1.3 (30 checks), the grade, 1.1 and 1.0 in one `make signoff` (40 steps, 0 failed) |
 
 ## Earlier releases
 
+- 1.2 (commit 019e1e1, run r15): a 1 GHz grade of 1.1's function in 1.0's outline and on its pins, signed off with
+  `signoff/corby_ra_1ghz.toml` ([runs/r15_release_1_2.rst](runs/r15_release_1_2.rst)). Worst setup +39.0 ps at
+  1.000 ns, worst hold +10.8 ps at FF. Its tree is deeper than 1.0's, so the top balances to its own insertion
+  delays ([doc/integration.rst](doc/integration.rst)).
 - 1.1 (commit 8b8574c, run r11): the UNREPAIRABLE register as an ECO on 1.0's routed layout at 850 MHz, signed off
   with `signoff/corby_ra_eco.toml` ([runs/r11_release_1_1.rst](runs/r11_release_1_1.rst)).
 - 1.0 (commit 47def88, run r09): the block at 850 MHz, signed off with `signoff/corby_ra.toml`
   ([runs/r09_release.rst](runs/r09_release.rst)).
 
-`make signoff` still rebuilds both: in r15 the 1.0 layout came out with r09's DEF checksum and the 1.1 layout with
-r11's.
+`make signoff` still rebuilds all three: in r23 the 1.0 layout came out with r09's DEF checksum, 1.1's with r11's
+and the grade's with r15's.
 
 ## Closed
 
-Release 1.2 closes the 1 GHz grade: its layout is signed off with the locked 1 GHz limits, the locked testbench and
-its `[frozen]` pins and outline, and the project's own checks pass on it (equivalence register by register, scan
-shift through every chain, the X check, the floorplan check, placed cells and SLVT share, skew and insertion delay,
-the view check on every port, the BIST record at 1 GHz on the routed netlist), all in r15. Its hand-off views are
-built beside 1.0's and 1.1's, and [doc/integration.rst](doc/integration.rst) gives what the top needs for it.
-`signoff lock` passes. CI passed on a clean clone of 019e1e1 with an empty HOME (11 passed, 0 failed, 19 min 15 s,
-with the machine shared with r15's whole runs), and again on f2c6e7f, which adds only records, with the machine to
-itself (11 passed, 0 failed, 16 min 13 s). After the release, ecb2d58 gave the flow one copy each of the library
-list, the ECO's cell bookkeeping, the hold repair round the free input stems and the clock-arrival read. Rebuilt on
-it, the three DEFs keep r15's checksums, the three view sets are byte-identical to r15's, every own check and view
-check passes, and CI passed on a clean clone (11 passed, 0 failed, 16 min 15 s); the whole `make signoff` was not
-rerun on it. Releases 1.0 and 1.1 stay closed as released.
+Release 1.3 closes the spare cells and the metal-programmable revision. Its layout is signed off with the locked
+limits, the locked testbench with 1.1's patch, its `[frozen]` ports, pins, pin order and outline of 1.0 and its
+recorded figures, and the project's own checks pass on it: equivalence register by register (the unused spare flops
+as wires on the shift path), scan shift through every chain with the spare flops in it, the X check, the floorplan
+check, placed cells and SLVT share, skew and insertion delay, the view check on every port and its test, the BIST
+record on the routed netlist, and the spare check (mix, fixed places, ties, open outputs, the revision read from its
+tie cells, the distance bounds) with its test, all in r23. IR drop and power include the spare flops' clock load.
+Its hand-off views are built beside the other three sets, and [doc/integration.rst](doc/integration.rst) gives what
+the top needs for it. `make signoff` now also runs the mutant proofs' own tests (`mutant-proofs-test`,
+`eco-mutant-proofs-test`) in a lane of their own. `signoff lock` passes. The commits after e48fa14 change only
+documents and records: the review of 1.3's scheme with its document fixes ([doc/design_review.rst](doc/design_review.rst)),
+the record r23 and this README; neither `make signoff` nor CI was run on them. CI covers 1.3's RTL with the bench and its
+synthesis and passed on a clean clone of e48fa14 (11 passed, 0 failed, 21 min 51 s beside r23's runs). Releases 1.0 to 1.2 stay closed as released.
 
-After the release the testbench was extended, with no change to any RTL, constraint, flow script or layout. The
-directed cases now sweep every block of the word encoder and of capture's bit counts, every fault line of U_R and
-U_C in every order, the U_R and U_C merges at each index, repeats of a word at every distance through the merge
-pipeline, spare rows of sixteen faults and orders tied on cost. The bist run adds a BIST with a fault in every macro.
-The directed and random runs read the counters while solutions move, and the regport run times a hand-over at each
-edge round a read, so UNREPAIRABLE's one-edge lead over REGIONS is tested
-([doc/interface.rst](doc/interface.rst)). Six mutant proofs (two of them from the first draw, which now also pass on
-1.1's RTL) run in `make signoff` on both RTL folders ([doc/mutant_proofs.rst](doc/mutant_proofs.rst)). Each new test
-and proof was seen to fail on its mutant or bad miter, and the draws it answers are recorded in r16 to r18. The 1.1
-insertion now uses the flow's cell bookkeeping, the X and BIST record benches share one core clock file, and `make
-signoff` also runs the three view checks' own tests.
+Release 1.2 closed the 1 GHz grade in r15. After it the testbench was extended, with no change to any RTL,
+constraint, flow script or layout: directed cases that sweep the word encoder's and capture's blocks, every fault
+line of U_R and U_C in every order, the merges at each index, repeats at every distance, spare rows of sixteen faults
+and orders tied on cost, a BIST with a fault in every macro, counter reads while solutions move and a hand-over at
+each edge round a read ([doc/interface.rst](doc/interface.rst)), and six mutant proofs on both RTL folders
+([doc/mutant_proofs.rst](doc/mutant_proofs.rst)). That bench update is commit 988cff7, signed off in run r19
+([runs/r19_signoff_bench_update.rst](runs/r19_signoff_bench_update.rst)) with SIGNOFF PASS for the three releases
+and their DEF checksums, and CI passed on it (11 passed, 0 failed, 20 min 11 s).
 
-The bench update is commit 988cff7, signed off in run r19 ([runs/r19_signoff_bench_update.rst](runs/r19_signoff_bench_update.rst)):
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout gave SIGNOFF PASS for `corby_ra`, `corby_ra-eco` and
-`corby_ra_1ghz`, every own check passing, and the DEF checksums of r09, r11 and r15. CI passed on a clean clone of
-988cff7 (11 passed, 0 failed, 20 min 11 s beside r19's runs).
+Two commits followed r19 before this release. 47b2063 made the case generator's three copies of the aligned-block
+loops one procedure; the case files regenerated byte-identical and `make model` passed. 5807bbd made the
+`analyzer_gate` and `map_read` miters instances of the `analyzer_rows` and `rf_read` units; the four proofs were run
+again on 1.0's and 1.1's RTL and held, and their four bad miters differed. Neither `make signoff` nor CI was run on
+either commit alone. Both are in the history of e48fa14, so r23 and 1.3's CI ran on them.
 
 ## Open
 
 - Macro paths, power and IR drop are estimates, because the kit's SRAM views are typical only.
+- 1.3's worst setup is 22.5 ps below 1.0's (+85.3 against +107.8 ps). The loss lies in logic that synthesis of 1.1's
+  RTL maps deeper than 1.0's, the DROPPED counter's carry and the `sol_ready` handshake into the selector, on short
+  wires ([runs/r21_spares_signoff.rst](runs/r21_spares_signoff.rst)). No repair was made for it.
+- The metal-only rehearsal (r22) passed `frozen` (base layers), `equiv`, `rtl` and timing, but its revision change
+  opened a shift-mode hold path into `rdata[13]` at +5.6 ps, which passes sign-off and lies below the flow's 10 ps
+  margin. A real change of the revision must time that path, and may need a spare buffer on it. The rehearsal was
+  not a release: its bench and model were not patched (the bench expects revision 1), the goals can't be judged in a
+  run with `--only`, its GDS was not checked, and the spare check fails on the four spares it took, because the
+  check has no list of spares in use yet.
+- The spare flops have no reset, since no scan flop of the kit has one, so a new register that needs one takes a
+  gate for a synchronous clear, as the rehearsal's did. `reg_clk` has no spares, so a change on the register port's
+  own side needs base layers, and so does a change of the 1.1 insertion's size ([doc/spec.rst](doc/spec.rst)).
+- The review of 1.3's scheme ([doc/design_review.rst](doc/design_review.rst), R1 to R7) found no case it must serve
+  and cannot; its document fixes are made, and three points are left to the next layout: timing with every revision
+  bit at 1, so that no revision change opens a path that sign-off never timed, a list of spares in use for the spare
+  check, and two `reg_clk` spare flops at the head of chain 0.
+- The paired equivalence proof replaces each unused spare flop (D on its group's tie) by a wire from SI to QN, as it
+  does the lockup latch. Its guard, which stops the job when a tied spare flop is left, was seen to fail on a copy of
+  1.3's netlist with one spare flop renamed; the replacement itself rests on scan_en being held at 0.
+- `spares/views.mk` and `spares/checks.mk` repeat the grade's view and check rules under 1.3's names instead of
+  sharing one set of rules.
 - The grade's worst hold is +10.8 ps at FF, on a shift path, and its view check's closest port is `sol_data[22]`
   with 13.8 ps of hold at FF. Its tree is deeper than 1.0's, so the top must balance to the grade's own insertion
   delays ([doc/integration.rst](doc/integration.rst)).
@@ -108,8 +140,9 @@ The bench update is commit 988cff7, signed off in run r19 ([runs/r19_signoff_ben
 - The bench reads UNREPAIRABLE, REGIONS and OVERFLOWS while solutions move, but no run reaches the upper bits of a
   counter or its wrap (the directed run counts UNREPAIRABLE to 158 and REGIONS to 411). Those rest on the RTL, a
   32-bit counter that adds one, and on the equivalence proofs that hold every netlist to it.
-- 1.1 keeps its own weak points: the new hold path from `sol_ready` (+11.4 ps), chain 11 at 1,108 flops, and a view
-  check that times the six handshake ports only (all ports were tried on 1.0's and 1.1's views and pass, closest
+- 1.1 keeps its own weak points (1.3 does not have them: `sol_ready` hold +31.3 ps, chains of 1,090 and 1,091):
+  the new hold path from `sol_ready` (+11.4 ps), chain 11 at 1,108 flops, and a view check that times the six
+  handshake ports only (all ports were tried on 1.0's and 1.1's views and pass, closest
   `sol_data` hold +20.7 ps at FF, but that is not their sign-off check).
 - No ATPG was run. The IR analysis assumes the top's M8 straps every 20 um. At power-up the handshake outputs are
   undefined for two clock edges, as the interface notes state.
@@ -124,17 +157,19 @@ The test command is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs: model, testbench with coverage and mutants, 1.1's patched model and bench, both syntheses, 1.0's and the grade's placements side by side, equivalence, early sign-off of both side by side, floorplan check |
+| `make ci` | what CI runs: model, testbench with coverage and mutants, 1.1's patched model, the benches of 1.1 and 1.3 side by side, 1.0's synthesis, the grade's and 1.3's syntheses side by side, 1.0's and the grade's placements side by side, equivalence, early sign-off of both side by side, floorplan check |
 | `make synth`, `make place`, `make route`, `make gds` | release 1.0's stages |
 | `make eco-route`, `make eco-gds` | release 1.1, the ECO on 1.0's routed database |
 | `make grade-synth`, `make grade-place`, `make grade-route`, `make grade-gds` | the 1 GHz grade's stages, in `build/grade/` |
-| `make views` | the hand-off sets of 1.0, 1.1 and the grade in `build/views/`, `build/eco/views/` and `build/grade/views/` |
-| `make views-check`, `make eco-views-check`, `make grade-views-check` | each set read as the chip top would, and with `-test` copies of the set with one view spoiled, on which the check must fail |
-| `make checks`, `make eco-checks`, `make grade-checks` | the project's own checks on each layout |
+| `make spares-synth`, `make spares-place`, `make spares-route`, `make spares-gds` | release 1.3's stages, in `build/spares/` |
+| `make spares-rehearsal`, `make spares-rehearsal-signoff` | the metal-only change on 1.3's routed database and its sign-off runs (`frozen`, `equiv`, `rtl`; timing) |
+| `make views` | the hand-off sets of 1.0, 1.1, the grade and 1.3 in `build/views/`, `build/eco/views/`, `build/grade/views/` and `build/spares/views/` |
+| `make views-check`, `make eco-views-check`, `make grade-views-check`, `make spares-views-check` | each set read as the chip top would, and with `-test` copies of the set with one view spoiled, on which the check must fail |
+| `make checks`, `make eco-checks`, `make grade-checks`, `make spares-checks` | the project's own checks on each layout, 1.3's with the spare check and its test |
 | `make mutant-proofs`, `make eco-mutant-proofs` | the mutant proofs on 1.0's and on 1.1's RTL, with `-test` miters that must find their mutant |
-| `make signoff` | all three from a clean checkout, with a whole sign-off run of each, every own check and the view checks' tests; `SIGNOFF_FLAGS=--release` makes every run a release run |
+| `make signoff` | all four from a clean checkout, with a whole sign-off run of each, every own check, the view checks' tests and the proofs' tests; `SIGNOFF_FLAGS=--release` makes every run a release run |
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst) and what a chip integrator needs in [doc/integration.rst](doc/integration.rst).
-Run records are in [runs/](runs/README.rst). `make signoff` took 7,606 s (2 h 7 min) in run r19 on a 15-core
-machine, most of it in the three whole sign-off runs, which go one at a time beside the builds and own checks.
+Run records are in [runs/](runs/README.rst). `make signoff` took 9,708 s (2 h 42 min) in run r23 on a 15-core machine, most of it
+in the four whole sign-off runs, which go one at a time beside the builds, own checks and proofs.
