@@ -169,7 +169,7 @@ $(eval $(call view_set,$(VIEW_DIR),$(LAYOUT_DIR),signoff/corby_ra.toml,$(STAMP_D
 $(eval $(call view_set,$(ECO_VIEW_DIR),$(ECO_VIEW_LAYOUT),$(ECO_VIEW_CONFIG),$(ECO_VIEW_STAMPS)))
 
 # ALL VIEWS
-.PHONY: base-views view-files view-reports views-check views-check-test view-test-liberty view-test-latency gds
+.PHONY: base-views view-files view-reports views-check views-check-test view-test-liberty view-test-latency view-test-arc gds
 .PHONY: eco-views eco-view-files eco-view-reports eco-views-check
 gds: $(LAYOUT_DIR)/final.gds
 base-views: $(call view_files,$(VIEW_DIR)) $(call view_reports,$(VIEW_DIR))
@@ -244,3 +244,27 @@ view-test-latency:
 	done
 	! $(MAKE) --no-print-directory views-check VIEW_DIR=$(LATE_VIEW_DIR)
 	grep -q "^FAIL  slow sol_valid  hold  slack -" $(LATE_VIEW_DIR)/view_check_top.log
+
+# A set that times every port (the grade's and 1.3's) gets a third test: a copy whose slow model has
+# the clock-to-output delays of ARC_PIN moved ARC_SHIFT ps later (the values of its cell_rise and
+# cell_fall tables, not their indices) must fail on that bit, which the six handshake ports alone
+# would never see. ARC_CHECK is the set's check target, and ARC_CHECK_DIR the variable that points it
+# at a folder.
+view-test-arc:
+	rm -rf $(ARC_VIEW_DIR) && mkdir -p $(ARC_VIEW_DIR)
+	for file in $(notdir $(call view_files,$(TEST_VIEW_DIR))) reports; do ln -s $(abspath $(TEST_VIEW_DIR))/$$file $(ARC_VIEW_DIR)/$$file; done
+	rm $(ARC_VIEW_DIR)/corby_ra_slow.lib
+	awk -v pin='$(ARC_PIN)' -v shift=$(ARC_SHIFT) ' \
+	    /^ *pin\(/ { inside = index($$0, "pin(\"" pin "\")") > 0 } \
+	    inside && /cell_(rise|fall)\(/ { delay = 1; moved++ } \
+	    delay && /^ *}/ { delay = 0 } \
+	    delay && /values *\(/ { table = 1 } \
+	    table && /"/ { line = $$0; $$0 = ""; \
+	        while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { $$0 = $$0 substr(line, 1, RSTART - 1) sprintf("%.2f", substr(line, RSTART, RLENGTH) + shift); line = substr(line, RSTART + RLENGTH) } \
+	        $$0 = $$0 line } \
+	    table && /\) *;/ { table = 0 } \
+	    { print } \
+	    END { if (!moved) { print "no delay table of " pin > "/dev/stderr"; exit 1 } }' \
+	    $(TEST_VIEW_DIR)/corby_ra_slow.lib > $(ARC_VIEW_DIR)/corby_ra_slow.lib
+	! $(MAKE) --no-print-directory $(ARC_CHECK) $(ARC_CHECK_DIR)=$(ARC_VIEW_DIR)
+	grep -q "^FAIL  slow sol_data.* setup slack -.* at $(subst [,\[,$(subst ],\],$(ARC_PIN)))" $(ARC_VIEW_DIR)/view_check_top.log
