@@ -9,7 +9,6 @@ SPARES_PATCH_DIR := spares
 SPARES_DIR := build/spares
 SPARES_SRC := $(SPARES_DIR)/src
 SPARES_DESIGN := $(SPARES_SRC)/design.json
-SPARES_PERIOD := 1176
 SPARES_PATCHES := $(sort $(wildcard $(SPARES_PATCH_DIR)/*.patch))
 SPARES_SETTINGS := $(SPARES_PATCH_DIR)/settings.tcl
 
@@ -18,7 +17,7 @@ SPARES_SETTINGS := $(SPARES_PATCH_DIR)/settings.tcl
 # file, so the design file lists it ahead of the register file that instantiates it.
 SPARES_NEW_RTL := rtl/corby_revision.v
 
-$(eval $(call content_stamp,$(SPARES_DIR)/src.stamp,$(ECO_PATCHES) $(ECO_COPIED) $(SPARES_PATCHES),$(SPARES_NAME) $(SPARES_PERIOD) $(SPARES_NEW_RTL)))
+$(eval $(call content_stamp,$(SPARES_DIR)/src.stamp,$(ECO_PATCHES) $(ECO_COPIED) $(SPARES_PATCHES),$(SPARES_NAME) $(SPARES_NEW_RTL)))
 $(SPARES_DESIGN): $(SPARES_DIR)/src.stamp | $(ECO_DESIGN)
 	rm -rf $(SPARES_SRC) && mkdir -p $(SPARES_SRC)
 	cd $(ECO_SRC) && cp --parents $(ECO_COPIED) $(CURDIR)/$(SPARES_SRC)/
