@@ -71,9 +71,12 @@ record on the routed netlist, and the spare check (mix, fixed places, ties, open
 tie cells, the distance bounds) with its test, all in r23. IR drop and power include the spare flops' clock load.
 Its hand-off views are built beside the other three sets, and [doc/integration.rst](doc/integration.rst) gives what
 the top needs for it. `make signoff` now also runs the mutant proofs' own tests (`mutant-proofs-test`,
-`eco-mutant-proofs-test`) in a lane of their own. `signoff lock` passes. The commits after e48fa14 change only
-documents and records: the review of 1.3's scheme with its document fixes ([doc/design_review.rst](doc/design_review.rst)),
-the record r23 and this README; neither `make signoff` nor CI was run on them. CI covers 1.3's RTL with the bench and its
+`eco-mutant-proofs-test`) in a lane of their own. `signoff lock` passes. The commits after e48fa14 change
+documents and records (the review of 1.3's scheme with its document fixes in
+[doc/design_review.rst](doc/design_review.rst), the record r23 and this README) and two make files: ce7f713 makes
+the grade's and 1.3's copies of the view check's arc test one rule (both tests rerun, 2 passed, 0 failed each), and
+426684c drops an unused period from 1.3's source stamp (the sources regenerate identical). Neither `make signoff` nor CI
+was run on them. CI covers 1.3's RTL with the bench and its
 synthesis and passed on a clean clone of e48fa14 (11 passed, 0 failed, 21 min 51 s beside r23's runs). Releases 1.0 to 1.2 stay closed as released.
 
 Release 1.2 closed the 1 GHz grade in r15. After it the testbench was extended, with no change to any RTL,
@@ -113,8 +116,9 @@ either commit alone. Both are in the history of e48fa14, so r23 and 1.3's CI ran
 - The paired equivalence proof replaces each unused spare flop (D on its group's tie) by a wire from SI to QN, as it
   does the lockup latch. Its guard, which stops the job when a tied spare flop is left, was seen to fail on a copy of
   1.3's netlist with one spare flop renamed; the replacement itself rests on scan_en being held at 0.
-- `spares/views.mk` and `spares/checks.mk` repeat the grade's view and check rules under 1.3's names instead of
-  sharing one set of rules.
+- `spares/views.mk`, `spares/checks.mk` and `spares/spares.mk` still repeat the grade's target lists and design-file
+  script under 1.3's names (the arc test of the view check is now one rule in `flow/views.mk`), and
+  `spares/rehearsal/metal_eco.tcl` has its own small query procedures beside the 1.1 insertion's, which stays frozen.
 - The grade's worst hold is +10.8 ps at FF, on a shift path, and its view check's closest port is `sol_data[22]`
   with 13.8 ps of hold at FF. Its tree is deeper than 1.0's, so the top must balance to the grade's own insertion
   delays ([doc/integration.rst](doc/integration.rst)).
