@@ -18,90 +18,7 @@ if {[info exists env(ROUTE_HOOK)]} {
 set start_cells [cell_snapshot]
 global_route -start_incremental
 
-# QUERIES
-# Names in the database escape their brackets; patterns here are regular expressions on the
-# names without the escapes.
-proc plain {name} {
-    string map {\\ {}} $name
-}
-
-proc find_inst {pattern} {
-    set found {}
-    foreach inst [$::block getInsts] {
-        if {[regexp "^$pattern" [plain [$inst getName]]]} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        error "[llength $found] instances match $pattern"
-    }
-    return [lindex $found 0]
-}
-
-proc pin_net {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        error "[$inst getName]/$pin is not connected"
-    }
-    return $net
-}
-
-proc master_of {inst} {
-    [$inst getMaster] getName
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    error "net [$net getName] has no driver"
-}
-
-# The net that NET buffers, through any number of buffers.
-proc root_of {net} {
-    while {[string match BUFx* [master_of [set driver [[driver_of $net] getInst]]]]} {
-        set net [pin_net $driver A]
-    }
-    return $net
-}
-
-proc location {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc distance {a b} {
-    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
-# Every net reached from NET through buffers and inverters, with its polarity against NET
-# (1 the same, 0 inverted).
-proc copies_of {net} {
-    set seen [dict create $net 1]
-    set queue [list $net]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        set polarity [dict get $seen $net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            switch -glob -- [master_of $inst] {
-                BUFx* { set next_polarity $polarity }
-                INVx* { set next_polarity [expr {!$polarity}] }
-                default continue
-            }
-            set out [[$inst findITerm Y] getNet]
-            if {$out ne "NULL" && ![dict exists $seen $out]} {
-                dict set seen $out $next_polarity
-                lappend queue $out
-            }
-        }
-    }
-    return $seen
-}
+source spares/eco_queries.tcl
 
 # START NETS
 # The cone reads bist_error, the STATUS read select beside it in the read mux, the read value of
@@ -141,22 +58,6 @@ if {$select eq ""} {
 puts "ECO STATUS select [$select getName] from [[[driver_of $select] getInst] getName] at [$select_gate getName]"
 
 # The select must be the STATUS decode, so the gate's output has to reach rdata bit 2.
-proc reaches {net target depth} {
-    if {$net eq $target} {
-        return 1
-    }
-    if {$depth == 0} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set out [[$iterm getInst] findITerm Y]
-        if {$out ne "NULL" && [$out getNet] ne "NULL" && [reaches [$out getNet] $target [expr {$depth - 1}]]} {
-            return 1
-        }
-    }
-    return 0
-}
 set bit2_data [pin_net [find_inst {u_reg_file\.rdata\[2\]\$}] D]
 if {![reaches [pin_net $select_gate Y] $bit2_data 6]} {
     error "[$select_gate getName] does not reach rdata\[2\]"
@@ -188,77 +89,14 @@ puts "ECO rdata\[5\] read value [$old_value getName] at [$hold_gate getName]/[li
 
 # SPARE CELLS
 # One group gives the flop and the three gates: the nearest group to the cone's cells whose
-# cells of those kinds are all unused. A spare is unused while every input but the clock and scan
-# pins is on its group's tie nets and its output drives nothing but the scan chain.
-set centre_x 0
-set centre_y 0
-set anchors [list $error_flop $select_gate $hold_gate $data_flop]
-foreach inst $anchors {
-    lassign [location $inst] x y
-    incr centre_x $x
-    incr centre_y $y
-}
-set centre [list [expr {$centre_x / [llength $anchors]}] [expr {$centre_y / [llength $anchors]}]]
-
-# A flop's output reaches the next scan input, through hold buffers on some links.
-proc scan_only {net driver} {
-    foreach other [$net getITerms] {
-        if {$other eq $driver} continue
-        set inst [$other getInst]
-        if {[[$other getMTerm] getName] eq "SI"} continue
-        if {![string match BUFx* [master_of $inst]]} {
-            return 0
-        }
-        set out [$inst findITerm Y]
-        if {[$out getNet] ne "NULL" && ![scan_only [$out getNet] $out]} {
-            return 0
-        }
-    }
-    return 1
-}
-
-proc unused {inst group} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            set pin [[$iterm getMTerm] getName]
-            if {$pin in {CLK SE SI}} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getName] ni [list ${group}_high ${group}_low]} {
-                return 0
-            }
-        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![scan_only [$iterm getNet] $iterm]} {
-            return 0
-        }
-    }
-    return 1
-}
-
-set kinds {flop SDFHx1_0 next AOI21x1_0 seen INVx1_0 read AO22x1_0}
-set best ""
-foreach tie [$block getInsts] {
-    if {![regexp {^(spare_g\d+)_TIEHIx1_0$} [$tie getName] -> group]} continue
-    set cells [dict create]
-    foreach {role kind} $kinds {
-        set inst [$block findInst ${group}_$kind]
-        if {$inst eq "NULL" || ![unused $inst $group]} {
-            set cells ""
-            break
-        }
-        dict set cells $role $inst
-    }
-    if {$cells eq ""} continue
-    set gap [distance [location $tie] $centre]
-    if {$best eq "" || $gap < $best_gap} {
-        set best $group
-        set best_gap $gap
-        set spares $cells
-    }
-}
-if {$best eq ""} {
+# cells of those kinds are all unused.
+set centre [centre_of [list $error_flop $select_gate $hold_gate $data_flop]]
+set found [nearest_group {flop SDFHx1_0 next AOI21x1_0 seen INVx1_0 read AO22x1_0} $centre]
+if {$found eq ""} {
     error "no spare group has an unused flop, AOI21, inverter and AO22"
 }
+lassign $found best spares
 set high [$block findNet ${best}_high]
-puts [format "ECO spare group %s, %.1f um from the cone's cells" $best [microns $best_gap]]
 
 # The reset is the copy of the core reset, at the polarity of the bypass mux's output, that
 # is driven nearest the spare AOI21.
@@ -274,44 +112,6 @@ dict for {net polarity} [copies_of [pin_net [find_inst {u_core_reset\.u_bypass$}
 puts [format "ECO reset [$reset getName], driven %.1f um from the AOI21" [microns $reset_gap]]
 
 # RECONNECTION
-# Spare cells, their tie nets and the revision cells are dont_touch, which also bars a change of
-# their pins. The hold is lifted for the edit and put back after it.
-set touched_nets {}
-set reconnected 0
-set held {}
-proc release {object} {
-    global held
-    if {[$object isDoNotTouch]} {
-        $object setDoNotTouch 0
-        lappend held $object
-    }
-}
-
-proc reconnect {inst pin net} {
-    global touched_nets reconnected
-    set iterm [$inst findITerm $pin]
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        release $old
-        lappend touched_nets $old
-        $iterm disconnect
-    }
-    if {$net ne "NULL"} {
-        release $net
-        $iterm connect $net
-        lappend touched_nets $net
-    }
-    incr reconnected
-}
-
-proc new_net {name} {
-    set net [odb::dbNet_create $::block $name]
-    if {$net eq "NULL"} {
-        error "net $name exists"
-    }
-    return $net
-}
-
 dict for {role inst} $spares {
     release $inst
 }
@@ -341,77 +141,12 @@ reconnect [dict get $spares read] Y $read_net
 reconnect $hold_gate [[$value_pin getMTerm] getName] $read_net
 
 # DESIGN REVISION
-# Each bit's net moves to the tie cell of the new value, and the other cell of the pair takes
-# the net that the moved one held, so every pair keeps one cell on the bit and one spare.
-set revision $env(REVISION)
-proc revision_value {} {
-    set value 0
-    for {set bit 0} {$bit < 4} {incr bit} {
-        set high [find_inst "u_reg_file\\.u_revision\\.g_bit\\\[$bit\\\]\\.u_high\$"]
-        set net [[$high findITerm H] getNet]
-        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-            set value [expr {$value | (1 << $bit)}]
-        }
-    }
-    return $value
-}
-set old_revision [revision_value]
-for {set bit 0} {$bit < 4} {incr bit} {
-    set high [find_inst "u_reg_file\\.u_revision\\.g_bit\\\[$bit\\\]\\.u_high\$"]
-    set low [find_inst "u_reg_file\\.u_revision\\.g_bit\\\[$bit\\\]\\.u_low\$"]
-    set high_net [[$high findITerm H] getNet]
-    set low_net [[$low findITerm L] getNet]
-    set wanted [expr {($revision >> $bit) & 1}]
-    set driven [expr {($old_revision >> $bit) & 1}]
-    if {$wanted == $driven} continue
-    release $high
-    release $low
-    reconnect $high H $low_net
-    reconnect $low L $high_net
-}
-set new_revision [revision_value]
-puts "ECO revision $old_revision to $new_revision"
-if {$new_revision != $revision} {
-    error "the tie cells read revision $new_revision, not $revision"
-}
+set_revision $env(REVISION)
+restore_holds
 
-foreach object [lsort -unique $held] {
-    if {[string match *dbNet* $object] && [llength [$object getITerms]] == 0} continue
-    $object setDoNotTouch 1
-}
-
-# CELLS
-# Nothing may be added, moved, resized or removed.
-report_cell_changes $start_cells metal
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne
-        [list [master_of $inst] {*}[$inst getLocation]]} {
-        error "cell $name changed"
-    }
-}
-if {[llength [$block getInsts]] != [dict size $start_cells]} {
-    error "the cell count changed"
-}
-
-# ROUTING
-# Every net that gained or lost a pin loses its wires and is routed again.
-set touched_nets [lsort -unique $touched_nets]
-set rerouted 0
-foreach net $touched_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && $wire ne ""} {
-        odb::dbWire_destroy $wire
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr rerouted
-    }
-}
-puts "ECO pins reconnected $reconnected"
-puts "ECO nets rerouted $rerouted of [llength $touched_nets] touched"
-foreach net $touched_nets {
-    puts "ECO net [$net getName] [llength [$net getITerms]] pins"
-}
+# CELLS AND ROUTING
+check_cells_unchanged $start_cells
+reroute_touched
 global_route -end_incremental
 detailed_route -output_drc $build_dir/15_metal_eco_drc.rpt {*}$route_options -verbose 1
 check_antennas -report_file $build_dir/15_metal_eco_antenna.rpt
