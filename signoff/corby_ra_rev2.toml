@@ -30,36 +30,36 @@ max = 0
 
 # MODES
 [[mode]]
-name = "corby_ra-rev2"
+name = "func"
 sdc = ["constraints/func.sdc"]
 
 [[mode]]
-name = "corby_ra-rev2"
+name = "bist"
 sdc = ["constraints/bist.sdc"]
 
 [[mode]]
-name = "corby_ra-rev2"
+name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [[mode]]
-name = "corby_ra-rev2"
+name = "capture"
 sdc = ["constraints/capture.sdc"]
 
 # MACROS
 [[macro]]
-name = "corby_ra-rev2"
+name = "fakeram_256x64"
 model = ["tb/macros/corby_fault_pkg.sv", "tb/macros/fakeram_256x64.v"]
 
 [[macro]]
-name = "corby_ra-rev2"
+name = "fakeram7_256x32"
 model = ["tb/macros/corby_fault_pkg.sv", "tb/macros/fakeram7_256x32.v"]
 
 [[macro]]
-name = "corby_ra-rev2"
+name = "fakeram7_64x28"
 model = ["tb/macros/corby_fault_pkg.sv", "tb/macros/fakeram7_64x28.v"]
 
 [[macro]]
-name = "corby_ra-rev2"
+name = "fakeregfile_64x64"
 model = ["tb/macros/corby_fault_pkg.sv", "tb/macros/fakeregfile_64x64.v"]
 
 # SCAN
