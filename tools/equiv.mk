@@ -75,6 +75,8 @@ endef
 # has no register of the RTL to pair with, so the copy puts a wire in its place. It lies on the
 # shift path alone, which scan_en held at 0 closes. Unused spare flops (spare_*, release 1.3, D on
 # their group's tie) are links of the chains alone, and get a wire from SI to QN for the same reason.
+# A spare flop taken into use by a metal change (release 1.4) is renamed to the register it stands
+# for, from the pairs file EQUIV_PAIRS, so that the paired proof matches it.
 define equiv_run
 	rm -rf $(1) && mkdir -p $(1)/in
 	sed -E -e '1,/\);/ s/scan_out, *//' -e 's/^( *)output +\[11:0\] +scan_out;/\1wire [11:0] scan_out;/' $(2) \
@@ -84,6 +86,8 @@ define equiv_run
 	@grep -q '^ *wire \[11:0\] scan_out;' $(1)/in/net.v || { echo "scan_out not found in $(2)"; exit 1; }
 	@! grep -q ' scan_lockup ' $(1)/in/net.v || { echo "the lockup latch in $(2) was not replaced"; exit 1; }
 	@! grep -Eq '\.D\(spare_g[0-9]+_(low|high)\)' $(1)/in/net.v || { echo "a spare flop in $(2) was not replaced"; exit 1; }
+	$(if $(EQUIV_PAIRS),python3 checks/pair_spares.py $(EQUIV_PAIRS) $(EQUIV_WORDS) < $(1)/in/net.v > $(1)/in/net_paired.v \
+	    && mv $(1)/in/net_paired.v $(1)/in/net.v)
 	$(call equiv_inputs_$(3),$(1))
 	sed -e "s|@LIBERTY@|$(shell echo $(EQUIV_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" \
 	    -e 's/@WALL_S@/$(EQUIV_WALL_S)/' -e 's/@THREADS@/$(EQUIV_THREADS)/' tools/equiv_job.yaml > $(1)/job.yaml
