@@ -38,7 +38,8 @@ help:
 	@echo "make grade-route  release 1.2: the 1 GHz grade's layout"
 	@echo "make spares-route release 1.3: the layout with spare cells and revision cells"
 	@echo "make spares-rehearsal  release 1.3: the metal-only ECO rehearsal on the spare cells"
-	@echo "make signoff      1.0, the 1.1 ECO, the 1 GHz grade and 1.3 from a clean checkout to GDS, sign-off of each"
+	@echo "make rev2         release 1.4: the metal-only change of function on 1.3's routed database"
+	@echo "make signoff      1.0, the 1.1 ECO, the 1 GHz grade, 1.3 and 1.4 from a clean checkout to GDS, sign-off of each"
 
 # REFERENCE MODEL AND CASES
 # MODEL_DIR names another copy of the model, such as the ECO's patched one.
@@ -82,23 +83,25 @@ CI_STEPS := model mutants eco-model release-benches synth release-synths placeme
 ci:
 	$(call run_steps,$(CI_STEPS))
 
-# side_by_side TARGET, TARGET: both at once, each with a log of its own in BUILD, printed once
-# both have ended. Flags may follow a target's name.
+# side_by_side TARGET, TARGET[, TARGET]: all at once, each with a log of its own in BUILD, printed
+# once all have ended. Flags may follow a target's name.
 define side_by_side
 	@$(MAKE) --no-print-directory $(1) > $(BUILD)/$(firstword $(1)).log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory $(2) > $(BUILD)/$(firstword $(2)).log 2>&1 & second=$$!; \
-	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
-	cat $(BUILD)/$(firstword $(1)).log $(BUILD)/$(firstword $(2)).log; \
-	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
+	third_status=0; $(if $(3),$(MAKE) --no-print-directory $(3) > $(BUILD)/$(firstword $(3)).log 2>&1 & third=$$!;) \
+	wait $$first; first_status=$$?; wait $$second; second_status=$$?; $(if $(3),wait $$third; third_status=$$?;) \
+	cat $(BUILD)/$(firstword $(1)).log $(BUILD)/$(firstword $(2)).log $(if $(3),$(BUILD)/$(firstword $(3)).log); \
+	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ] && [ $$third_status -eq 0 ]
 endef
 
 # Release 1.0's and the grade's placements, each on cores of its own, and both early sign-off runs.
-# The benches of releases 1.1 and 1.3 run side by side, and so do the grade's and 1.3's syntheses.
+# The benches of releases 1.1, 1.3 and 1.4 run side by side, and so do the grade's and 1.3's
+# syntheses.
 GRADE_PIN_CPUS ?= 0-6
 
 .PHONY: release-benches release-synths
 release-benches:
-	$(call side_by_side,eco-bench,spares-bench)
+	$(call side_by_side,eco-bench,spares-bench,rev2-bench)
 
 release-synths:
 	$(call side_by_side,grade-synth,spares-synth)

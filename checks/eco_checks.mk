@@ -10,6 +10,7 @@ ECO_CHECK_LAYOUT ?= $(ECO_LAYOUT_DIR)
 ECO_CHECK_PERIOD ?=
 ECO_CHECK_OVERRIDES ?=
 ECO_NEW_FLOPS ?= u_reg_file.unrepairable*
+ECO_CHECK_PAIRS ?=
 
 ECO_CHECK_SIM_PERIOD = $(if $(ECO_CHECK_PERIOD),+period_ns=$(shell awk 'BEGIN { printf "%.3f", $(ECO_CHECK_PERIOD) / 1000 }'))
 
@@ -43,6 +44,7 @@ $(eval $(call equiv_reference,$(ECO_EQUIV_DIR)/ref,$(ECO_CHECK_DESIGN)))
 eco-equiv-synth eco-equiv-layout: private EQUIV_REF_DIR = $(ECO_EQUIV_DIR)/ref
 eco-equiv-synth eco-equiv-layout: private EQUIV_STAGES = $(ECO_CHECK_SYNTH)/stages
 eco-equiv-synth eco-equiv-layout: private EQUIV_WORDS = $(ECO_CHECK_SYNTH)/words.v
+eco-equiv-layout: private EQUIV_PAIRS = $(ECO_CHECK_PAIRS)
 
 eco-equiv:
 	@passed=0; failed=0; \

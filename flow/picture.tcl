@@ -14,7 +14,7 @@ read_def $env(PICTURE_DEF)
 # and M7, one colour each; with every layer drawn, M5 covers the rest at this scale. The inserted
 # one shows cells alone, without fill, and highlights the instances that PICTURE_HIGHLIGHT names
 # (selection needs the viewer, so that session runs with -gui). A routed picture highlights them too
-# when PICTURE_HIGHLIGHT is given.
+# when PICTURE_HIGHLIGHT is given, and the nets that PICTURE_HIGHLIGHT_NETS names in a second colour.
 set kind $env(PICTURE_KIND)
 set shown [dict get {placed {M4} routed {M4 M6 M7} inserted {}} $kind]
 set options {}
@@ -32,6 +32,11 @@ if {[info exists env(PICTURE_HIGHLIGHT)]} {
         select -type Inst -name $pattern -highlight 0
     }
 }
+if {[info exists env(PICTURE_HIGHLIGHT_NETS)]} {
+    foreach name $env(PICTURE_HIGHLIGHT_NETS) {
+        select -type Net -name $name -highlight 1
+    }
+}
 foreach control $hidden {
     lappend options -display_option [list $control false]
 }
@@ -41,7 +46,7 @@ set resolution [expr {[info exists env(PICTURE_RESOLUTION)] ? $env(PICTURE_RESOL
 # With the viewer open, the image needs its area, so a highlighted picture takes the die's by default.
 if {[info exists env(PICTURE_AREA)]} {
     lappend options -area $env(PICTURE_AREA)
-} elseif {[info exists env(PICTURE_HIGHLIGHT)]} {
+} elseif {[info exists env(PICTURE_HIGHLIGHT)] || [info exists env(PICTURE_HIGHLIGHT_NETS)]} {
     set die [[ord::get_db_block] getDieArea]
     set micron [[ord::get_db_tech] getDbUnitsPerMicron]
     lappend options -area [lmap edge [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($edge) / $micron} }]

@@ -80,3 +80,60 @@ rev2-bench: $(REV2_DESIGN)
 
 rev2-signoff-run: rev2-gds
 	$(REV2_SIGNOFF) $(SIGNOFF_FLAGS)
+
+# PICTURE
+# The routed layout with the spares in use highlighted and the nets that the stage rerouted in a
+# second colour.
+REV2_PICTURE := $(REV2_LAYOUT_DIR)/corby_ra_rev2.png
+
+$(REV2_PICTURE): $(REV2_LAYOUT_DIR)/final.def $(REV2_LAYOUT_DIR)/spares_used.txt flow/picture.tcl
+	env FLOW_DIR=$(REV2_FLOW_DIR) NETLIST=$(REV2_LAYOUT_DIR)/final.v FLOW_OVERRIDES=$(SPARES_SETTINGS) \
+	    PICTURE_DEF=$< PICTURE=$@ PICTURE_KIND=routed \
+	    PICTURE_HIGHLIGHT="$$(grep -v '^#' $(REV2_LAYOUT_DIR)/spares_used.txt | tr '\n' ' ')" \
+	    PICTURE_HIGHLIGHT_NETS="$$(awk '/^ECO net / { print $$3 }' $(REV2_FLOW_DIR)/15_metal_eco.log | grep -v '^spare_g' | tr '\n' ' ')" \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/picture.tcl > $(REV2_LAYOUT_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(REV2_LAYOUT_DIR)/picture.log; exit 1; }
+
+.PHONY: rev2-picture
+rev2-picture: $(REV2_PICTURE)
+	cp $< runs/corby_ra_rev2_routed.png
+
+# SLACK OF THE CHANGED NETS
+# Setup at SS and hold at FF through each net that the stage made, and at the flops and the port
+# behind them, on the parasitics of a sign-off run of 1.4 (its whole run by default).
+REV2_TIMING_RUN ?= $(BUILD)/signoff/corby_ra-rev2
+REV2_NETS := u_capture.end_lost u_capture.close_meta_dropped u_reg_file.end_lost_seen u_reg_file.status_read_5 \
+    u_reg_file.rdata_13_delayed
+REV2_ENDPOINTS := u_bank_ctrl.meta[*][18]$$_DFFE_PP_/D u_reg_file.rdata[5]$$_DFFE_PP_/D u_reg_file.rdata[13]$$_DFFE_PP_/D sol_data[2]
+REV2_SLACK_SCENES := func:slow bist:slow capture:slow func:fast bist:fast capture:fast shift:fast
+
+.PHONY: rev2-slack
+rev2-slack: $(REV2_LAYOUT_DIR)/final.def
+	@test -d $(REV2_TIMING_RUN)/parasitics || { echo "no parasitics in $(REV2_TIMING_RUN)"; exit 1; }
+	@for scene in $(REV2_SLACK_SCENES); do \
+	  env FLOW_DIR=$(REV2_FLOW_DIR) LAYOUT_DIR=$(REV2_LAYOUT_DIR) NETLIST=$(REV2_LAYOUT_DIR)/final.v ANALYZERS=$(ANALYZERS) \
+	      FLOW_OVERRIDES=$(SPARES_SETTINGS) LAYOUT_DB=$(REV2_LAYOUT_DIR)/final.odb SIGNOFF_DIR=$(REV2_TIMING_RUN) \
+	      MODE=$${scene%:*} CORNER=$${scene#*:} THROUGH='$(REV2_NETS)' ENDPOINTS='$(REV2_ENDPOINTS)' \
+	      $(PNR_RUN) checks/endpoint_slack.tcl > $(REV2_FLOW_DIR)/slack_$${scene%:*}_$${scene#*:}.log 2>&1 \
+	      || { tail -5 $(REV2_FLOW_DIR)/slack_$${scene%:*}_$${scene#*:}.log; exit 1; }; \
+	  grep '^SLACK' $(REV2_FLOW_DIR)/slack_$${scene%:*}_$${scene#*:}.log; \
+	done | tee $(REV2_FLOW_DIR)/slack.txt
+
+# PAIRED EQUIVALENCE INPUT
+# The pairs file that the stage writes renames the used spare flop in the proof's copy of the
+# netlist. The test must see the renaming fail on a pairs file whose register synthesis does not
+# have and on one whose spare the netlist does not have.
+.PHONY: rev2-pairs-test
+rev2-pairs-test: $(REV2_LAYOUT_DIR)/final.def
+	@mkdir -p $(REV2_DIR)/pairs_test
+	python3 checks/pair_spares.py $(REV2_LAYOUT_DIR)/spare_registers.txt $(REV2_DIR)/synth/words.v \
+	    < $(REV2_LAYOUT_DIR)/final.v > $(REV2_DIR)/pairs_test/good.v
+	sed 's/ u_reg_file\.end_lost_seen$$/ u_reg_file.end_lost_kept/' $(REV2_LAYOUT_DIR)/spare_registers.txt \
+	    > $(REV2_DIR)/pairs_test/bad_register.txt
+	! python3 checks/pair_spares.py $(REV2_DIR)/pairs_test/bad_register.txt $(REV2_DIR)/synth/words.v \
+	    < $(REV2_LAYOUT_DIR)/final.v > /dev/null
+	sed 's/^spare_g\([0-9]*\)_SDFHx1_0 /spare_g\1_SDFHx1_9 /' $(REV2_LAYOUT_DIR)/spare_registers.txt \
+	    > $(REV2_DIR)/pairs_test/bad_spare.txt
+	! python3 checks/pair_spares.py $(REV2_DIR)/pairs_test/bad_spare.txt $(REV2_DIR)/synth/words.v \
+	    < $(REV2_LAYOUT_DIR)/final.v > /dev/null
+	@echo "3 passed, 0 failed"
