@@ -22,6 +22,7 @@ include spares/checks.mk
 include spares/views.mk
 include spares/rehearsal/rehearsal.mk
 include rev2/rev2.mk
+include checks/masks.mk
 
 .PHONY: all help model cases check-cases bench mutants ci placements early-runs signoff signoff-run clean ir-sources targets-check \
     targets-check-test

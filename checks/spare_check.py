@@ -69,6 +69,22 @@ def read_settings(path):
     }
 
 
+# SPARES IN USE
+# One instance name a line. A line that is not a single name fails the check rather than being
+# skipped, so that a list cut or merged by hand cannot pass for a shorter one.
+def read_used(path):
+    names = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith('#'):
+                continue
+            if len(words) != 1:
+                raise CheckError('%s line %d holds "%s", not one instance name' % (path, number, line.strip()))
+            names.append(words[0])
+    return names
+
+
 # CELL LIBRARY
 def read_lef(paths):
     sizes = {}
@@ -378,20 +394,56 @@ def check(arguments):
                 for name, cell in sorted(spares.items()) if cell[4] is None or cell[4][0] != 'FIXED']
     report.item('fixed', problems, '%d spare cells' % len(spares))
 
+    nets = design['nets']
+    pin_net = {}
+    for net, pins in nets.items():
+        for pin in pins:
+            pin_net[pin] = net
+
+    # Spares in use
+    # A spare on the list is held to its master and fixed place alone. One that still has every
+    # input on its tie and an open output is named as a stale entry, because the list then hides
+    # stock from the distance bounds. Tie cells are exempt, as a used one stays on its tie net.
+    used = set()
+    if arguments.used is not None:
+        listed = read_used(arguments.used)
+        problems = []
+        for number, name in enumerate(listed):
+            if name in listed[:number]:
+                problems.append('%s is listed twice' % name)
+            elif name not in spares:
+                problems.append('%s is not a spare cell of the layout' % name)
+        used = set(listed) & set(spares)
+        for name in sorted(used):
+            group, kind, index, master, status = spares[name]
+            if kind in TIE_LEVEL or master not in inputs:
+                continue
+            tie_net = 'spare_g%s_%s' % (group, mix[kind][2])
+            tied = all(pin_net.get((name, pin)) == tie_net for pin in inputs[master]
+                       if not (kind.startswith('SDFH') and pin in FLOP_FREE_PINS))
+            driving = any(pin_net.get((name, pin)) is not None for pin in outputs.get(master, [])
+                          if not (kind.startswith('SDFH') and pin == FLOP_USED_OUTPUT))
+            if tied and not driving:
+                problems.append('%s is listed, but its inputs are on %s and its output is open' % (name, tie_net))
+        report.item('used', problems, '%d spare cells in use, listed in %s' % (len(used), arguments.used))
+
     # Distance per kind
+    # Spares in use are no longer stock, so only the unused ones are measured.
     points = [position for name, position in standard]
     tile = max(1.0, settings['pitch'] / 4.0)
     for kind, (master, count, tie) in mix.items():
-        members = sorted(name for name, cell in spares.items() if cell[1] == kind)
+        members = sorted(name for name, cell in spares.items() if cell[1] == kind and name not in used)
+        taken = sum(1 for name in used if spares[name][1] == kind)
+        in_use = '  (%d in use)' % taken if taken else ''
         problems = []
-        if len(members) != count * len(groups):
+        if len(members) + taken != count * len(groups):
             problems.append('%d cells, %d per group in %d groups make %d' % (
-                len(members), count, len(groups), count * len(groups)))
+                len(members) + taken, count, len(groups), count * len(groups)))
         located = [name for name in members if spares[name][4] and spares[name][4][0] != 'UNPLACED'
                    and spares[name][3] in sizes]
         if not located or not points:
             problems.append('no placed spare or standard cell to measure')
-            report.item('kind ' + kind, problems, '%d cells' % len(members))
+            report.item('kind ' + kind, problems, '%d cells%s' % (len(members), in_use))
             continue
         sites = [centre(spares[name][3], spares[name][4], sizes, units) for name in located]
         distances, owners = nearest(points, sites, tile)
@@ -401,25 +453,24 @@ def check(arguments):
             problems.append('worst %.2f um is over %.2f um' % (distances[worst], settings['worst']))
         if p95 > settings['p95']:
             problems.append('p95 %.2f um is over %.2f um' % (p95, settings['p95']))
-        report.item('kind ' + kind, problems, '%4d cells  worst %6.2f um  p95 %6.2f um  worst at %s (%.2f %.2f) from %s' % (
+        report.item('kind ' + kind, problems, '%4d cells  worst %6.2f um  p95 %6.2f um  worst at %s (%.2f %.2f) from %s%s' % (
             len(members), distances[worst], p95, unescape(standard[worst][0]), points[worst][0], points[worst][1],
-            located[owners[worst]]))
+            located[owners[worst]], in_use))
 
     # Pin connections
-    nets = design['nets']
-    pin_net = {}
-    for net, pins in nets.items():
-        for pin in pins:
-            pin_net[pin] = net
-
+    # A spare in use may take a tie on any input, as the constant of its new function.
     def tied_input(pin, group, level):
         cell = spares.get(pin[0])
+        if pin[0] in used:
+            return cell is not None and pin[1] in inputs.get(cell[3], [])
         if cell is None or cell[0] != group or mix[cell[1]][2] != level or pin[1] not in inputs.get(cell[3], []):
             return False
         return not (cell[1].startswith('SDFH') and pin[1] in FLOP_FREE_PINS)
 
     problems = []
     for name, (group, kind, index, master, status) in sorted(spares.items()):
+        if name in used:
+            continue
         tie = mix[kind][2]
         if master not in inputs:
             problems.append('%s: master %s is not in the LEF' % (name, master))
@@ -450,6 +501,8 @@ def check(arguments):
 
     problems = []
     for name, (group, kind, index, master, status) in sorted(spares.items()):
+        if name in used:
+            continue
         for pin in outputs.get(master, []):
             net = pin_net.get((name, pin))
             if kind in TIE_LEVEL:
@@ -494,7 +547,9 @@ def check(arguments):
     shown = str(value) if 'x' not in bits else 'unknown'
     report.item('revision', problems, 'reads %s (%s), %d tie cells' % (shown, reading, len(revision)))
 
-    summary = '%d groups, %d spare cells, %d standard cells, revision %s' % (len(groups), len(spares), len(standard), shown)
+    in_use = ' (%d in use)' % len(used) if arguments.used is not None else ''
+    summary = '%d groups, %d spare cells%s, %d standard cells, revision %s' % (
+        len(groups), len(spares), in_use, len(standard), shown)
     if report.failures:
         print('SPARES FAIL %d of the checks failed, %s' % (report.failures, summary))
         return 1
@@ -509,6 +564,7 @@ def main():
     parser.add_argument('--worst', type=float, help='bound on the worst distance (um) instead of the settings')
     parser.add_argument('--p95', type=float, help='bound on the 95th percentile (um) instead of the settings')
     parser.add_argument('--revision', type=int, help='expected design revision')
+    parser.add_argument('--used', metavar='FILE', help='spare cells in use, one instance name a line')
     parser.add_argument('--lef', action='append', help='cell LEF, repeated (default: the three ASAP7 Vt libraries)')
     arguments = parser.parse_args()
     if not arguments.lef:

@@ -11,6 +11,8 @@ SPARE = re.compile(r'\s*- spare_g(\d+)_\w+ \S+ .*\( (-?\d+) (-?\d+) \)')
 TIE_NET = re.compile(r'\s*- spare_g(\d+)_(high|low) ')
 MOVED_PIN = '( spare_g00_NAND2x1_0 A )'
 MOVED_TO = 'spare_g00_low'
+STALE = 'spare_g00_NAND2x1_1'
+GROUP = re.compile(r'spare_g(\d+)_')
 
 
 def run(def_path, settings, flags):
@@ -97,22 +99,63 @@ def tie_moved(good, path):
     return '%s moved to %s' % (MOVED_PIN, MOVED_TO)
 
 
+# LISTS OF SPARES IN USE
+def read_names(path):
+    with open(path) as handle:
+        return [line.strip() for line in handle if line.strip() and not line.lstrip().startswith('#')]
+
+
+def used_list(path, names):
+    with open(path, 'w') as handle:
+        handle.write(''.join(name + '\n' for name in names))
+
+
+def with_list(flags, path):
+    flags = list(flags)
+    if '--used' in flags:
+        flags[flags.index('--used') + 1] = path
+    else:
+        flags += ['--used', path]
+    return flags
+
+
 # RUNS
 def main(good, settings, folder, *flags):
+    flags = list(flags)
     os.makedirs(folder, exist_ok=True)
     west = os.path.join(folder, 'west_leg_removed.def')
     moved = os.path.join(folder, 'tie_moved.def')
     print('made  %-18s %s' % ('west_leg_removed', without_west_leg(good, west)))
     print('made  %-18s %s' % ('tie_moved', tie_moved(good, moved)))
 
+    # A list naming a spare that is still on its ties must fail, and with a list given, so must
+    # the same list without its last entry, because that spare's pins are off its ties.
+    names = read_names(flags[flags.index('--used') + 1]) if '--used' in flags else []
+    for name in (STALE, MOVED_PIN.split()[1]):
+        if name in names:
+            raise RuntimeError('%s is in use, so the test cannot take it' % name)
+    stale = os.path.join(folder, 'used_stale.txt')
+    used_list(stale, names + [STALE])
+    print('made  %-18s %s added to the list of %d' % ('used_stale', STALE, len(names)))
+
+    # A listed spare of the west leg is gone from that copy.
+    listed_groups = set(match.group(1) for match in map(GROUP.match, names) if match)
+    west_used = bool(listed_groups & west_groups(good))
     cases = [
-        ('good', good, set()),
-        ('west_leg_removed', west, {'groups', 'kind'}),
-        ('tie_moved', moved, {'ties'}),
+        ('good', good, set(), flags),
+        ('west_leg_removed', west, {'groups', 'kind'} | ({'used'} if west_used else set()), flags),
+        ('tie_moved', moved, {'ties'}, flags),
+        ('used_stale', good, {'used'}, with_list(flags, stale)),
     ]
+    if names:
+        left_off = os.path.join(folder, 'used_left_off.txt')
+        used_list(left_off, names[:-1])
+        print('made  %-18s %s left off the list' % ('used_left_off', names[-1]))
+        cases.append(('used_left_off', good, {'ties'}, with_list(flags, left_off)))
+
     passed = failed = 0
-    for name, path, expected in cases:
-        code, output = run(path, settings, list(flags))
+    for name, path, expected, case_flags in cases:
+        code, output = run(path, settings, case_flags)
         lines = output.strip().split('\n')
         failing = set(line.split()[1] for line in lines if line.startswith('FAIL '))
         kinds = [line for line in lines if line.split()[1:2] == ['kind']]
@@ -122,6 +165,10 @@ def main(good, settings, folder, *flags):
                 # Every kind must miss a distance bound, not only its count.
                 good_case = good_case and all(line.startswith('FAIL ') for line in kinds) and \
                     len(re.findall(r'(worst|p95) .* is over', output)) >= len(kinds) > 0
+            if name == 'used_left_off':
+                # The spare left off shows in the tie item, and in the output item if it drives a net.
+                good_case = code == 1 and 'ties' in failing and failing <= {'ties', 'outputs'} and \
+                    lines[-1].startswith('SPARES FAIL') and names[-1] + ' ' in output
             wanted = 'fails on ' + ' and '.join(sorted(expected))
         else:
             good_case = code == 0 and not failing and lines[-1].startswith('SPARES PASS')
