@@ -14,14 +14,14 @@ include checks/xprop.mk
 include checks/mutant_proofs.mk
 include eco/unrepairable/eco.mk
 include checks/eco_checks.mk
+include flow/release.mk
 include grade/1ghz/grade.mk
-include grade/1ghz/checks.mk
-include grade/1ghz/views.mk
+include grade/1ghz/release.mk
 include spares/spares.mk
-include spares/checks.mk
-include spares/views.mk
+include spares/release.mk
 include spares/rehearsal/rehearsal.mk
 include rev2/rev2.mk
+include rev2/release.mk
 include checks/masks.mk
 
 .PHONY: all help model cases check-cases bench mutants ci placements early-runs signoff signoff-run clean ir-sources targets-check \

@@ -27,16 +27,7 @@ $(REV2_DESIGN): $(REV2_DIR)/src.stamp $(SPARES_DESIGN)
 	cd $(SPARES_SRC) && find . -type f ! -name design.json -exec cp --parents {} $(CURDIR)/$(REV2_SRC)/ \;
 	for file in $(REV2_PATCHES); do patch -d $(REV2_SRC) -p1 --no-backup-if-mismatch -s < $$file || exit 1; done
 	$(if $(REV2_CASES),cp $(REV2_CASES) $(REV2_SRC)/tests/cases/)
-	python3 -c "$$REV2_DESIGN_FILE" $(SPARES_DESIGN) $(SPARES_SRC) $(REV2_SRC) $(REV2_RUNS) > $@.tmp && mv $@.tmp $@
-
-define REV2_DESIGN_FILE
-import json, sys
-text = open(sys.argv[1]).read().replace('"' + sys.argv[2] + '/', '"' + sys.argv[3] + '/')
-design = json.loads(text)
-design["bench"]["plusargs"] += sys.argv[4:]
-print(json.dumps(design, indent=2))
-endef
-export REV2_DESIGN_FILE
+	$(call design_file,$(REV2_SRC),$(SPARES_DESIGN_OPTIONS) --runs $(REV2_RUNS))
 
 # SYNTHESIS
 # The same synthesis as 1.3's, by a second make on the patched design file.

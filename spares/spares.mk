@@ -14,29 +14,17 @@ SPARES_SETTINGS := $(SPARES_PATCH_DIR)/settings.tcl
 
 # SOURCES
 # A copy of release 1.1's sources with this folder's patches on top. The revision wrapper is a new
-# file, so the design file lists it ahead of the register file that instantiates it.
+# file, so the design file lists it ahead of the register file that instantiates it. The releases
+# made on 1.3's database write their design files with the same options.
 SPARES_NEW_RTL := rtl/corby_revision.v
+SPARES_DESIGN_OPTIONS := --rtl $(SPARES_NEW_RTL) --before rtl/corby_reg_file.v
 
 $(eval $(call content_stamp,$(SPARES_DIR)/src.stamp,$(ECO_PATCHES) $(ECO_COPIED) $(SPARES_PATCHES),$(SPARES_NAME) $(SPARES_NEW_RTL)))
 $(SPARES_DESIGN): $(SPARES_DIR)/src.stamp | $(ECO_DESIGN)
 	rm -rf $(SPARES_SRC) && mkdir -p $(SPARES_SRC)
 	cd $(ECO_SRC) && cp --parents $(ECO_COPIED) $(CURDIR)/$(SPARES_SRC)/
 	for file in $(SPARES_PATCHES); do patch -d $(SPARES_SRC) -p1 --no-backup-if-mismatch -s < $$file || exit 1; done
-	python3 -c "$$SPARES_DESIGN_FILE" design.json $(SPARES_SRC) $(SPARES_NEW_RTL) > $@.tmp && mv $@.tmp $@
-
-define SPARES_DESIGN_FILE
-import json, sys
-design = json.load(open(sys.argv[1]))
-prefix = sys.argv[2] + "/"
-files = design["files"]
-position = files.index("rtl/corby_reg_file.v")
-design["files"] = [prefix + name for name in files[:position] + sys.argv[3:] + files[position:]]
-design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
-design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]
-design["model"] = prefix + design["model"]
-print(json.dumps(design, indent=2))
-endef
-export SPARES_DESIGN_FILE
+	$(call design_file,$(SPARES_SRC),$(SPARES_DESIGN_OPTIONS))
 
 # STAGES
 # The second make sees 1.3's design file, folders and settings, and SPARES=1 puts the spare stage

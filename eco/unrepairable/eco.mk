@@ -20,19 +20,7 @@ $(ECO_DESIGN): $(ECO_DIR)/src.stamp
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp --parents $(ECO_COPIED) $(ECO_SRC)/
 	for file in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$file || exit 1; done
-	python3 -c "$$ECO_DESIGN_PATHS" design.json $(ECO_SRC) > $@.tmp && mv $@.tmp $@
-
-define ECO_DESIGN_PATHS
-import json, sys
-design = json.load(open(sys.argv[1]))
-prefix = sys.argv[2] + "/"
-design["files"] = [prefix + name for name in design["files"]]
-design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
-design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]
-design["model"] = prefix + design["model"]
-print(json.dumps(design, indent=2))
-endef
-export ECO_DESIGN_PATHS
+	$(call design_file,$(ECO_SRC))
 
 .PHONY: eco-src eco-model
 eco-src: $(ECO_DESIGN)

@@ -22,24 +22,7 @@ $(GRADE_DESIGN): $(GRADE_DIR)/src.stamp | $(ECO_DESIGN)
 	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
 	cd $(ECO_SRC) && cp --parents $(ECO_COPIED) $(CURDIR)/$(GRADE_SRC)/
 	for file in $(GRADE_PATCHES); do patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch -s < $$file || exit 1; done
-	python3 -c "$$GRADE_DESIGN_FILE" design.json $(GRADE_SRC) $(GRADE_PERIOD) > $@.tmp && mv $@.tmp $@
-
-define GRADE_DESIGN_FILE
-import json, sys
-design = json.load(open(sys.argv[1]))
-prefix = sys.argv[2] + "/"
-period_ns = int(sys.argv[3]) / 1000.0
-design["files"] = [prefix + name for name in design["files"]]
-design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
-design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]
-design["model"] = prefix + design["model"]
-for clock in design["clocks"]:
-    if clock["port"] == "core_clk":
-        clock["period_ns"] = clock["target_ns"] = period_ns
-design["bench"]["plusargs"] = [run + " +period_ns=%.3f" % period_ns for run in design["bench"]["plusargs"]]
-print(json.dumps(design, indent=2))
-endef
-export GRADE_DESIGN_FILE
+	$(call design_file,$(GRADE_SRC),--core-period $(GRADE_PERIOD))
 
 # GRADE STAGES
 # The second make sees the grade's design file, folders, period and settings; each target below

@@ -23,7 +23,7 @@ $(REHEARSAL_DESIGN): $(REHEARSAL_DIR)/src.stamp $(SPARES_DESIGN)
 	rm -rf $(REHEARSAL_SRC) && mkdir -p $(REHEARSAL_SRC)
 	cd $(SPARES_SRC) && find . -type f ! -name design.json -exec cp --parents {} $(CURDIR)/$(REHEARSAL_SRC)/ \;
 	for file in $(REHEARSAL_PATCHES); do patch -d $(REHEARSAL_SRC) -p1 --no-backup-if-mismatch -s < $$file || exit 1; done
-	sed 's|"$(SPARES_SRC)/|"$(REHEARSAL_SRC)/|' $(SPARES_DESIGN) > $@.tmp && mv $@.tmp $@
+	$(call design_file,$(REHEARSAL_SRC),$(SPARES_DESIGN_OPTIONS))
 
 # SYNTHESIS
 # The same synthesis as 1.3's, by a second make on the patched design file.
