@@ -132,8 +132,8 @@ targets-check-test:
 
 # HAND-OFF VIEWS AND OWN CHECKS
 # Every release's hand-off set: 1.0's in build/views, 1.1's in build/eco/views, the grade's in
-# build/grade/views and 1.3's in build/spares/views. The grade's and 1.3's layouts are built by
-# their own makes first.
+# build/grade/views, 1.3's in build/spares/views and 1.4's in build/rev2/views. The grade's and
+# 1.3's layouts are built by their own makes first, and 1.4's by its metal ECO stage on 1.3's.
 BASE_CHECK_STEPS := equiv scan-shift xprop floorplan-check targets-check mutant-proofs bist-record
 
 .PHONY: views checks
@@ -142,24 +142,28 @@ views: base-views eco-views
 	@$(MAKE) --no-print-directory grade-views
 	@$(MAKE) --no-print-directory spares-gds
 	@$(MAKE) --no-print-directory spares-views
+	@$(MAKE) --no-print-directory rev2-gds
+	@$(MAKE) --no-print-directory rev2-views
 
 checks:
 	$(call run_steps,$(BASE_CHECK_STEPS))
 
 # SIGN-OFF
-# Release 1.0, the 1.1 ECO on 1.0's routed database, the 1 GHz grade and release 1.3, from a clean
-# checkout to GDS, views, whole sign-off runs and own checks, the proofs' own tests included. The
+# Release 1.0, the 1.1 ECO on 1.0's routed database, the 1 GHz grade, release 1.3 and the 1.4
+# metal change on 1.3's routed database, from a clean checkout to GDS, views, whole sign-off runs
+# and own checks, the proofs' own tests included. The
 # whole runs go one at a time in a lane of their own, each once its layout and feed points are
 # built. The layouts, views and own checks run in a second lane beside them, and the mutant proofs
 # with their tests in a third, the ones on 1.1's RTL once the second lane has built its sources.
 SIGNOFF_RUN_STEPS := signoff-run:ir-sources eco-signoff-run:eco-gds grade-signoff-run:grade-ir-sources \
-    spares-signoff-run:spares-ir-sources
+    spares-signoff-run:spares-ir-sources rev2-signoff-run:rev2-gds
 SIGNOFF_BUILD_STEPS := route gds ir-sources eco-route eco-gds grade-route grade-gds grade-ir-sources \
     spares-route spares-gds spares-ir-sources \
     base-views views-check views-check-test $(filter-out mutant-proofs,$(BASE_CHECK_STEPS)) \
     eco-views eco-views-check eco-views-check-test eco-checks \
     grade-views grade-views-check grade-views-check-test grade-checks \
-    spares-views spares-views-check spares-views-check-test spares-checks
+    spares-views spares-views-check spares-views-check-test spares-checks \
+    rev2-synth rev2-route rev2-gds rev2-views rev2-views-check rev2-views-check-test rev2-checks
 SIGNOFF_PROOF_STEPS := mutant-proofs mutant-proofs-test eco-mutant-proofs:eco-route eco-mutant-proofs-test
 SIGNOFF_RUN_CPUS ?= 0-6
 SIGNOFF_PROOF_CPUS ?= 11-14

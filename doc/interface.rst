@@ -117,7 +117,9 @@ A region is the run of records with one tag, opened by its first record and clos
   seen, for example the rest of a region whose first records were lost to a core reset.
 - A region end closes its region. A region end that itself opens a region (no region open, or bit 89 set) gives an
   empty region, which is reported as repaired with no spares.
-- A region that closes without a region end is analysed like any other, and its solution is not flagged for that.
+- A region that closes without its region end, because a record with bit 89 or with another tag closed it, is
+  analysed like any other. From revision 2 its solution has bit 2 set and STATUS bit 5 is set, because records may
+  have been lost with the region end. Up to revision 1 it is not flagged for that.
 
 A record that opens a region needs a free bank. Banks are used in the fixed rotation 0, 1, 2, 3, so the free bank
 is the next one in turn. A core reset restarts the rotation, so the first region after it takes bank 0. BIST leaves
@@ -149,7 +151,8 @@ Solution format
 bits     field
 =======  ==============================================================================================
 1:0      status: 0 repaired (zero spares included), 1 unrepairable, 2 fail list overflow
-2        a record of this region was dropped as malformed, or the region opened without bit 89
+2        a record of this region was dropped as malformed, the region opened without bit 89, or (revision 2 and
+         later) the region closed without its region end
 10:3     region tag
 13:11    spare row *k* used (bit *k*)
 46:14    DUT row of spare row *k* at bits 14+11k to 24+11k
@@ -212,7 +215,7 @@ address    name          access  bits
 0x0000     ID            R       7:0 ANALYZERS, 11:8 rounds (1 or 2), 15:12 design revision, others 0
 0x0004     CONTROL       W       0: write 1 to request a BIST start. Reads 0
 0x0008     STATUS        R       0 bist_busy, 1 bist_done, 2 bist_error, 3 region open, 4 analysis busy,
-                                 15:8 bank states, two bits a bank, bank *b* at 8+2b
+                                 5 end lost (revision 2 and later), 15:8 bank states, two bits a bank, bank *b* at 8+2b
 0x000C     BIST_FAIL     R       15:0 fail flag of each macro: bit *b* map RAM of bank *b*, 4+b adr RAM, 8+b scl RAM,
                                  12+b register file
 0x0010     REGIONS       R       solutions that have moved on the solution port, wrapping count
@@ -221,10 +224,17 @@ address    name          access  bits
 0x001C     UNREPAIRABLE  R       solutions with status 1 that have moved, wrapping count (revision 1 and later)
 =========  ============  ======  =======================================================================================
 
-Two revisions of the block exist. Revision 0 is release 1.0. Revision 1 is release 1.1, an ECO on the 1.0 layout,
-which adds UNREPAIRABLE, and releases 1.2 and 1.3, which have 1.1's function. Software reads ID bits 15:12 first and
-reads UNREPAIRABLE only where they are 1 or more, because revision 0 reads 0 at 0x001C like any unused address. In
-release 1.3 the four bits come from tie cells that a later change of metal can set to another revision. UNREPAIRABLE counts a solution at the first
+Three revisions of the block exist. Revision 0 is release 1.0. Revision 1 is release 1.1, an ECO on the 1.0 layout,
+which adds UNREPAIRABLE, and releases 1.2 and 1.3, which have 1.1's function. Revision 2 is release 1.4, a change of
+metal on the 1.3 layout, which flags a region closed without its region end. From release 1.3 on, the four bits come
+from tie cells that a change of metal can set. Software reads ID bits 15:12 first. It reads UNREPAIRABLE only where
+they are 1 or more, because revision 0 reads 0 at 0x001C like any unused address. It takes solution bit 2 to cover a
+lost region end, and reads STATUS bit 5, only where they are 2 or more, because revision 1 reads 0 in bit 5 and leaves
+such a region unflagged.
+
+STATUS bit 5 (end lost) is set at the close of a region that lost its region end. A served read of STATUS returns it
+and clears it. A close in the cycle of that read sets it again, so the next read returns 1 and no event is lost. A
+core reset clears it, while a register-port reset and BIST leave it as it is. UNREPAIRABLE counts a solution at the first
 ``core_clk`` edge after the edge of its handshake, one edge ahead of REGIONS and OVERFLOWS.
 
 REGIONS and OVERFLOWS count a solution at the second ``core_clk`` edge after the edge of its handshake. A read
@@ -325,12 +335,13 @@ Back-to-back merges on one word                The stored map is the OR of every
 Every bank in use and the solution port        The oldest solution stays on the port and its bank stays analysing. The
 stalled                                        next region's first record waits with ``fail_ready`` low. Nothing is
                                                dropped, and the stream resumes in order once ``sol_ready`` rises.
-Tag change without a region end                The open region closes without a flag. The new region opens and is flagged
-                                               unless the record carries bit 89.
+Tag change without a region end                The open region closes, flagged from revision 2 (solution bit 2, STATUS
+                                               bit 5) and not before. The new region opens and is flagged unless the
+                                               record carries bit 89.
 Record without bit 89 opening a region         The region opens with this tag, the record is handled, and the solution
                                                has bit 2 set.
-Region end with bit 89 while a region is open  The open region closes, and an empty region with the new tag opens and
-                                               closes, so two solutions follow.
+Region end with bit 89 while a region is open  The open region closes, flagged from revision 2, and an empty region
+                                               with the new tag opens and closes unflagged, so two solutions follow.
 Register-port reset in mid-access              ``reg_ack`` goes low. Whether the core serves the access depends on whether
                                                the request level had reached it, so the order is free and the tester
                                                reads back whatever it must know. No access is served twice.

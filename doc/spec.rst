@@ -27,6 +27,11 @@ cells and a design revision that metal alone can change (see Spare cells and des
 of the ``core_clk`` logic can then be made on its routed database without new base layers. It reads revision 1, like
 1.1 and 1.2.
 
+Release 1.4 (revision 2) is a change of metal on release 1.3's routed database. A region closed by a record with the
+first-record mark or another tag, and so without its own region end, has bit 2 of its solution set and sets STATUS
+bit 5 (end lost). The spares chosen and every other solution bit are unchanged, and the revision reads 2. Only spare
+cells and the revision's tie cells are taken into use, so 1.3's base layers stand (see Release 1.4).
+
 The analysis method follows two reference documents. From *At-Speed BISR Analyzer for Embedded Word-Oriented
 Memories* we take the parallel sub-analyzers that each try one fixed order of spare rows and columns (the part on
 CRESTA and its algorithm) and the column repair vector that settles a multi-bit word in one step (the part on the
@@ -159,7 +164,8 @@ Capture handles every accepted record in this order.
 7. A spare-column record with map bit 3 set names spare row *k* (the row field), and its mask bits *j* set the failing
    crossings of spare row *k* and spare column *j*.
 8. A well-formed region end closes the region. At the close the region's metadata goes to its bank and the bank joins
-   the analysis queue, which is served in region order.
+   the analysis queue, which is served in region order. From revision 2, a close by the mark or the tag (rule 1) also
+   sets the dropped flag in the metadata, and signals the register file to set STATUS bit 5.
 
 Capture holds the state of the region being filled in one set of registers, which the four banks share. Every close
 and every core reset clears it, so each region opens with the following state:
@@ -611,8 +617,10 @@ percentile of 15.5 um. The bounds leave about 4 um and 2.5 um over those figures
 (``checks/spare_check.py``, ``make spares-check``) reads the routed DEF. For every kind it takes the distance from
 each standard cell to the nearest spare of that kind and fails above 48 um at worst or 18 um at the 95th percentile.
 It also fails on a group without its full mix, a spare that is not fixed, an input off its tie net, an output in use,
-or a revision other than the one expected. After a change that takes spares into use it fails on those, because it has
-no list of spares in use yet.
+or a revision other than the one expected. After a change that takes spares into use it reads the list of spares in
+use that the change's stage writes (``--used``). A listed spare is held to its group, master and fixed place alone,
+and a listed spare that is still on its ties fails, as does a used spare left off the list. The distance bounds are
+then measured on the remaining stock.
 
 The stock serves small changes, a few flops and some tens of gates near one unit. The targeted groups and the grid
 groups within 48 um of the register file hold about 16 flops. A change of the 1.1 insertion's size (33 flops and
@@ -638,6 +646,35 @@ terms whose bit reads 0 (bits 13 to 15). A change that sets such a bit opens tho
 bit 13 (r22) found a shift-mode hold path into ``rdata[13]`` at +5.6 ps, under the flow's 10 ps margin. A change of
 the revision is therefore timed again with its change, and a spare buffer on that branch can restore the margin in
 metal alone.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is the first change made this way. Its RTL is 1.3's with ``rev2/rtl.patch``: capture ORs
+``close_needed`` into the dropped bit of the metadata that a close copies to its bank, and signals ``end_lost``
+(``close && close_needed``) to the register file, which keeps ``end_lost_seen`` for STATUS bit 5 and reads revision
+2. The layout is one stage, ``rev2/metal_eco.tcl``, on 1.3's routed database. It finds every net it needs by structure
+(the AND2 that makes ``close_needed`` from ``region_open`` and the AO21 of the mark and tag terms, the AND3 that makes
+the close and feeds the wipe, the four AO32 gates that load the dropped bit of each bank's metadata, the STATUS select
+and the service and read value of ``rdata[5]``), and wires these spares:
+
+=======================  ==============  ==========================================================================
+group                    cells           function
+=======================  ==============  ==========================================================================
+``spare_g09`` (capture)  2 NAND2, INV    metadata dropped bit = NAND2(!dropped, !close_needed), and the lost-end
+                                         signal = INV(NAND2(close, close_needed))
+``spare_g40`` (reg file) SDFHx1, INV,    ``end_lost_seen``: next = NOR2(AOI21(seen, NAND3(select, service,
+                         NAND3, AOI21,   !write), lost), reset); STATUS bit 5 = AO22(select, seen, old value, high)
+                         NOR2, AO22
+``spare_g40``            BUFx2           delay ahead of ``rdata[13]``'s data pin
+=======================  ==============  ==========================================================================
+
+The revision's tie cells of bits 12 and 13 swap their nets, as in the rehearsal. Setting ID bit 13 opens the
+shift-mode hold path from the address into ``rdata[13]`` that r22 found at +5.6 ps, and the spare buffer puts it back
+above the flow's 10 ps margin. No cell is added, moved, resized or removed, fill included, so every layer below the
+lowest rerouted metal keeps 1.3's masks. The stage writes the spares it used to ``spares_used.txt``, which the spare
+check reads, and the spare flop's register to ``spare_registers.txt``, by which the paired equivalence proof renames
+the flop to ``u_reg_file.end_lost_seen``. The spare flop keeps its place in its scan chain and its clock leaf.
 
 Test
 ----
