@@ -84,22 +84,31 @@ rev2-bench: $(REV2_DESIGN)
 rev2-signoff-run: rev2-gds $(REV2_DESIGN)
 	$(REV2_SIGNOFF) $(SIGNOFF_FLAGS)
 
-# PICTURE
+# PICTURES
 # The routed layout with the spares in use highlighted and the nets that the stage rerouted in a
-# second colour.
+# second colour, whole and around the register file and capture's metadata, where groups g40 and
+# g09 stand (um).
 REV2_PICTURE := $(REV2_LAYOUT_DIR)/corby_ra_rev2.png
+REV2_DETAIL := $(REV2_LAYOUT_DIR)/corby_ra_rev2_detail.png
+REV2_DETAIL_AREA := 30 0 110 60
+REV2_PICTURE_ENV = FLOW_DIR=$(REV2_FLOW_DIR) NETLIST=$(REV2_LAYOUT_DIR)/final.v FLOW_OVERRIDES=$(SPARES_SETTINGS) \
+    PICTURE_DEF=$(REV2_LAYOUT_DIR)/final.def PICTURE=$@ PICTURE_KIND=routed \
+    PICTURE_HIGHLIGHT="$$(grep -v '^\#' $(REV2_LAYOUT_DIR)/spares_used.txt | tr '\n' ' ')" \
+    PICTURE_HIGHLIGHT_NETS="$$(awk '/^ECO net / { print $$3 }' $(REV2_FLOW_DIR)/15_metal_eco.log | grep -v '^spare_g' | tr '\n' ' ')" \
+    QT_QPA_PLATFORM=offscreen
 
 $(REV2_PICTURE): $(REV2_LAYOUT_DIR)/final.def $(REV2_LAYOUT_DIR)/spares_used.txt flow/picture.tcl
-	env FLOW_DIR=$(REV2_FLOW_DIR) NETLIST=$(REV2_LAYOUT_DIR)/final.v FLOW_OVERRIDES=$(SPARES_SETTINGS) \
-	    PICTURE_DEF=$< PICTURE=$@ PICTURE_KIND=routed \
-	    PICTURE_HIGHLIGHT="$$(grep -v '^#' $(REV2_LAYOUT_DIR)/spares_used.txt | tr '\n' ' ')" \
-	    PICTURE_HIGHLIGHT_NETS="$$(awk '/^ECO net / { print $$3 }' $(REV2_FLOW_DIR)/15_metal_eco.log | grep -v '^spare_g' | tr '\n' ' ')" \
-	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/picture.tcl > $(REV2_LAYOUT_DIR)/picture.log 2>&1 \
+	env $(REV2_PICTURE_ENV) $(OPENROAD) -gui -exit flow/picture.tcl > $(REV2_LAYOUT_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(REV2_LAYOUT_DIR)/picture.log; exit 1; }
 
+$(REV2_DETAIL): $(REV2_LAYOUT_DIR)/final.def $(REV2_LAYOUT_DIR)/spares_used.txt flow/picture.tcl
+	env $(REV2_PICTURE_ENV) PICTURE_AREA="$(REV2_DETAIL_AREA)" PICTURE_RESOLUTION=0.08 $(OPENROAD) -gui -exit \
+	    flow/picture.tcl > $(REV2_LAYOUT_DIR)/detail.log 2>&1 || { tail -20 $(REV2_LAYOUT_DIR)/detail.log; exit 1; }
+
 .PHONY: rev2-picture
-rev2-picture: $(REV2_PICTURE)
-	cp $< runs/corby_ra_rev2_routed.png
+rev2-picture: $(REV2_PICTURE) $(REV2_DETAIL)
+	cp $(REV2_PICTURE) runs/corby_ra_rev2_routed.png
+	cp $(REV2_DETAIL) runs/corby_ra_rev2_detail.png
 
 # SLACK OF THE CHANGED NETS
 # Setup at SS and hold at FF through each net that the stage made, and at the flops and the port
