@@ -33,6 +33,23 @@ corby_ra-eco,setup_slack_ns,0.107501
 corby_ra-eco,synth_cells,44407
 corby_ra-eco,timed_endpoints,122429
 corby_ra-eco,wire_length_um,420660
+corby_ra-rev2,bench_analyzers,11
+corby_ra-rev2,bench_bist_cycles,2615
+corby_ra-rev2,bench_region_cycles,762
+corby_ra-rev2,cell_area_um2,9003.51
+corby_ra-rev2,core_area_um2,33313.6
+corby_ra-rev2,die_area_um2,34106.7
+corby_ra-rev2,excepted_endpoints,434
+corby_ra-rev2,exceptions,15
+corby_ra-rev2,hold_slack_ns,0.0151
+corby_ra-rev2,max_delays_ns,1.176
+corby_ra-rev2,period_ns,1.176
+corby_ra-rev2,power_mw,108.558
+corby_ra-rev2,region_cycles_per_round,381
+corby_ra-rev2,setup_slack_ns,0.085263
+corby_ra-rev2,synth_cells,44506
+corby_ra-rev2,timed_endpoints,122913
+corby_ra-rev2,wire_length_um,424325
 corby_ra-spares,bench_analyzers,11
 corby_ra-spares,bench_bist_cycles,2615
 corby_ra-spares,bench_region_cycles,762
