@@ -322,3 +322,44 @@ of the capture flops of its collar at SS.
 - Scan has 12 chains of 1,090 and 1,091 flops.
 
 The figures come from ``make spares-views`` on the layout of ``runs/r20_spares_layouts.rst``.
+
+
+Release 1.4: revision 2
+-----------------------
+
+Release 1.4 is a change of metal on release 1.3's routed database, and a drop-in for 1.3. A region closed by a record
+with bit 89 or another tag, without its own region end, is flagged in solution bit 2 and sets STATUS bit 5 (end
+lost), and ID reads revision 2 (see the interface notes for what software reads by revision). Ports, pin shapes, pin
+order and outline are 1.3's, and so 1.0's. No cell is added, moved, resized or removed, fill included, and the base
+layers are 1.3's: the sign-off compares 1.4's layout with 1.3's DEF with ``base_layers`` kept, and our mask
+comparison (``make rev2-masks``) compares the two streams layer by layer.
+
+============================  ========================================================================================
+masks                         1.4 against 1.3
+============================  ========================================================================================
+the same                      every base layer (well, fin, gate, gate cut, active, select, LIG, LISD, V0, Vt layers,
+                              boundary) and M1, and the pin and label layers of M2, M4, M5 and M7
+new                           V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7 (drawing)
+============================  ========================================================================================
+
+The top therefore takes new masks from V1 up, and 1.4's own views from ``build/rev2/views`` (``make views``). The
+LEF's routing obstructions follow the block's wires, so it differs from 1.3's, and the Liberty views differ by the
+loads of the rerouted nets (under 0.01 fF at a pin). The clock tree is 1.3's, the used spare flop having been one of
+its sinks from the start:
+
+======================  ==========  ===================  ===================
+clock                   frequency   insertion SS (ps)    insertion FF (ps)
+======================  ==========  ===================  ===================
+``core_clk``            850 MHz     271 / 281 / 303      152 / 160 / 173
+``reg_clk``             200 MHz     106 / 113 / 114      59 / 63 / 64
+======================  ==========  ===================  ===================
+
+- No port changes. 1.4's view check times every signal port, and the closest is ``reg_rdata[16]`` with 26.1 ps of
+  hold at FF, then ``sol_data[2]`` with 27.6 ps (1.3: ``reg_rdata[27]``, 26.1 ps, and ``sol_data[2]``, 27.5 ps).
+- Ten spares are in use (``build/rev2/layout/spares_used.txt``): two NAND2 and an inverter of ``spare_g09`` and the
+  flop, inverter, NAND3, AOI21, NOR2, AO22 and BUFx2 of ``spare_g40``. The other 1,046 remain for a later change of
+  metal, within 43.9 um of every standard cell for each kind and 15.8 um at the 95th percentile.
+- Power on the workload run is 108.6 mW and the static drop 2.12% of VDD (14.8 mV), as 1.3's.
+- Scan keeps 1.3's 12 chains of 1,090 and 1,091 flops. The used spare flop keeps its place in its chain.
+
+The figures come from ``make rev2-views`` and ``make rev2-masks`` on the layout of ``runs/r24_rev2_layout.rst``.

@@ -32,6 +32,7 @@ r20   fb47e89           11          routed        +78.1       0          +16.1  
 r21   fb47e89           11          sign-off      +85.3       0          +15.2      49               0            9,004
 r22   fb47e89           11          metal ECO     +85.3       0          +5.6       n/a              0            9,004
 r23   e48fa14           11          release 1.3   +85.3       0          +15.2      49               0            9,004
+r24   858eb57           11          metal ECO     +85.3       0          +15.1      n/a              0            9,004
 ====  ================  ==========  ============  ==========  =========  =========  ===============  ===========  ================
 
 Runs r12 to r15 are of the 1 GHz grade (release 1.2), timed against 1,000 ps; the others against 1,176 ps. Runs r16 to
@@ -39,7 +40,8 @@ r18 are mutant draws of the sign-off's mutant check with other seeds on release 
 and build no layout. r19 signed off 1.0, 1.1 and the grade again with the extended testbench; its row gives the
 grade's figures, and 1.0's and 1.1's are those of r09 and r11, from the same layouts. Runs r20 to r22 are of release
 1.3: r20 gives the flow's figures of its third layout and the record the two before it, r21 that layout's whole
-sign-off, and r23 the release run that signed off all four releases. r22 is a metal-only ECO rehearsal on that layout,
+sign-off, and r23 the release run that signed off all four releases. r24 is release 1.4, a change of metal on that
+layout, with its whole sign-off run that recorded its figures. r22 is a metal-only ECO rehearsal on that layout,
 not a release; its cell area is 1.3's, because no cell changed, and its hold is the shift-mode path that the new
 revision opens (the record). r13 gives its last layout (L5) and the record the four before it. r12's figures are
 before the placement repair. The commits named for r12 to r14 (afae390, cf9900a) were working commits that were not
