@@ -96,12 +96,12 @@ define side_by_side
 endef
 
 # Release 1.0's and the grade's placements, each on cores of its own, and both early sign-off runs.
-# The benches of releases 1.1, 1.3 and 1.4 run side by side, and so do the grade's and 1.3's
-# syntheses.
+# The benches of releases 1.1, 1.3 and 1.4 run side by side, once one make has copied and patched
+# their sources, which 1.3's and 1.4's share, and the grade's and 1.3's syntheses run side by side.
 GRADE_PIN_CPUS ?= 0-6
 
 .PHONY: release-benches release-synths
-release-benches:
+release-benches: rev2-src
 	$(call side_by_side,eco-bench,spares-bench,rev2-bench)
 
 release-synths:
