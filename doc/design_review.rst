@@ -395,3 +395,133 @@ against the 10 um bank channels and 1.0's overflow, the chain lengths with the s
 in shift, capture and the X check, a tie net of 29 loads, a new flop with a synchronous reset from an AOI21, a mux from
 AO22 and an inverter, an XOR, a change over two groups, every revision value 0 to 15 in metal, the equivalence
 checks before and after a change, and the distance from the rehearsal's change to its group (7.7 um).
+
+Review of release 1.4 (revision 2)
+----------------------------------
+
+Release 1.4 flags a region closed without its own region end, in solution bit 2 and in STATUS bit 5, and reads
+revision 2 (Release 1.4 in the specification). We reviewed it from the requirements, the specification, the interface
+and integration notes, r24, the patches in ``rev2/`` and the stage's queries. We worked every case of the change's
+text through the RTL cycle by cycle and the gate equations through the stage, and we compared 1.4's hand-off views
+with 1.3's. The function is right in every case we tried. We found one layout effect that the documents denied (R1), a
+case in which the flag can be lost (R2), cases of the text that no test sends (R3, R4), and points where the documents
+disagreed with each other or with the code (R5 to R10). The review read the documents as they stood after r24 and
+before r25. The document fixes below are made; the layout and the bench were not changed after the release commit, so
+R1's layout effect, R2's missing test and R3's cases stay open in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - id
+     - failing case or case worked
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - The stage takes the flag's reset from ``_14032_``, the output of ``u_core_reset.u_bypass`` (the root of the
+       core reset tree, whose only load in 1.3 was the INVx6 ``_45421_``), 17.1 um from the NOR2. The extra branch
+       delays the whole reset distribution. In 1.4's slow Liberty the reset arc of ``fail_ready`` moves from 589.2 to
+       602.1 ps (rise) and from 591.0 to 605.9 ps (fall), and ``sol_valid``'s moves by 12.9 and 14.8 ps. At FF both move
+       by about 6 ps. The view check's setup slack on ``fail_ready`` falls from 804.4 to 791.6 ps. The integration
+       notes say "No port changes" and that the Liberty views differ by under 0.01 fF at a pin.
+     - medium
+     - Made: the integration notes give the two arcs and the view check's figure. The margins stay large, so the
+       layout stands. A later stage must take a copy of the reset near a leaf of its tree, never the bypass output
+       (specification, Release 1.4).
+     - comparison of ``build/spares/views`` and ``build/rev2/views``, ``view_check_top.log``
+   * - R2
+     - A register-port reset falls after the core has served a STATUS read. The read clears ``end_lost_seen``
+       (``status_read`` is taken from ``serve``), ``reg_ack`` goes low before the tester has the data, and the retried
+       read returns 0. The interface notes say that a register-port reset leaves bit 5 alone, that no event is lost,
+       and that after a reset in mid-access the tester reads back what it must know. A read-to-clear bit cannot be
+       read back.
+     - medium
+     - Made: the interface notes give the case in the table of meeting requests (bit 5 can be lost, and solution bit
+       2 still flags each region). Open: a test in the end-lost run with a register-port reset in each phase of a
+       STATUS read.
+     - none yet. The end-lost run resets the register port with no access in flight.
+   * - R3
+     - No case file sends a region end with bit 89 while a region is open (a row of the interface's table), a region
+       end with another tag, or a malformed record with bit 89 or a new tag that closes a region. All the closes
+       without a region end in the directed, random and end-lost files are by main, spare-row or spare-column
+       records. By the RTL each case closes the open region with ``close_needed`` high, so it is flagged, and the
+       region opened by a marked region end closes on it unflagged.
+     - low
+     - We ran 1.4's RTL bench (``+test=directed``) on a file of four such regions written by the patched model. It
+       passed, and with bit 2 of the first solution cleared it failed on that solution. Open: the regions belong in
+       ``rev2/gen_end_lost.tcl``.
+     - the review's run only
+   * - R4
+     - A core reset in the cycle of a close, and a write to STATUS, are not tested. A close is gated by the reset in
+       capture and the reset comes first in the flag's flop, so the flag is 0 after any reset. A write never clears,
+       because ``status_read`` needs ``!req_we``.
+     - low
+     - None needed. The RTL decides both by structure, and the paired proof holds the flag's next state to the RTL.
+     - equivalence, run ``end_lost`` (reset after a close)
+   * - R5
+     - The README still names 1.3 as the current release, with 1.3's figures, no ``rev2`` targets in its command
+       table, and in its open list a list of spares in use for the spare check, which 1.4 has. r24 names r25 twice,
+       as the release run of 1.4 and as the run that checked out aaec5e2, and no r25 exists in ``runs/``. The
+       documents therefore do not say whether 1.4 is released.
+     - medium
+     - Made with r25: the README names 1.4 as the current release with r25's figures, its targets and its open
+       points, and r25 is in ``runs/``.
+     - README, runs table
+   * - R6
+     - The layout's net ``u_capture.end_lost`` is NAND2 and INV of the AND3 that feeds the wipe, which is the close
+       before its reset gate. It can pulse in the first cycle of a core reset, where the RTL's ``end_lost`` cannot.
+       The specification gives it as ``close && close_needed``.
+     - low
+     - Made: the specification names the net as the ungated close. It is harmless now, because the NOR2 takes the
+       reset, but a later change that taps it must gate it.
+     - specification
+   * - R7
+     - Every served STATUS read clears bit 5, the polls of the BIST sequence and any poll of bank states or bit 4
+       included. Solution bit 2 also flags malformed and unmarked regions, so bit 5 is the only sign of a lost region
+       end as such.
+     - low
+     - Made: the interface and integration notes say that software keeps bit 5 from every STATUS read it makes.
+     - none needed
+   * - R8
+     - The specification says that 1.3's sign-off times no path through revision bits 13 to 15. In 1.4 bit 13 reads 1
+       and bit 12 reads 0, so bits 12, 14 and 15 are untimed. A revision that sets bit 12 again opens a path whose
+       wires 1.4 has moved. Timing with every bit at 1 (R1 of the 1.3 review) is still open.
+     - low
+     - Made: the specification is reworded, and the item stays in the open list.
+     - none
+   * - R9
+     - The interface's table of meeting requests has no row for a close and a served STATUS read in the same cycle,
+       though the outcome is given in the register map's text. That text also carries the sentence on when
+       UNREPAIRABLE counts.
+     - low
+     - Made: a row in the table, and the UNREPAIRABLE sentence moved to a paragraph of its own.
+     - run ``end_lost``, the aimed sweep
+   * - R10
+     - The bench sets its expected flag at the closing record's handshake and clears it at the acknowledge of a
+       STATUS read, not at the close and the service. It is exact only while no STATUS read overlaps a close. The
+       stream runs read STATUS only when idle, and the aimed sweep judges each pair of reads alone, so nothing is
+       misjudged now. The model's check "flags of closes by mark, tag and end" flags its third region for the open
+       without bit 89, not for a close.
+     - note
+     - None needed. A later test that reads STATUS in traffic must track the core events.
+     - none
+
+The cases that pass as worked:
+
+- A close by mark or tag while the next bank is busy. ``do_close`` clears ``region_open``, so ``close_needed`` is low
+  while the record waits, and the flag and the metadata bit are set once. Run ``end_lost`` reads bit 5 twice with
+  the record still waiting.
+- A malformed region end followed by a tag change, and a close in the cycle of a served STATUS read (the set wins, so
+  the next read returns 1). Both are in run ``end_lost``.
+- BIST. No close can happen while it runs, because the start needs capture idle and ``fail_ready`` stays low.
+- The gate equations. NAND2 of the inverted ``dropped`` and ``close_needed`` gives their OR. The flag's next state,
+  NOR2(AOI21(seen, NAND3(select, serve, !we), lost), reset), gives the RTL's order: reset, then set, then clear.
+  AO22(select, seen, old value, high) adds the flag to bit 5, which read 0 at STATUS in 1.3. The spare flop
+  stores ``next`` and its inverter restores ``seen`` from QN.
+- What the proofs leave out, which hold ``scan_en`` and ``test_mode`` at 0. With ``scan_en`` high the used flop
+  shifts like every other chain flop, and the inverter on its QN is timed on the scan link. With ``test_mode`` high
+  the flag's reset is the bypass output, so it follows the pin as the RTL does. The hold buffer on ``rdata[13]``
+  changes no function.
+- The counts: 43 pins reconnected, 27 nets rerouted and 2 revision nets left with their driver alone, 10 spares, and
+  12 mask layers from V1 to M7.

@@ -344,7 +344,7 @@ new                           V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7 (dr
 
 The top therefore takes new masks from V1 up, and 1.4's own views from ``build/rev2/views`` (``make views``). The
 LEF's routing obstructions follow the block's wires, so it differs from 1.3's, and the Liberty views differ by the
-loads of the rerouted nets (under 0.01 fF at a pin). The clock tree is 1.3's, the used spare flop having been one of
+loads of the rerouted nets and the longer reset tree below. The clock tree is 1.3's, the used spare flop having been one of
 its sinks from the start:
 
 ======================  ==========  ===================  ===================
@@ -354,8 +354,14 @@ clock                   frequency   insertion SS (ps)    insertion FF (ps)
 ``reg_clk``             200 MHz     106 / 113 / 114      59 / 63 / 64
 ======================  ==========  ===================  ===================
 
-- No port changes. 1.4's view check times every signal port, and the closest is ``reg_rdata[16]`` with 26.1 ps of
-  hold at FF, then ``sol_data[2]`` with 27.6 ps (1.3: ``reg_rdata[27]``, 26.1 ps, and ``sol_data[2]``, 27.5 ps).
+- No port, pin or function at a port changes beyond STATUS bit 5, solution bit 2 and ID bits 15:12. 1.4's view
+  check times every signal port, and the closest is ``reg_rdata[16]`` with 26.1 ps of hold at FF, then
+  ``sol_data[2]`` with 27.6 ps (1.3: ``reg_rdata[27]``, 26.1 ps, and ``sol_data[2]``, 27.5 ps).
+- The flag's reset is taken at the root of the core reset tree, and that branch delays the rest of the tree. In the
+  slow Liberty view the reset arc of ``fail_ready`` moves from 589.2 to 602.1 ps (rise) and from 591.0 to 605.9 ps
+  (fall), and that of ``sol_valid`` by 12.9 and 14.8 ps; at FF both move by about 6 ps. The view check's setup slack
+  on ``fail_ready`` falls from 804.4 to 791.6 ps. The top takes these from 1.4's views.
+- Software keeps STATUS bit 5 from every STATUS read, because each served read clears it (interface notes).
 - Ten spares are in use (``build/rev2/layout/spares_used.txt``): two NAND2 and an inverter of ``spare_g09`` and the
   flop, inverter, NAND3, AOI21, NOR2, AO22 and BUFx2 of ``spare_g40``. The other 1,046 remain for a later change of
   metal, within 43.9 um of every standard cell for each kind and 15.8 um at the 95th percentile.

@@ -234,8 +234,13 @@ such a region unflagged.
 
 STATUS bit 5 (end lost) is set at the close of a region that lost its region end. A served read of STATUS returns it
 and clears it. A close in the cycle of that read sets it again, so the next read returns 1 and no event is lost. A
-core reset clears it, while a register-port reset and BIST leave it as it is. UNREPAIRABLE counts a solution at the first
-``core_clk`` edge after the edge of its handshake, one edge ahead of REGIONS and OVERFLOWS.
+core reset clears it, while a register-port reset and BIST leave it as it is. Every served read of STATUS clears it,
+the polls of the BIST sequence and of the bank states included, so software keeps bit 5 from every STATUS read it
+makes. Solution bit 2 also flags dropped records and regions opened without bit 89, so bit 5 is the only sign of a
+lost region end as such.
+
+UNREPAIRABLE counts a solution at the first ``core_clk`` edge after the edge of its handshake, one edge ahead of
+REGIONS and OVERFLOWS.
 
 REGIONS and OVERFLOWS count a solution at the second ``core_clk`` edge after the edge of its handshake. A read
 served at core edge *t* therefore counts in REGIONS and OVERFLOWS the solutions handed over at edges up to *t* - 3, and
@@ -346,4 +351,9 @@ Register-port reset in mid-access              ``reg_ack`` goes low. Whether the
                                                the request level had reached it, so the order is free and the tester
                                                reads back whatever it must know. No access is served twice.
 Core reset and register-port reset together    Each domain behaves as when reset alone.
+Close and served STATUS read in one cycle      The read returns STATUS bit 5 as it was before the close, and the next
+                                               read returns 1 (revision 2 and later).
+Register-port reset in a STATUS read           If the core had served the read, STATUS bit 5 is cleared though the
+                                               tester never receives it, and a read after the reset returns 0
+                                               (revision 2 and later). Solution bit 2 still flags each such region.
 =============================================  ===========================================================================

@@ -641,8 +641,8 @@ read the same kit cells in the RTL and the netlist, so they see each bit as the 
 and the unused cell, which drives nothing, lies outside every compared cone. A metal change of the revision must
 come with the RTL's ``VALUE`` changed to match, and the checks then prove the pair equal again.
 
-The timer takes a tie cell's output as a constant, so 1.3's sign-off times no path through the revision's read-mux
-terms whose bit reads 0 (bits 13 to 15). A change that sets such a bit opens those paths, and the rehearsal that set
+The timer takes a tie cell's output as a constant, so a sign-off times no path through the revision's read-mux
+terms whose bit reads 0 (bits 13 to 15 in 1.3, bits 12, 14 and 15 in 1.4). A change that sets such a bit opens those paths, and the rehearsal that set
 bit 13 (r22) found a shift-mode hold path into ``rdata[13]`` at +5.6 ps, under the flow's 10 ps margin. A change of
 the revision is therefore timed again with its change, and a spare buffer on that branch can restore the margin in
 metal alone.
@@ -662,14 +662,19 @@ and the service and read value of ``rdata[5]``), and wires these spares:
 group                    cells           function
 =======================  ==============  ==========================================================================
 ``spare_g09`` (capture)  2 NAND2, INV    metadata dropped bit = NAND2(!dropped, !close_needed), and the lost-end
-                                         signal = INV(NAND2(close, close_needed))
+                                         signal = INV(NAND2(close, close_needed)), on the close before its reset
+                                         gate
 ``spare_g40`` (reg file) SDFHx1, INV,    ``end_lost_seen``: next = NOR2(AOI21(seen, NAND3(select, service,
                          NAND3, AOI21,   !write), lost), reset); STATUS bit 5 = AO22(select, seen, old value, high)
                          NOR2, AO22
 ``spare_g40``            BUFx2           delay ahead of ``rdata[13]``'s data pin
 =======================  ==============  ==========================================================================
 
-The revision's tie cells of bits 12 and 13 swap their nets, as in the rehearsal. Setting ID bit 13 opens the
+The lost-end net can pulse in the first cycle of a core reset, where the RTL's ``end_lost`` cannot, because it is
+taken from the close ahead of its reset gate. The flag's NOR2 takes the reset, so nothing sees it, but a later change
+that taps the net must gate it. The flag's reset is the core reset at the bypass mux's output, the root of the reset
+tree, and that branch delays the rest of the tree (see the integration notes). A later change takes a copy near a
+leaf. The revision's tie cells of bits 12 and 13 swap their nets, as in the rehearsal. Setting ID bit 13 opens the
 shift-mode hold path from the address into ``rdata[13]`` that r22 found at +5.6 ps, and the spare buffer puts it back
 above the flow's 10 ps margin. No cell is added, moved, resized or removed, fill included, so every layer below the
 lowest rerouted metal keeps 1.3's masks. The stage writes the spares it used to ``spares_used.txt``, which the spare
