@@ -5,7 +5,7 @@ Release 1.4 flags a region that closed without its own region end, in solution b
 revision 2. We made the change on 1.3's routed database (``build/spares/layout/final.odb``, DEF md5 cf4bde46) with
 spare cells and the revision's tie cells alone, in the stage ``rev2/metal_eco.tcl`` (``make rev2``), and signed it off
 with ``signoff/corby_ra_rev2.toml``. The stage and its inputs are those of commit 858eb57, unchanged up to the release
-commit aaec5e2 that r25 checked out.
+commit aaec5e2 and up to bce47aa, which r25 checked out.
 
 The change
 ----------
@@ -38,7 +38,7 @@ gives the flag, next = NOR2(AOI21(seen, NAND3(select, service, !write), lost), r
 AO22(select, seen, old value, high tie). Its BUFx2 goes ahead of ``rdata[13]``'s data pin, for the shift hold path that
 revision 2 opens (+5.6 ps in r22). The router finished with 0 violations after two passes, and ``check_antennas``
 found none. The stage took 10 s. The DEF has md5 1b4b059c and sha256 4b61a66911d7, the same in both builds of it in the
-working tree.
+working tree and in r25's clean checkout.
 
 Checks
 ------
@@ -114,7 +114,8 @@ signal port timed, closest ``reg_rdata[16]`` hold +26.1 ps at FF, the spoiled se
 Not run or not checked here
 ---------------------------
 
-- The record run is not a release run. r25 runs 1.4 with ``--release`` beside the other four.
+- The record run is not a release run. r25 ran 1.4 with ``--release`` beside the other four (SIGNOFF PASS
+  corby_ra-rev2, 30 passed).
 - ``make rev2-slack`` is not part of ``make signoff``. It reads a sign-off run's parasitics and was run on this one.
 - The spare check's distance bounds hold on the remaining stock, but no check says that a later change can still be
   made from it. That depends on the change.
