@@ -7,47 +7,50 @@ itself, and the search accounts for that. A shared March C- BIST tests the block
 full scan covers the logic. The block is one flat level, `corby_ra`, in ASAP7, placed inside an L-shaped outline
 whose northeast quarter belongs to the pin-electronics timing generator.
 
-The current release is 1.3: release 1.1's function laid out afresh at 850 MHz in 1.0's outline and on 1.0's pins,
-with spare cells and a design revision that a change of metal alone can set, so that a later small change of its
-`core_clk` logic needs no new base layers.
+The current release is 1.4 (revision 2): a change of metal on release 1.3's routed database that flags a region
+closed without its own region end, in solution bit 2 and in STATUS bit 5, and reads revision 2. Its base layers,
+cells, pins and outline are 1.3's.
 
-![Release 1.3, routed, with its spare cell groups highlighted](runs/corby_ra_spares_routed.png)
+![Release 1.4, routed, with its spares in use and changed nets highlighted](runs/corby_ra_rev2_routed.png)
 
-## Release 1.3: spare cells and a metal-programmable revision
+## Release 1.4: revision 2 in metal
 
-Release 1.3 is commit e48fa14. Its figures come from run `r23`: `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of that commit, which builds 1.0, 1.1, the grade and 1.3 and signs off each with `--release`
-([runs/r23_release_1_3.rst](runs/r23_release_1_3.rst)). 48 groups of 22 spare cells (1,056 cells, about 2% of the
-placed cells) stand on a 26 um grid over both legs of the L and at the centres of the register file, the selector,
-the sequencer and capture, placed and fixed before the standard cells, with every data input on a tie cell of its group.
-Their flops are scan flops on `core_clk`, stitched into the 12 chains. ID bits 15:12 come from a pair of tie cells
-each, so that metal alone can move a bit's net to the other value. The sources are 1.1's with one RTL patch for the
-revision cells ([spares/](spares)), and a second make runs 1.0's flow scripts in `build/spares/` with the spare
-stage switched on. The specification gives the group, its mix, the grid and the revision cells
-([doc/spec.rst](doc/spec.rst)), and `checks/spare_check.py` holds the routed layout to them. How the layout closed is
-in [runs/r20_spares_layouts.rst](runs/r20_spares_layouts.rst) and
-[runs/r21_spares_signoff.rst](runs/r21_spares_signoff.rst). A metal-only change was rehearsed on the routed
-database (revision 2 and a sticky copy of a STATUS bit from one spare flop and three spare gates) and is recorded in
-[runs/r22_spares_rehearsal.rst](runs/r22_spares_rehearsal.rst). Its stage, `make spares-rehearsal`, is where the
-next change starts.
+Release 1.4's release commit is aaec5e2, which recorded its figures in `runs/signoff.csv`. The figures in this README
+come from run `r25` unless a line names another run: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+commit bce47aa, which holds aaec5e2 and after it only documents, records and one Makefile change to the order in
+which the benches' sources are built. The run built 1.0, 1.1, the grade, 1.3 and 1.4 and signed off each with
+`--release` in 6,553 s, 48 steps passed and none failed ([runs/r25_release_1_4.rst](runs/r25_release_1_4.rst)). The layout, its checks and its recorded figures are in
+[runs/r24_rev2_layout.rst](runs/r24_rev2_layout.rst). The sources are 1.3's with the patches and case files in
+[rev2/](rev2): the RTL ORs `close_needed` into the metadata's dropped bit and keeps `end_lost_seen` for STATUS bit 5,
+the model flags such a region, the case files come from the locked generator on the patched model (they differ from
+the locked ones in bit 2 alone, 4 solutions in each of three files, all in regions without their end), and the bench
+adds a tenth run for the flag. The layout is one stage, `rev2/metal_eco.tcl`, which finds its nets by structure on
+1.3's routed database and wires ten spare cells of groups g09 and g40 and the revision's tie cells: 0 cells added,
+moved, resized or removed, 43 pins reconnected, 27 nets rerouted. A spare buffer ahead of `rdata[13]` restores the
+flow's hold margin on the shift path that revision 2 opens. The stage writes the list of spares in use, which the
+spare check reads, and the register that the used spare flop stands for, by which the paired equivalence proof
+renames it. Our mask comparison shows that only V1 to M7 change.
 
-| target | required | measured in r23 |
+| target | required | measured in r25 |
 |---|---|---|
-| core clock | 850 MHz (1.176 ns) in func, bist and capture at SS, 0.63 V, 100 C, 5% OCV, 35 ps | worst setup slack +85.3 ps in all three (1.0: +107.8 ps) |
-| hold | SS and FF, 8 ps | worst +15.2 ps at FF; `sol_ready` hold +31.3 ps (1.1: +11.4 ps) |
-| outline, ports, pins, pin order | 1.0's L, box at most 34,110 um2 | unchanged from 1.0 (`[frozen]` check), 34,107 um2 |
-| placed cells, SLVT share | about 50,000; at most 28% | 52,924; 1.0% |
-| spare cells | about 2%, spread over both legs | 1,056 in 48 groups; nearest spare of each kind at most 43.9 um, 15.5 um at the 95th percentile |
-| design revision | ID 15:12 reads 1, settable in metal | reads 1 from its tie cells; set to 2 in metal in r22 |
-| scan | 12 chains within 5% | 12 chains of 1,090 and 1,091 flops, the 96 spare flops among them |
-| static IR drop, power | at most 3% | 2.12%; 108.6 mW (estimates, typical-only SRAM views) |
-| region time, BIST run | at most 2,100 cycles a round; 3,000 cycles | 381; 2,615 |
-| testbench | the locked bench of 1.1 passes | 9 runs pass on the RTL and the routed netlist; mutants 93% and 100% (control); 100% of lines and branches |
-| view check | every port, slack judged at the block's insertion delay | pass; closest `reg_rdata[27]`, hold +26.1 ps at FF |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` for 1.3 (30 checks), the grade, 1.1 and 1.0 in one `make signoff` (40 steps, 0 failed) |
+| change of function | solution bit 2 and STATUS bit 5 for a region closed without its region end; revision 2 | bench passes on the RTL and the routed netlist (10 runs); the locked bench still passes 1.0 to 1.3 |
+| metal only | 1.3's base layers; 0 cells added, moved, removed | `[frozen]` with base layers: PASS; 0 added, moved, resized, removed, 29 nets rerouted (the stage's 27 and two revision nets that lost their last load); V1 to M7 differ, M1 and below identical |
+| core clock | 850 MHz (1.176 ns) in func, bist and capture at SS | worst setup +85.3 ps in all three (1.3: +85.3 ps) |
+| hold | SS and FF, 8 ps; the flow's 10 ps margin | worst +15.1 ps at FF (shift), +15.2 ps func and capture, +15.3 ps bist; `rdata[13]` shift +15.9 ps in r24's slack report (r22: +5.6 ps) |
+| new nets | timed | from r24's run on the same layout: lost-end signal +603.9 / +97.0 ps, metadata dropped bit +631.4 / +71.0 ps, STATUS bit 5 read +476.4 / +34.0 ps, `sol_data[2]` +301.2 / +43.5 ps (setup SS / hold FF) |
+| spares | used spares listed and checked | 10 in use, listed by the stage; the remaining 1,046 within 43.9 um, 15.8 um at the 95th percentile (bounds 48 and 18) |
+| equivalence | RTL to routed netlist, register by register | sign-off `equiv` and `rtl` PASS; own proofs free and paired EQUIVALENT, the used flop paired to `end_lost_seen` |
+| scan, X, BIST, views, power | as 1.3 | 12 chains of 1,090 and 1,091 shift; X check; BIST record on the routed netlist; every port in the view check, closest `reg_rdata[16]` hold +26.1 ps; 108.6 mW, drop 2.12% |
+| mutants | drawn on 1.4's RTL | 93% and 100% (control), survivors 13 and 27 as in 1.3, outside the changed code |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS corby_ra-rev2 with `--release`, 30 passed, beside the four earlier releases' in one `make signoff` |
 
 ## Earlier releases
 
+- 1.3 (commit e48fa14, run r23): release 1.1's function laid out afresh at 850 MHz in 1.0's outline and on its
+  pins, with 48 groups of 22 spare cells and a design revision held by tie cells, signed off with
+  `signoff/corby_ra_spares.toml` ([runs/r23_release_1_3.rst](runs/r23_release_1_3.rst),
+  [runs/r21_spares_signoff.rst](runs/r21_spares_signoff.rst)). Worst setup +85.3 ps, worst hold +15.2 ps at FF,
+  52,924 placed cells, 1.0% SLVT. Its metal-only rehearsal is r22, `make spares-rehearsal`.
 - 1.2 (commit 019e1e1, run r15): a 1 GHz grade of 1.1's function in 1.0's outline and on its pins, signed off with
   `signoff/corby_ra_1ghz.toml` ([runs/r15_release_1_2.rst](runs/r15_release_1_2.rst)). Worst setup +39.0 ps at
   1.000 ns, worst hold +10.8 ps at FF. Its tree is deeper than 1.0's, so the top balances to its own insertion
@@ -57,68 +60,78 @@ next change starts.
 - 1.0 (commit 47def88, run r09): the block at 850 MHz, signed off with `signoff/corby_ra.toml`
   ([runs/r09_release.rst](runs/r09_release.rst)).
 
-`make signoff` still rebuilds all three: in r23 the 1.0 layout came out with r09's DEF checksum, 1.1's with r11's
-and the grade's with r15's.
+`make signoff` rebuilds all five: in r25 the 1.0 layout came out with r09's DEF checksum (b14ac52f), 1.1's
+with r11's (5d06ba87), the grade's with r15's (ffece158) and 1.3's with r23's (cf4bde46), and 1.4's with r24's
+(1b4b059c).
 
 ## Closed
 
-Release 1.3 closes the spare cells and the metal-programmable revision. Its layout is signed off with the locked
-limits, the locked testbench with 1.1's patch, its `[frozen]` ports, pins, pin order and outline of 1.0 and its
-recorded figures, and the project's own checks pass on it: equivalence register by register (the unused spare flops
-as wires on the shift path), scan shift through every chain with the spare flops in it, the X check, the floorplan
-check, placed cells and SLVT share, skew and insertion delay, the view check on every port and its test, the BIST
-record on the routed netlist, and the spare check (mix, fixed places, ties, open outputs, the revision read from its
-tie cells, the distance bounds) with its test, all in r23. IR drop and power include the spare flops' clock load.
-Its hand-off views are built beside the other three sets, and [doc/integration.rst](doc/integration.rst) gives what
-the top needs for it. `make signoff` now also runs the mutant proofs' own tests (`mutant-proofs-test`,
-`eco-mutant-proofs-test`) in a lane of their own. `signoff lock` passes. The commits after e48fa14 change
-documents and records (the review of 1.3's scheme with its document fixes in
-[doc/design_review.rst](doc/design_review.rst), the record r23 and this README) and two make files: ce7f713 makes
-the grade's and 1.3's copies of the view check's arc test one rule (both tests rerun, 2 passed, 0 failed each), and
-426684c drops an unused period from 1.3's source stamp (the sources regenerate identical). Neither `make signoff` nor CI
-was run on them. CI covers 1.3's RTL with the bench and its
-synthesis and passed on a clean clone of e48fa14 (11 passed, 0 failed, 21 min 51 s beside r23's runs). Releases 1.0 to 1.2 stay closed as released.
+Release 1.4 closes revision 2. The change of function is made in metal alone on 1.3's routed database, with base
+layers frozen and 0 cells added, moved or removed, and signed off with `--release` in r25 with the locked limits, the
+patched bench, its `[frozen]` start at 1.3's DEF and its goals on cells added, moved and removed, beside 1.0 to 1.3
+and their checksums, each of the five runs SIGNOFF PASS with `release: true`. The routed netlist is equivalent to the patched RTL in sign-off's `equiv` and in our own proofs
+register by register, the used spare flop paired to `end_lost_seen`. The bench passes on the RTL and the routed
+netlist, and the locked bench still passes 1.0 to 1.3. The shift hold into `rdata[13]` is back above the flow's
+10 ps margin (+15.9 ps). The used spares are listed by the stage and checked, and the changed masks are listed
+([doc/integration.rst](doc/integration.rst)). Our own checks pass on 1.4 in r25: equivalence, scan shift through the
+12 chains with the used spare flop, the X check, floorplan, targets, clocks, the BIST record on the routed netlist,
+the spare check with the list of spares in use and its test, the pairs test, the mask comparison and its test, the
+model, the case files against their generator and the count of their changes against the locked ones with its test,
+and the view check on every port with its test. Power and IR drop are sign-off's. The view and check rules of the
+grade, 1.3 and 1.4 are one set ([flow/release.mk](flow/release.mk)), and 1.0 to 1.3 rebuilt with their checksums and
+the same check results. CI covers 1.4's RTL with its bench and passed on a clean clone of bce47aa with an empty HOME, 11 passed, 0 failed, in
+726 s beside r25. `signoff lock` passes.
 
-Release 1.2 closed the 1 GHz grade in r15. After it the testbench was extended, with no change to any RTL,
-constraint, flow script or layout: directed cases that sweep the word encoder's and capture's blocks, every fault
-line of U_R and U_C in every order, the merges at each index, repeats at every distance, spare rows of sixteen faults
-and orders tied on cost, a BIST with a fault in every macro, counter reads while solutions move and a hand-over at
-each edge round a read ([doc/interface.rst](doc/interface.rst)), and six mutant proofs on both RTL folders
-([doc/mutant_proofs.rst](doc/mutant_proofs.rst)). That bench update is commit 988cff7, signed off in run r19
-([runs/r19_signoff_bench_update.rst](runs/r19_signoff_bench_update.rst)) with SIGNOFF PASS for the three releases
-and their DEF checksums, and CI passed on it (11 passed, 0 failed, 20 min 11 s).
-
-Two commits followed r19 before this release. 47b2063 made the case generator's three copies of the aligned-block
-loops one procedure; the case files regenerated byte-identical and `make model` passed. 5807bbd made the
-`analyzer_gate` and `map_read` miters instances of the `analyzer_rows` and `rf_read` units; the four proofs were run
-again on 1.0's and 1.1's RTL and held, and their four bad miters differed. Neither `make signoff` nor CI was run on
-either commit alone. Both are in the history of e48fa14, so r23 and 1.3's CI ran on them.
+Release 1.3 closed the spare cells and the metal-programmable revision in r23, 1.2 the 1 GHz grade in r15 and its
+bench update in r19. Releases 1.0 to 1.3 stay closed as released.
 
 ## Open
 
 - Macro paths, power and IR drop are estimates, because the kit's SRAM views are typical only.
-- 1.3's worst setup is 22.5 ps below 1.0's (+85.3 against +107.8 ps). The loss lies in logic that synthesis of 1.1's
-  RTL maps deeper than 1.0's, the DROPPED counter's carry and the `sol_ready` handshake into the selector, on short
-  wires ([runs/r21_spares_signoff.rst](runs/r21_spares_signoff.rst)). No repair was made for it.
-- The metal-only rehearsal (r22) passed `frozen` (base layers), `equiv`, `rtl` and timing, but its revision change
-  opened a shift-mode hold path into `rdata[13]` at +5.6 ps, which passes sign-off and lies below the flow's 10 ps
-  margin. A real change of the revision must time that path, and may need a spare buffer on it. The rehearsal was
-  not a release: its bench and model were not patched (the bench expects revision 1), the goals can't be judged in a
-  run with `--only`, its GDS was not checked, and the spare check fails on the four spares it took, because the
-  check has no list of spares in use yet.
+- 1.3's and 1.4's worst setup is 22.5 ps below 1.0's (+85.3 against +107.8 ps). The loss lies in logic that
+  synthesis of 1.1's RTL maps deeper than 1.0's, the DROPPED counter's carry and the `sol_ready` handshake into the
+  selector, on short wires ([runs/r21_spares_signoff.rst](runs/r21_spares_signoff.rst)). No repair was made for it.
+- 1.4's layout stage finds its nets by structure in 1.3's netlist (the AND2 of `close_needed`, the AND3 of the
+  close, the AO32 gates of the metadata, the read mux of STATUS) and stops where a pattern does not match, so it
+  serves 1.3's database only. The spare buffer ahead of `rdata[13]` delays every path into that flop (setup +453.8
+  ps, 40 ps less than 1.3's), and the close net's new load took 48 ps of setup from the metadata's dropped bit
+  (+216.2 ps left). `make rev2-slack` reads a sign-off run's parasitics and is not part of `make signoff`; its
+  figures are from r24's run.
+- The review of 1.4 ([doc/design_review.rst](doc/design_review.rst), R1 to R10) left three points open. The
+  flag's reset is taken at the root of the core reset tree, which delays the tree's other branches, so the reset arcs
+  of `fail_ready` and `sol_valid` are 13 to 15 ps longer at SS than 1.3's (R1; the view check keeps 791.6 ps of setup
+  on `fail_ready`). A register-port reset after the core has served a STATUS read loses bit 5, as the interface
+  notes now say, and no test sends that case (R2). No case file closes a region by a region end with bit 89, a
+  region end of another tag or a malformed record with a mark or a new tag; the review ran four such regions on 1.4's
+  RTL bench once and they passed, but they are not in `rev2/gen_end_lost.tcl` (R3).
+- 1.4's bench reads its case files from `build/rev2/src/tests/cases`, so `make rev2-src` must run before any run of
+  it (its make rules do that). Its check that a close in the cycle of a served STATUS read is kept sweeps the close
+  round the read one core edge at a time, and takes the read to be served a fixed number of core edges after its
+  sample, which held in every run but rests on the two clocks' ratio in the bench.
+- Without the pairs file our free equivalence proof of 1.4's routed netlist was inconclusive after 816 s, so the
+  pairs file is what lets it close; the paired proof matched the spare flop by itself. The pairs rename was seen to
+  fail on a wrong register and a wrong spare (`rev2-pairs-test`).
+- The mask comparison leaves via cells' placements to its XOR, and compares label layers as shapes, so a changed
+  label text would not show. The spare check fails a listed spare that is still on its ties, but does not say
+  whether the remaining stock can serve a given later change.
+- The rehearsal (r22) stays buildable as recorded and is not a release: its bench and model were not patched, and
+  its goals were not judged in a whole run. Its four spares are now listed (`spares/rehearsal/spares_used.txt`),
+  and the spare check passes on its DEF with that list. Its `rdata[13]` hold (+5.6 ps) is what 1.4's spare buffer
+  answers.
 - The spare flops have no reset, since no scan flop of the kit has one, so a new register that needs one takes a
   gate for a synchronous clear, as the rehearsal's did. `reg_clk` has no spares, so a change on the register port's
   own side needs base layers, and so does a change of the 1.1 insertion's size ([doc/spec.rst](doc/spec.rst)).
-- The review of 1.3's scheme ([doc/design_review.rst](doc/design_review.rst), R1 to R7) found no case it must serve
-  and cannot; its document fixes are made, and three points are left to the next layout: timing with every revision
-  bit at 1, so that no revision change opens a path that sign-off never timed, a list of spares in use for the spare
-  check, and two `reg_clk` spare flops at the head of chain 0.
+- The review of 1.3's scheme ([doc/design_review.rst](doc/design_review.rst), R1 to R7) left three points to the
+  next layout. The list of spares in use is made in 1.4. Timing with every revision bit at 1, so that no revision
+  change opens a path that sign-off never timed, and two `reg_clk` spare flops at the head of chain 0 need a new
+  layout and stay open.
 - The paired equivalence proof replaces each unused spare flop (D on its group's tie) by a wire from SI to QN, as it
   does the lockup latch. Its guard, which stops the job when a tied spare flop is left, was seen to fail on a copy of
   1.3's netlist with one spare flop renamed; the replacement itself rests on scan_en being held at 0.
-- `spares/views.mk`, `spares/checks.mk` and `spares/spares.mk` still repeat the grade's target lists and design-file
-  script under 1.3's names (the arc test of the view check is now one rule in `flow/views.mk`), and
-  `spares/rehearsal/metal_eco.tcl` has its own small query procedures beside the 1.1 insertion's, which stays frozen.
+- The grade's and 1.3's layout targets (the second make and its stage list, GDS, feed points, early and whole
+  sign-off runs) and the recipes that copy and patch each release's sources are still written once per release.
+  The metal stages' query procedures are one file (`spares/eco_queries.tcl`) for the rehearsal and 1.4, beside the
+  1.1 insertion's own, which stays frozen.
 - The grade's worst hold is +10.8 ps at FF, on a shift path, and its view check's closest port is `sol_data[22]`
   with 13.8 ps of hold at FF. Its tree is deeper than 1.0's, so the top must balance to the grade's own insertion
   delays ([doc/integration.rst](doc/integration.rst)).
@@ -161,19 +174,24 @@ The test command is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs: model, testbench with coverage and mutants, 1.1's patched model, the benches of 1.1 and 1.3 side by side, 1.0's synthesis, the grade's and 1.3's syntheses side by side, 1.0's and the grade's placements side by side, equivalence, early sign-off of both side by side, floorplan check |
+| `make ci` | what CI runs: model, testbench with coverage and mutants, 1.1's patched model, the benches of 1.1, 1.3 and 1.4 side by side, 1.0's synthesis, the grade's and 1.3's syntheses side by side, 1.0's and the grade's placements side by side, equivalence, early sign-off of both side by side, floorplan check |
 | `make synth`, `make place`, `make route`, `make gds` | release 1.0's stages |
 | `make eco-route`, `make eco-gds` | release 1.1, the ECO on 1.0's routed database |
 | `make grade-synth`, `make grade-place`, `make grade-route`, `make grade-gds` | the 1 GHz grade's stages, in `build/grade/` |
 | `make spares-synth`, `make spares-place`, `make spares-route`, `make spares-gds` | release 1.3's stages, in `build/spares/` |
-| `make spares-rehearsal`, `make spares-rehearsal-signoff` | the metal-only change on 1.3's routed database and its sign-off runs (`frozen`, `equiv`, `rtl`; timing) |
-| `make views` | the hand-off sets of 1.0, 1.1, the grade and 1.3 in `build/views/`, `build/eco/views/`, `build/grade/views/` and `build/spares/views/` |
-| `make views-check`, `make eco-views-check`, `make grade-views-check`, `make spares-views-check` | each set read as the chip top would, and with `-test` copies of the set with one view spoiled, on which the check must fail |
-| `make checks`, `make eco-checks`, `make grade-checks`, `make spares-checks` | the project's own checks on each layout, 1.3's with the spare check and its test |
+| `make spares-rehearsal`, `make spares-rehearsal-signoff` | the metal-only rehearsal on 1.3's routed database and its sign-off runs (`frozen`, `equiv`, `rtl`; timing) |
+| `make rev2`, `make rev2-bench`, `make rev2-signoff-run` | release 1.4: its synthesis, the metal stage on 1.3's routed database and its GDS, in `build/rev2/`; its bench; its whole sign-off run |
+| `make rev2-cases`, `make rev2-slack`, `make rev2-picture`, `make rev2-masks` | 1.4's case files from the locked generator on the patched model; slack through the new nets on a sign-off run's parasitics; its pictures; its masks against 1.3's |
+| `make views` | the hand-off sets of 1.0, 1.1, the grade, 1.3 and 1.4 in `build/views/`, `build/eco/views/`, `build/grade/views/`, `build/spares/views/` and `build/rev2/views/` |
+| `make views-check`, `make eco-views-check`, `make grade-views-check`, `make spares-views-check`, `make rev2-views-check` | each set read as the chip top would, and with `-test` copies of the set with one view spoiled, on which the check must fail |
+| `make checks`, `make eco-checks`, `make grade-checks`, `make spares-checks`, `make rev2-checks` | the project's own checks on each layout, 1.3's with the spare check and its test, 1.4's also with the list of spares in use, the pairs test, the mask comparison, the model and the case checks |
 | `make mutant-proofs`, `make eco-mutant-proofs` | the mutant proofs on 1.0's and on 1.1's RTL, with `-test` miters that must find their mutant |
-| `make signoff` | all four from a clean checkout, with a whole sign-off run of each, every own check, the view checks' tests and the proofs' tests; `SIGNOFF_FLAGS=--release` makes every run a release run |
+| `make signoff` | all five from a clean checkout, with a whole sign-off run of each, every own check, the view checks' tests and the proofs' tests; `SIGNOFF_FLAGS=--release` makes every run a release run |
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst) and what a chip integrator needs in [doc/integration.rst](doc/integration.rst).
-Run records are in [runs/](runs/README.rst). `make signoff` took 9,708 s (2 h 42 min) in run r23 on a 15-core machine, most of it
-in the four whole sign-off runs, which go one at a time beside the builds, own checks and proofs.
+The view and check rules of the grade, 1.3 and 1.4 come from one set in [flow/release.mk](flow/release.mk), which
+each release calls with its folder, configuration, period and settings, and every release's design file is written by
+[flow/design_file.py](flow/design_file.py). Run records are in [runs/](runs/README.rst). `make signoff` took 6,553 s (1 h 49 min) in run r25 on a
+15-core machine, most of it in the five whole sign-off runs, which go one at a time beside the builds, own checks and
+proofs.
