@@ -104,14 +104,15 @@ drop 2.12% of VDD. The slack through the new nets was read by ``make rev2-slack`
 
 1.4's own checks (``rev2-checks``, 16 passed, 0 failed): equivalence of the synthesized and the routed netlist with
 1.4's RTL, free and paired (all four ``EQUIVALENT``); the scan shift of 13,084 flops on 12 chains of 1,090 and 1,091
-with the used spare flop in place; the X check; floorplan, targets and clocks; the BIST record on the routed
-netlist; the spare check with the list of spares in use (``SPARES PASS``, 48 groups, 1,056 spare cells, 10 in use,
-revision 2) and its test (5 passed: the good case passes, and the copies without the west leg's groups, with a moved tie, with an eleventh spare on the list that is still on its ties, and with a used spare left off the list each fail); the pairs test
-(3 passed); the mask comparison (``MASKS PASS``, 12 of 39 layers differ, lowest changed V1) and its test, in which the
-copies with a changed Active and a changed M1 failed; the model; the case files against their generator; and the
-count of their changes against the locked ones with its test. ``rev2-views`` gave ``core_clk`` insertion 271.1, 281.2
-and 303.3 ps at SS and 151.9, 160.4 and 173.0 ps at FF, as in r24. ``rev2-views-check`` timed every signal port that
-the netlist reads (``VIEWS CHECK PASS``, closest ``reg_rdata[16]``, hold +26.1 ps at FF), and
+with the used spare flop in place; the X check; floorplan, targets and clocks; the BIST record on the routed netlist;
+the spare check with the list of spares in use (``SPARES PASS``, 48 groups, 1,056 spare cells, 10 in use, revision 2)
+and its test (5 passed: the good case passes, and the copies without the west leg's groups, with a moved tie, with an
+eleventh spare on the list that is still on its ties, and with a used spare left off the list each fail); the pairs
+test (3 passed); the mask comparison (``MASKS PASS``, 12 of 39 layers differ, lowest changed V1) and its test, in
+which the copies with a shape added on Active and on M1 failed; the model; the case files against their generator; and
+the count of their changes against the locked ones with its test. ``rev2-views`` gave ``core_clk`` insertion 271.1,
+281.2 and 303.3 ps at SS and 151.9, 160.4 and 173.0 ps at FF, as in r24. ``rev2-views-check`` timed every signal port
+that the netlist reads (``VIEWS CHECK PASS``, closest ``reg_rdata[16]``, hold +26.1 ps at FF), and
 ``rev2-views-check-test`` 2 passed, 0 failed, the spoiled set failing.
 
 The earlier releases

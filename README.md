@@ -17,19 +17,19 @@ cells, pins and outline are 1.3's.
 
 Release 1.4's release commit is aaec5e2, which recorded its figures in `runs/signoff.csv`. The figures in this README
 come from run `r25` unless a line names another run: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
-commit bce47aa, which holds aaec5e2 and after it only documents, records and one Makefile change to the order in
-which the benches' sources are built. The run built 1.0, 1.1, the grade, 1.3 and 1.4 and signed off each with
-`--release` in 6,553 s, 48 steps passed and none failed ([runs/r25_release_1_4.rst](runs/r25_release_1_4.rst)). The layout, its checks and its recorded figures are in
-[runs/r24_rev2_layout.rst](runs/r24_rev2_layout.rst). The sources are 1.3's with the patches and case files in
-[rev2/](rev2): the RTL ORs `close_needed` into the metadata's dropped bit and keeps `end_lost_seen` for STATUS bit 5,
-the model flags such a region, the case files come from the locked generator on the patched model (they differ from
-the locked ones in bit 2 alone, 4 solutions in each of three files, all in regions without their end), and the bench
-adds a tenth run for the flag. The layout is one stage, `rev2/metal_eco.tcl`, which finds its nets by structure on
-1.3's routed database and wires ten spare cells of groups g09 and g40 and the revision's tie cells: 0 cells added,
-moved, resized or removed, 43 pins reconnected, 27 nets rerouted. A spare buffer ahead of `rdata[13]` restores the
-flow's hold margin on the shift path that revision 2 opens. The stage writes the list of spares in use, which the
-spare check reads, and the register that the used spare flop stands for, by which the paired equivalence proof
-renames it. Our mask comparison shows that only V1 to M7 change.
+commit bce47aa, which holds aaec5e2 and after it only documents, records and one Makefile change to the order in which
+the benches' sources are built. The run built 1.0, 1.1, the grade, 1.3 and 1.4 and signed off each with `--release` in
+6,553 s, 48 steps passed and none failed ([runs/r25_release_1_4.rst](runs/r25_release_1_4.rst)). The layout, its
+checks and its recorded figures are in [runs/r24_rev2_layout.rst](runs/r24_rev2_layout.rst). The sources are 1.3's
+with the patches and case files in [rev2/](rev2): the RTL ORs `close_needed` into the metadata's dropped bit and keeps
+`end_lost_seen` for STATUS bit 5, the model flags such a region, the case files come from the locked generator on the
+patched model (they differ from the locked ones in bit 2 alone, 4 solutions in each of three files, all in regions
+without their end), and the bench adds a tenth run for the flag. The layout is one stage, `rev2/metal_eco.tcl`, which
+finds its nets by structure on 1.3's routed database and wires ten spare cells of groups g09 and g40 and the
+revision's tie cells: 0 cells added, moved, resized or removed, 43 pins reconnected, 27 nets rerouted. A spare buffer
+ahead of `rdata[13]` restores the flow's hold margin on the shift path that revision 2 opens. The stage writes the
+list of spares in use, which the spare check reads, and the register that the used spare flop stands for, by which the
+paired equivalence proof renames it. Our mask comparison shows that only V1 to M7 change.
 
 | target | required | measured in r25 |
 |---|---|---|
@@ -69,18 +69,18 @@ with r11's (5d06ba87), the grade's with r15's (ffece158) and 1.3's with r23's (c
 Release 1.4 closes revision 2. The change of function is made in metal alone on 1.3's routed database, with base
 layers frozen and 0 cells added, moved or removed, and signed off with `--release` in r25 with the locked limits, the
 patched bench, its `[frozen]` start at 1.3's DEF and its goals on cells added, moved and removed, beside 1.0 to 1.3
-and their checksums, each of the five runs SIGNOFF PASS with `release: true`. The routed netlist is equivalent to the patched RTL in sign-off's `equiv` and in our own proofs
-register by register, the used spare flop paired to `end_lost_seen`. The bench passes on the RTL and the routed
-netlist, and the locked bench still passes 1.0 to 1.3. The shift hold into `rdata[13]` is back above the flow's
-10 ps margin (+15.9 ps). The used spares are listed by the stage and checked, and the changed masks are listed
-([doc/integration.rst](doc/integration.rst)). Our own checks pass on 1.4 in r25: equivalence, scan shift through the
-12 chains with the used spare flop, the X check, floorplan, targets, clocks, the BIST record on the routed netlist,
-the spare check with the list of spares in use and its test, the pairs test, the mask comparison and its test, the
-model, the case files against their generator and the count of their changes against the locked ones with its test,
-and the view check on every port with its test. Power and IR drop are sign-off's. The view and check rules of the
-grade, 1.3 and 1.4 are one set ([flow/release.mk](flow/release.mk)), and 1.0 to 1.3 rebuilt with their checksums and
-the same check results. CI covers 1.4's RTL with its bench and passed on a clean clone of bce47aa with an empty HOME, 11 passed, 0 failed, in
-726 s beside r25. `signoff lock` passes.
+and their checksums, each of the five runs SIGNOFF PASS with `release: true`. The routed netlist is equivalent to the
+patched RTL in sign-off's `equiv` and in our own proofs register by register, the used spare flop paired to
+`end_lost_seen`. The bench passes on the RTL and the routed netlist, and the locked bench still passes 1.0 to 1.3. The
+shift hold into `rdata[13]` is back above the flow's 10 ps margin (+15.9 ps). The used spares are listed by the stage
+and checked, and the changed masks are listed ([doc/integration.rst](doc/integration.rst)). Our own checks pass on 1.4
+in r25: equivalence, scan shift through the 12 chains with the used spare flop, the X check, floorplan, targets,
+clocks, the BIST record on the routed netlist, the spare check with the list of spares in use and its test, the pairs
+test, the mask comparison and its test, the model, the case files against their generator and the count of their
+changes against the locked ones with its test, and the view check on every port with its test. Power and IR drop are
+sign-off's. The view and check rules of the grade, 1.3 and 1.4 are one set ([flow/release.mk](flow/release.mk)), and
+1.0 to 1.3 rebuilt with their checksums and the same check results. CI covers 1.4's RTL with its bench and passed on a
+clean clone of bce47aa with an empty HOME, 11 passed, 0 failed, in 726 s beside r25. `signoff lock` passes.
 
 Release 1.3 closed the spare cells and the metal-programmable revision in r23, 1.2 the 1 GHz grade in r15 and its
 bench update in r19. Releases 1.0 to 1.3 stay closed as released.
@@ -190,8 +190,8 @@ The test command is `make ci`.
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst) and what a chip integrator needs in [doc/integration.rst](doc/integration.rst).
-The view and check rules of the grade, 1.3 and 1.4 come from one set in [flow/release.mk](flow/release.mk), which
-each release calls with its folder, configuration, period and settings, and every release's design file is written by
-[flow/design_file.py](flow/design_file.py). Run records are in [runs/](runs/README.rst). `make signoff` took 6,553 s (1 h 49 min) in run r25 on a
-15-core machine, most of it in the five whole sign-off runs, which go one at a time beside the builds, own checks and
-proofs.
+The view and check rules of the grade, 1.3 and 1.4 come from one set in [flow/release.mk](flow/release.mk), which each
+release calls with its folder, configuration, period and settings, and every release's design file is written by
+[flow/design_file.py](flow/design_file.py). Run records are in [runs/](runs/README.rst). `make signoff` took 6,553 s
+(1 h 49 min) in run r25 on a 15-core machine, most of it in the five whole sign-off runs, which go one at a time
+beside the builds, own checks and proofs.
