@@ -23,6 +23,7 @@ include spares/rehearsal/rehearsal.mk
 include rev2/rev2.mk
 include rev2/release.mk
 include checks/masks.mk
+include compact/compact.mk
 
 .PHONY: all help model cases check-cases bench mutants ci placements early-runs signoff signoff-run clean ir-sources targets-check \
     targets-check-test

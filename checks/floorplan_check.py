@@ -181,9 +181,17 @@ def check(def_path, settings_path, allow_unstitched=False, routed=False):
         used += width * height
     l_area = (core_side / unit) ** 2 - ((die[2] - middle) / unit) ** 2
     utilization = used / l_area
-    target = float(settings['utilization'])
-    tolerance = float(settings['utilization_tolerance'])
-    if routed:
+    if not settings['utilization']:
+        # A layout given its half side has no start target, so its utilization is a figure only.
+        report.note('utilization', '%.1f%% of the L (%.0f of %.0f um2), no start target' % (
+            100 * utilization, used, l_area))
+        target = None
+    else:
+        target = float(settings['utilization'])
+        tolerance = float(settings['utilization_tolerance'])
+    if target is None:
+        pass
+    elif routed:
         # The clock tree and the hold repair add cells after placement, so the start target is
         # held on the placed design and a routed one only reports its figure.
         report.note('utilization', '%.1f%% of the L (%.0f of %.0f um2), start target %.0f%% held at placement' % (

@@ -681,6 +681,117 @@ lowest rerouted metal keeps 1.3's masks. The stage writes the spares it used to 
 check reads, and the spare flop's register to ``spare_registers.txt``, by which the paired equivalence proof renames
 the flop to ``u_reg_file.end_lost_seen``. The spare flop keeps its place in its scan chain and its clock leaf.
 
+Release 1.5, the compact derivative
+-----------------------------------
+
+Release 1.5 is release 1.4's function (revision 2, ``ANALYZERS`` = 11) laid out afresh at 850 MHz in a smaller L.
+It is not a drop-in for 1.4, because its outline, pin places and LEF change. Its sources are 1.4's (1.3's with
+``rev2/rtl.patch``), and its stages are 1.0's with the settings in ``compact/settings.tcl``.
+
+Box
+~~~
+
+The box is the target: at most 29,000 um2. The floorplan takes the half side of the core as its setting instead of
+sizing the box from a utilization. With the four-row margin (1.08 um) each side and rows of 0.27 um, 311 rows give a
+half side of 83.97 um, a die of 170.10 um and a box of 28,934 um2. A 312th row would give 29,118 um2. The L's core is
+3 x 83.97^2 = 21,153 um2.
+
+Utilization is then a figure, not a target. By the floorplan script's measure (synthesized cells at their scan
+twins' size and the macros, over the L's core) it is 63.8%, against 54% for 1.0. By the floorplan check's measure on
+the placed DEF (placed cells, taps and spares included, over the core less the die's northeast quarter) it is 66.3%,
+against 55.7% for 1.0 and 56.4% for 1.3 by the same measure. The README reports the second.
+
+Macros
+~~~~~~
+
+1.0's west leg stacks two banks above the hub, which needs a half side of 88 um. In 1.5 each leg holds two banks side
+by side, each bank 35.08 um wide (map RAM, 10 um channel, address RAM) and 72 um tall with its register file and
+spare-column RAM. A bank's four macros face one channel, which holds their collars and capture flops. The big RAMs
+stand next to the concave corner, where stage A and the sequencer sit, so the record path of cycles 1 to 3 (sequencer
+address, macro read, bank select into stage A) stays short in both legs.
+
+=====================  ==========================================================================================
+leg                    placement (x and y in um, lower left)
+=====================  ==========================================================================================
+west, bank 2           against the inner edge: address RAM R0 at 74.69, 87.07, map RAM MY at 47.97, 87.07;
+                       register file R0 above the address RAM (74.69, 131.09), spare-column RAM MY above the
+                       map RAM (50.06, 131.09)
+west, bank 3           the same 37.08 um further west: address RAM 37.61, map RAM 10.89
+south, bank 0          next to the hub, mirrored: address RAM MY at 87.05, 41.09, map RAM R0 at 105.41, 41.09;
+                       register file MY on the core's south edge (87.05, 1.08), spare-column RAM R0 under the map
+                       RAM (105.41, 33.07)
+south, bank 1          as in 1.0: map RAM MY at 124.13, 41.09, address RAM R0 at 150.85, 41.09; register file R0
+                       under the address RAM (150.85, 11.09), spare-column RAM MY under the map RAM (126.22, 33.07)
+=====================  ==========================================================================================
+
+Every channel of the west leg opens straight into the hub below it. In the south leg the channels run north to south,
+so the hub's wires to bank 1 cross bank 0. With both south banks placed as in 1.0, the only room for M2 to M4 under
+them was the 10 um strip along the south edge, and global routing overflowed there (floorplan trials in run ``r26``).
+Bank 0 is therefore the mirror image of bank 1, so the two map RAMs stand together with only their 6 um spare-column
+RAMs under them, which leaves a band of rows 22 um high under both for the way to bank 1. Bank 0's register file
+stands on the core's south edge, so that the way enters from the hub through a 12 um gap under bank 0's address RAM.
+
+Pins
+~~~~
+
+Pins keep 1.0's edges, layers and order. The comparators abut the west edge, so the ``fail_`` pins keep 1.0's pitch
+of 0.8695 um, and the column runs 3.3 um past the middle, up the west leg's edge.
+
+=================================  =====  ==========================================================  =========
+ports                              count  place (um along the edge)                                   pitch (um)
+=================================  =====  ==========================================================  =========
+``fail_data``, ``fail_valid``,     98     west edge, 4.00 to 88.34, ``fail_data`` bit 0 lowest        0.870
+``fail_ready``
+``reg_``                           83     south edge, 4.00 to 64.88                                   0.742
+``reg_clk``, ``reg_rst_n``,        3      south edge, 66.88 to 69.88                                  1.500
+``core_rst_n``
+``core_clk``                       1      south edge, 70.88 (5/12 of the box)
+``sol_``                           82     south edge, 89.05 to 166.10                                 0.951
+``scan_in``, ``scan_out`` 0 to 5,  14     north edge of the west leg, 4.00 to 81.05                   5.927
+``scan_en``, ``test_mode``
+``scan_in``, ``scan_out`` 6 to 11  12     east edge of the south leg, 4.00 to 81.05                   7.005
+=================================  =====  ==========================================================  =========
+
+The tightest pitch, 0.742 um on M5, is still over 15 routing tracks.
+
+Spare cells
+~~~~~~~~~~~
+
+1.5 keeps 1.3's group, hot units and distance bounds (48 um worst, 18 um at the 95th percentile). 1.3's fixed 26 um
+pitch does not fit a 167.94 um core, so the pitch is derived from the half side. Three lines a half side, each half a
+pitch from the middle and from the far edges, give a pitch of 83.97 / 3 = 27.99 um and six lines each way, 27 grid
+groups over the L and 35 groups with the eight hot ones. On an open grid no cell is farther than 27.99 / sqrt(2) =
+19.8 um from a group, and the 95th percentile is 16.8 um (sampled over the L). Four lines a half side (21.0 um) would
+take 56 groups for 12.6 um, which the bounds do not need.
+
+A ``reg_clk`` group of two spare flops and a few gates lets a change on the register port's own side be made in metal
+too. It stands at the ``reg_clk`` flops, its flops are clocked by ``reg_clk`` and stitched into chain 0 with the other
+``reg_clk`` flops ahead of the lockup latch, and it lies outside the grid's group count and its distance bounds. It is
+held instead to its distance from the ``reg_clk`` flops.
+
+Revision timing
+~~~~~~~~~~~~~~~
+
+The timer would take each revision tie cell's output as a constant and leave untimed the read paths that the other
+value opens. ``constraints/revision.sdc`` declares all eight tie outputs unknown (``set_logic_dc``), and the layout and
+sign-off read it in every mode, so the read paths of every revision bit are timed at either value. A change of the
+revision in metal then opens no path that sign-off has not timed.
+
+Power
+~~~~~
+
+The grid and its feed points (the top's M8 straps every 20 um) are 1.0's, so each strap's span between feeds is
+unchanged, and the drop follows the current density. The same power in an L of 21,153 um2 instead of 24,985 um2 raises
+it by 18%, from 1.4's 2.12% (13.4 mV) to about 2.5% (15.8 mV), under the 3% (18.9 mV) a rail that the specification
+and sign-off allow. The sign-off run's figure replaces this estimate.
+
+Budgets
+~~~~~~~
+
+The RTL is 1.4's, so the decision bound of six cycles from a fail-list read, collars included, the BIST bound of 3,000
+cycles and every cycle count above hold as they stand. The smaller L shortens the longest wire of cycle 4, from stage A at the
+concave corner to an analyzer input register at a far corner of the L, from about 182 um to about 168 um (Manhattan).
+
 Test
 ----
 

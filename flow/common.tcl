@@ -46,8 +46,11 @@ proc read_libraries {{corners slow}} {
 }
 
 proc read_constraints {{mode func}} {
-    global platform clock_wire_layer
+    global platform clock_wire_layer extra_constraints
     read_sdc constraints/$mode.sdc
+    foreach file $extra_constraints {
+        read_sdc $file
+    }
     source $platform/setRC.tcl
     set_wire_rc -clock -layer $clock_wire_layer
 }

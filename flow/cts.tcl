@@ -94,7 +94,8 @@ proc tap_offset {macro_pin flop_pins} {
     expr {[late_arrival $macro_pin] - $sum / [llength $flop_pins]}
 }
 
-if {$clock_macro_balance} {
+proc balance_macro_taps {} {
+    global macro_clock_pins block clock_report_macro
     foreach iterm $macro_clock_pins {
         set macro [$iterm getInst]
         set pin_name [[$iterm getMTerm] getName]
@@ -136,6 +137,10 @@ if {$clock_macro_balance} {
             $offset $best_offset $best]
     }
 }
+
+if {$clock_macro_balance} {
+    balance_macro_taps
+}
 report_clock_skew
 report_clock_latency
 
@@ -148,6 +153,13 @@ report_vt_share
 detailed_placement
 optimize_mirroring
 check_placement
+
+# Repair and legalization move the taps and the leaf buffers round them, so a layout with
+# clock_macro_rebalance set balances its macro taps once more on the final placement.
+if {$clock_macro_rebalance} {
+    estimate_parasitics -placement
+    balance_macro_taps
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

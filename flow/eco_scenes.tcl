@@ -38,6 +38,9 @@ foreach file [lsort -unique [concat $libs(slow) $libs(fast)]] {
 read_db $build_dir/$input.odb
 foreach mode $modes {
     read_sdc -mode $mode constraints/$mode.sdc
+    foreach file $extra_constraints {
+        read_sdc -mode $mode $file
+    }
 }
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

@@ -23,23 +23,24 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# The west leg must hold two banks stacked above the hub, so the half side has a floor.
-set bank_height [microns [[[ord::get_db] findMaster fakeram_256x64] getHeight]]
-set least_half [expr {$macro_halo + 2 * $bank_height + $bank_gap}]
-set half [expr {max(sqrt($l_area * 4.0 / 3.0) / 2.0, $least_half)}]
-set half [expr {ceil($half / $row_height) * $row_height}]
-
-# A layout that must keep an earlier outline and its pins gives the half side instead.
+# The west leg must hold two banks stacked above the hub, so the half side has a floor. A layout
+# that keeps an earlier outline, or is given a smaller one, takes the half side as set instead.
 if {$outline_half ne ""} {
     set half $outline_half
+} else {
+    set l_area [expr {($cell_area + $macro_area) / $utilization}]
+    set bank_height [microns [[[ord::get_db] findMaster fakeram_256x64] getHeight]]
+    set least_half [expr {$macro_halo + 2 * $bank_height + $bank_gap}]
+    set half [expr {max(sqrt($l_area * 4.0 / 3.0) / 2.0, $least_half)}]
+    set half [expr {ceil($half / $row_height) * $row_height}]
 }
 set core_side [expr {2 * $half}]
 set die_side [expr {$core_side + 2 * $core_margin}]
 set middle [expr {$core_margin + $half}]
-puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2, L %.0f um2, box %.3f um, half %.3f um" \
-    $cell_area $macro_area $l_area $die_side $half]
+set l_area [expr {3.0 * $half * $half}]
+puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2, L %.0f um2, box %.3f um, half %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $l_area $die_side $half [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
 
 # DIE AND ROWS
 initialize_floorplan -site $site \

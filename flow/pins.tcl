@@ -41,8 +41,14 @@ set low $pin_end_keepout
 set high [expr {$middle - $pin_end_keepout}]
 
 # FAIL STREAM
-# The fail record enters the west edge of the hub, where capture sits, bit 0 lowest.
-spread [concat [ports_of fail_data*] [ports_of fail_valid] [ports_of fail_ready]] west $pin_layer_west $low $high
+# The fail record enters the west edge of the hub, where capture sits, bit 0 lowest. A given pitch
+# keeps the comparators' spacing on a smaller L, and the column then runs on past the middle.
+set fail_ports [concat [ports_of fail_data*] [ports_of fail_valid] [ports_of fail_ready]]
+set fail_high $high
+if {$fail_pin_pitch ne ""} {
+    set fail_high [expr {$low + ([llength $fail_ports] - 1) * $fail_pin_pitch}]
+}
+spread $fail_ports west $pin_layer_west $low $fail_high
 
 # SOUTH EDGE
 # Register port in the west part, clocks and resets below the hub, solution port in the east part.

@@ -10,12 +10,17 @@ set macros {fakeram_256x64 fakeram7_256x32 fakeram7_64x28 fakeregfile_64x64}
 set vts {RVT LVT SLVT}
 set site asap7sc7p5t
 
+# CONSTRAINTS
+set extra_constraints {}         ;# SDC files read after each mode's own
+
 # FLOORPLAN
 # The L is the box less its northeast quarter, which belongs to the timing generator.
 set utilization 0.54
 set utilization_tolerance 0.03  ;# repair and taps add cells after the floorplan
 set core_margin 1.08             ;# four rows between die and core edge
 set outline_half {}              ;# um, half the core side when given; sized from the cells when empty
+set fail_pin_pitch {}            ;# um between fail_ pins from the south keep-out; spread to the middle when empty
+set bank_rows 0                  ;# 0: west leg banks stacked against the inner edge; 1: side by side in each leg
 set row_height 0.270
 set routing_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set signal_layers M2-M7
@@ -64,6 +69,7 @@ set hold_free_inputs {}          ;# input ports whose stems take no hold buffer
 set clock_report_skew 50         ;# ps over all flops of a clock, gated ones included
 set clock_report_macro 30        ;# ps between an SRAM clock pin and its capture flops
 set clock_macro_balance 0        ;# move macro taps whose macro misses its flops by half that
+set clock_macro_rebalance 0      ;# and once more after the tree's repairs
 
 # ROUTING
 set route_adjustment 0.25        ;# share of each layer's tracks held back at global route

@@ -48,12 +48,18 @@ foreach inst [$block getInsts] {
 }
 
 # GRID
-# One group every spare_pitch in both directions over the core, less the northeast quarter.
+# One group every spare_pitch in both directions over the core, less the northeast quarter. With
+# spare_lines given, the pitch divides the half side into that many, so that the lines stand half a
+# pitch from the middle and from the far edges.
 set targets {}
 set x0 [microns [$core xMin]]
 set y0 [microns [$core yMin]]
 set x1 [microns [$core xMax]]
 set y1 [microns [$core yMax]]
+if {$spare_lines ne ""} {
+    set spare_pitch [expr {($middle - $x0) / $spare_lines}]
+}
+puts [format "SPARES grid pitch %.3f um" $spare_pitch]
 for {set y [expr {$y0 + $spare_pitch / 2.0}]} {$y < $y1} {set y [expr {$y + $spare_pitch}]} {
     for {set x [expr {$x0 + $spare_pitch / 2.0}]} {$x < $x1} {set x [expr {$x + $spare_pitch}]} {
         if {$x > $middle && $y > $middle} continue

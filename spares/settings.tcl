@@ -37,6 +37,7 @@ set spare_group {
     TIELOx1_ASAP7_75t_R 1 -
 }
 set spare_pitch 26.0             ;# um between grid groups
+set spare_lines {}               ;# grid lines a half side, which then sets the pitch
 set spare_macro_clearance 6.0    ;# um, more than half of a bank's 10 um channel
 
 # Bounds of the spare check on the distance from a standard cell to the nearest spare of each kind.
