@@ -24,6 +24,7 @@ include rev2/rev2.mk
 include rev2/release.mk
 include checks/masks.mk
 include compact/compact.mk
+include compact/release.mk
 
 .PHONY: all help model cases check-cases bench mutants ci placements early-runs signoff signoff-run clean ir-sources targets-check \
     targets-check-test
@@ -80,7 +81,7 @@ endef
 
 # CONTINUOUS INTEGRATION
 CI_STEPS := model mutants eco-model release-benches synth release-synths placements equiv early-runs floorplan-check \
-    floorplan-check-test
+    floorplan-check-test compact-floorplan-placed
 
 ci:
 	$(call run_steps,$(CI_STEPS))
@@ -96,23 +97,26 @@ define side_by_side
 	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ] && [ $$third_status -eq 0 ]
 endef
 
-# Release 1.0's and the grade's placements, each on cores of its own, and both early sign-off runs.
-# The benches of releases 1.1, 1.3 and 1.4 run side by side, once one make has copied and patched
-# their sources, which 1.3's and 1.4's share, and the grade's and 1.3's syntheses run side by side.
+# Release 1.0's, the grade's and 1.5's placements, each on cores of its own, and their early
+# sign-off runs. The benches of releases 1.1, 1.3 and 1.4 run side by side, once one make has
+# copied and patched their sources, which 1.3's, 1.4's and 1.5's share, and the grade's, 1.3's and
+# 1.5's syntheses run side by side.
 GRADE_PIN_CPUS ?= 0-6
+COMPACT_PIN_CPUS ?= 0-6
 
 .PHONY: release-benches release-synths
 release-benches: rev2-src
 	$(call side_by_side,eco-bench,spares-bench,rev2-bench)
 
-release-synths:
-	$(call side_by_side,grade-synth,spares-synth)
+release-synths: compact-src
+	$(call side_by_side,grade-synth,spares-synth,compact-synth)
 
 placements:
 	$(call side_by_side,place,grade-place PIN_CPUS=$(GRADE_PIN_CPUS))
+	@$(MAKE) --no-print-directory compact-place PIN_CPUS=$(COMPACT_PIN_CPUS)
 
 early-runs:
-	$(call side_by_side,early,grade-early)
+	$(call side_by_side,early,grade-early,compact-early)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff
@@ -145,6 +149,8 @@ views: base-views eco-views
 	@$(MAKE) --no-print-directory spares-views
 	@$(MAKE) --no-print-directory rev2-gds
 	@$(MAKE) --no-print-directory rev2-views
+	@$(MAKE) --no-print-directory compact-gds
+	@$(MAKE) --no-print-directory compact-views
 
 checks:
 	$(call run_steps,$(BASE_CHECK_STEPS))
@@ -157,14 +163,16 @@ checks:
 # built. The layouts, views and own checks run in a second lane beside them, and the mutant proofs
 # with their tests in a third, the ones on 1.1's RTL once the second lane has built its sources.
 SIGNOFF_RUN_STEPS := signoff-run:ir-sources eco-signoff-run:eco-gds grade-signoff-run:grade-ir-sources \
-    spares-signoff-run:spares-ir-sources rev2-signoff-run:rev2-gds
+    spares-signoff-run:spares-ir-sources rev2-signoff-run:rev2-gds compact-signoff-run:compact-ir-sources
 SIGNOFF_BUILD_STEPS := route gds ir-sources eco-route eco-gds grade-route grade-gds grade-ir-sources \
     spares-route spares-gds spares-ir-sources \
     base-views views-check views-check-test $(filter-out mutant-proofs,$(BASE_CHECK_STEPS)) \
     eco-views eco-views-check eco-views-check-test eco-checks \
     grade-views grade-views-check grade-views-check-test grade-checks \
     spares-views spares-views-check spares-views-check-test spares-checks \
-    rev2-synth rev2-route rev2-gds rev2-views rev2-views-check rev2-views-check-test rev2-checks
+    rev2-synth rev2-route rev2-gds rev2-views rev2-views-check rev2-views-check-test rev2-checks \
+    compact-synth compact-route compact-gds compact-ir-sources compact-views compact-views-check \
+    compact-views-check-test compact-checks
 SIGNOFF_PROOF_STEPS := mutant-proofs mutant-proofs-test eco-mutant-proofs:eco-route eco-mutant-proofs-test
 SIGNOFF_RUN_CPUS ?= 0-6
 SIGNOFF_PROOF_CPUS ?= 11-14

@@ -90,16 +90,18 @@ foreach bank $banks {
 }
 
 # In the smaller L the south leg's lower strip is too thin for the hub's wires to bank 1, so bank 0
-# is the mirror image of bank 1. Its address RAM and register file stand next to the hub, and
-# the two map RAMs stand together with their spare-column RAMs alone under them, which leaves rows
-# and M2 to M4 free under both for the way from the hub to bank 1. Bank 0's register file stands
-# on the core's south edge, so that the way enters between it and the address RAM.
+# is the mirror image of bank 1. Its address RAM stands next to the hub, and the two map RAMs
+# stand together with their spare-column RAMs alone under them, which leaves rows and M2 to M4
+# free under both for the way from the hub to bank 1. Bank 0's register file stands in the hub's
+# southeast corner with its pins towards the channel's mouth, so that the way enters the leg
+# under the address RAM.
 if {$bank_rows} {
     set address_x [expr {$middle + $macro_halo}]
     set map_x [expr {$address_x + $address_width + $bank_channel}]
     put [bank_macro 0 fakeram7_256x32] $address_x $y MY
     put [bank_macro 0 fakeram_256x64] $map_x $y R0
-    put [bank_macro 0 fakeregfile_64x64] $address_x [microns [[$block getCoreArea] yMin]] MY
+    put [bank_macro 0 fakeregfile_64x64] [expr {$middle - $edge_gap - $spare_row_width}] \
+        [microns [[$block getCoreArea] yMin]] MY
     put [bank_macro 0 fakeram7_64x28] $map_x [expr {$y - $macro_halo - $spare_column_height}] R0
 }
 

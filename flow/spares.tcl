@@ -41,6 +41,56 @@ foreach {prefix groups} $spare_hot_units {
     }
 }
 
+# REGISTER PORT GROUP
+# With spare_reg_group set, one more group of that mix stands at the reg_clk flops, so that a change
+# on the register port's own side can be made in metal too. The reg_clk flops are found by their
+# clock, traced back from each flop's CLK through buffers, inverters and clock gates to a port, as
+# the scan stitch does. The group's target is the reg_clk flop nearest their centroid, which keeps
+# it on a flop of the domain however the flops are spread. Without the setting nothing here runs.
+proc clock_port {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            return ""
+        }
+        set gate [$driver getInst]
+        set input [expr {[$gate findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+        set net [[$gate findITerm $input] getNet]
+    }
+    return ""
+}
+
+set reg_target {}
+if {[info exists spare_reg_group] && [llength $spare_reg_group] > 0} {
+    set reg_flops {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && [clock_port $inst] eq "reg_clk"} {
+            lappend reg_flops [concat [centre_of $inst] [list [$inst getName]]]
+        }
+    }
+    if {[llength $reg_flops] == 0} {
+        error "no flop is clocked by reg_clk, so the reg_clk spare group has no target"
+    }
+    set cx [expr {[tcl::mathop::+ {*}[lmap flop $reg_flops { lindex $flop 0 }]] / [llength $reg_flops]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap flop $reg_flops { lindex $flop 1 }]] / [llength $reg_flops]}]
+    set nearest_flop {}
+    foreach flop $reg_flops {
+        lassign $flop x y name
+        set distance [expr {hypot($x - $cx, $y - $cy)}]
+        if {$nearest_flop eq "" || $distance < [lindex $nearest_flop 3]} {
+            set nearest_flop [list $x $y $name $distance]
+        }
+    }
+    lassign $nearest_flop x y name
+    set reg_target [list $x $y reg_clk]
+    puts [format "SPARES reg_clk %d flops, centroid %7.2f %7.2f, nearest flop %s at %7.2f %7.2f" \
+        [llength $reg_flops] $cx $cy $name $x $y]
+}
+
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus NONE
@@ -67,6 +117,9 @@ for {set y [expr {$y0 + $spare_pitch / 2.0}]} {$y < $y1} {set y [expr {$y + $spa
     }
 }
 set targets [concat $targets $hot_targets]
+if {$reg_target ne ""} {
+    lappend targets $reg_target
+}
 
 # FREE SITES
 # Each row's taken stretches, from the taps already placed. A spare keeps spare_macro_clearance
@@ -163,20 +216,32 @@ proc nearest_place {x y width} {
 # GROUPS
 # Each group has its own tie cells, and every spare input of the group is tied to one of them.
 # Flops take core_clk and scan_en now and are stitched into the chains with the rest, so that a
-# flop taken into use adds no clock sink and leaves the chains as they are.
+# flop taken into use adds no clock sink and leaves the chains as they are. The reg_clk group takes
+# its own mix, and its flops take reg_clk, so that the scan stitch puts them with the other reg_clk
+# flops at the head of chain 0, ahead of the lockup latch.
 set db [ord::get_db]
-set clock_net [$block findNet core_clk]
+set clock_nets [dict create grid [$block findNet core_clk] reg_clk [$block findNet reg_clk]]
 set scan_net [$block findNet scan_en]
 set counts {}
 set group 0
 foreach target $targets {
     lassign $target target_x target_y origin
     set name [format "spare_g%02d" $group]
+    if {$origin eq "reg_clk"} {
+        set mix $spare_reg_group
+        set clock_net [dict get $clock_nets reg_clk]
+    } else {
+        set mix $spare_group
+        set clock_net [dict get $clock_nets grid]
+    }
+    if {$clock_net eq "NULL"} {
+        error "no clock net for the $origin spare group"
+    }
     set tie_nets [dict create \
         high [odb::dbNet_create $block ${name}_high] \
         low [odb::dbNet_create $block ${name}_low]]
     set cells {}
-    foreach {master count tie} $spare_group {
+    foreach {master count tie} $mix {
         set kind [string map {_ASAP7_75t_R "" _ASAP7_75t_L "" _ASAP7_75t_SL ""} $master]
         for {set index 0} {$index < $count} {incr index} {
             lappend cells [list $master ${name}_${kind}_$index $tie]
@@ -231,6 +296,9 @@ foreach target $targets {
         $net setDoNotTouch 1
     }
     puts [format "SPARES %s %-12s target %7.2f %7.2f, %d cells" $name $origin $target_x $target_y [llength $cells]]
+    if {$origin eq "reg_clk"} {
+        puts "SPARES $name is the reg_clk group: its flops are clocked by reg_clk and head chain 0"
+    }
     incr group
 }
 
@@ -250,6 +318,27 @@ foreach inst [$block getInsts] {
 }
 if {$revision_cells != 8} {
     error "$revision_cells revision cells, not 8"
+}
+
+# With revision_place naming a hot unit, the eight cells stand together at that unit's first
+# group, so that a change of revision needs only a short wire from either cell of a pair. Left to
+# the placer, the unused cells drift to the core's edge.
+if {[info exists revision_place] && $revision_place ne ""} {
+    set target [lsearch -inline -index 2 $hot_targets $revision_place]
+    if {$target eq ""} {
+        error "no spare target of unit $revision_place for the revision cells"
+    }
+    foreach inst [$block getInsts] {
+        if {![string match *u_revision.* [$inst getName]]} continue
+        set width [microns [[$inst getMaster] getWidth]]
+        lassign [nearest_place [lindex $target 0] [lindex $target 1] $width] index left
+        lassign [lindex $rows $index] rx0 ry0 rx1 ry1 orient
+        $inst setOrient $orient
+        $inst setLocation [dbu $left] [dbu $ry0]
+        $inst setPlacementStatus FIRM
+        dict set taken $ry0 [lsort -real -index 0 [concat [dict get $taken $ry0] [list [list $left [expr {$left + $width}]]]]]
+        puts [format "SPARES revision cell %s at %7.2f %7.2f" [$inst getName] $left $ry0]
+    }
 }
 
 global_connect

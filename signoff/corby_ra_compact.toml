@@ -1,6 +1,6 @@
 include = ["signoff/corby_ra_compact.limits.toml", "signoff/corby_ra_compact.sources.toml"]
 name = "corby_ra_compact"
-design = "build/rev2/src/design.json"
+design = "build/compact/src/design.json"
 
 # Release 1.5: release 1.4's function laid out afresh at 850 MHz in a smaller L, with new pin places.
 # It is not a drop-in for 1.4, so no frozen start holds it to an earlier layout.
