@@ -6,6 +6,10 @@ COMPACT_VIEW_SETTINGS := FLOW_OVERRIDES=$(COMPACT_SETTINGS)
 COMPACT_OWN_STEPS := compact-floorplan-check-test targets-check-test compact-spares-check compact-spares-check-test \
     compact-revision-timing compact-revision-timing-test
 
+# The block's sol_data[40] leaves 348 ps after the clock at SS, so the arc test's 1,000 ps still
+# met the stand-in top's period (+9.1 ps), and its copy moves the arc 2,000 ps instead.
+compact_ARC_SHIFT := 2000
+
 $(eval $(call release_views,compact,$(COMPACT_DIR),$(COMPACT_VIEW_CONFIG),$(COMPACT_VIEW_SETTINGS)))
 $(eval $(call release_checks,compact,$(COMPACT_DIR),,$(COMPACT_SETTINGS),$(COMPACT_OWN_STEPS)))
 

@@ -25,6 +25,11 @@ set place_density 0.66
 set clock_macro_balance 1
 set clock_macro_rebalance 1
 
+# POST-ROUTE ECO
+# Sign-off read the shift-mode hold from reg_clk's request fields into the BIST start flop 3.4 ps
+# below the flow's own figure (+10.0 against +13.4 ps), so the ECO repairs to 16 ps.
+set eco_hold_margin 16
+
 # SPARE CELLS
 # Release 1.3's group, grid and hot units, with a pitch derived from the half side.
 set spare_group {

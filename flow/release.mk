@@ -13,12 +13,14 @@ design_file = python3 flow/design_file.py design.json --prefix $(1) $(2) > $@.tm
 # DIR/layout into DIR/views, with the sign-off configuration CONFIG and the flow settings that the
 # release's sessions see (CORE_PERIOD, FLOW_OVERRIDES). The layout and its GDS are plain
 # prerequisites here. A release laid out by a second make must never get a rule for them in this
-# make, or release 1.0's flow would be rerun in its name.
+# make, or release 1.0's flow would be rerun in its name. NAME_ARC_SHIFT sets the arc test's shift
+# (ps) for one release.
 RELEASE_ARC_PIN := sol_data[40]
 RELEASE_ARC_SHIFT := 1000
 
 define release_views
 $(eval $(call view_set,$(2)/views,$(2)/layout,$(3),$(2)/view_stamps,$(4)))
+$(1)_ARC_SHIFT ?= $(RELEASE_ARC_SHIFT)
 
 .PHONY: $(1)-views $(1)-view-files $(1)-view-reports $(1)-views-check $(1)-views-check-test $(1)-view-test-arc
 $(1)-views: $(call view_files,$(2)/views) $(call view_reports,$(2)/views)
@@ -35,7 +37,7 @@ $(1)-views-check-test:
 
 $(1)-view-test-arc:
 	@$$(MAKE) --no-print-directory view-test-arc TEST_VIEW_DIR=$(2)/views ARC_VIEW_DIR=$(2)/views_bad_arc \
-	    ARC_PIN='$$(RELEASE_ARC_PIN)' ARC_SHIFT=$$(RELEASE_ARC_SHIFT) ARC_CHECK=$(1)-views-check ARC_CHECK_DIR=CHECK_VIEW_DIR
+	    ARC_PIN='$$(RELEASE_ARC_PIN)' ARC_SHIFT=$$($(1)_ARC_SHIFT) ARC_CHECK=$(1)-views-check ARC_CHECK_DIR=CHECK_VIEW_DIR
 endef
 
 # OWN CHECKS
