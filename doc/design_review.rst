@@ -525,3 +525,115 @@ The cases that pass as worked:
   changes no function.
 - The counts: 43 pins reconnected, 27 nets rerouted and 2 revision nets left with their driver alone, 10 spares, and
   12 mask layers from V1 to M7.
+
+Review of release 1.5's floorplan
+---------------------------------
+
+Release 1.5 lays 1.4's function out in a box of at most 29,000 um2 (Release 1.5, the compact derivative, in the
+specification). The plan already answered five points that a reading against the budgets had raised (P1 to P5). A
+reader with no part in the plan then worked it against the budgets on the first routed layout of commit 6a55572 and
+found nine faults (F1 to F9). That reading came after the first three floorplans had been tried at global route and the
+first one routed, and before the floorplan that was kept. Every fix below is in that floorplan, whose runs are r26 and
+r27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - id
+     - failing case or case worked
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - A box sized from 54% utilization of the L is 1.0's 34,107 um2, so a box target of 29,000 um2 cannot come from a
+       utilization. Two measures of utilization differ by about 3 points.
+     - medium
+     - The half side is the floorplan's setting (311 rows, 28,934 um2), and utilization is a reported figure. The
+       README reports the floorplan check's placed measure and gives 1.0's by the same measure.
+     - sign-off ``die_area_um2``, floorplan check
+   * - P2
+     - 1.5 fills about 68% of its rows against 53% for 1.3, so its global route may overflow where 1.3's did not, and
+       a lower capacity adjustment would hide it.
+     - medium
+     - The gate before detailed routing is 1.3's: the flow's 0.25 adjustment, no edge over a layer's real capacity,
+       and overflow no worse than 1.3's 49, with the hub and each bank's channel read on the congestion picture.
+     - r26 (21 tracks, 12 after repair)
+   * - P3
+     - If no floorplan closes in 29,000 um2, the derivative's run cannot pass with ``--release``.
+     - low
+     - After three well-founded floorplans the smallest that closes is kept, ``die_area_um2`` goes into
+       ``signoff/pending`` and the run ends SIGNOFF OPEN. Not needed: the first floorplans met the box.
+     - r27
+   * - P4
+     - 1.3's fixed 26 um spare pitch leaves about 25 um to the far edges of a 167.94 um core and drops a line past the
+       middle in both legs.
+     - medium
+     - The pitch is derived from the half side (three lines a half side, 27.99 um), lines half a pitch from the
+       middle and from the far edges.
+     - spare check
+   * - P5
+     - A ``reg_clk`` spare group cannot be held to the grid's all-cell distance, and a wrong group (far away, on
+       ``core_clk``, behind the lockup latch) would pass a check that only counts cells.
+     - medium
+     - The group has its own mix and a bound on its distance from the ``reg_clk`` flops (10 um), and the check holds
+       its clock and its place in chain 0 ahead of the latch.
+     - spare check and its test (three bad copies)
+   * - F1
+     - The spare check failed its 95th-percentile bound for every kind (19.7 to 21.1 um against 18 um). The banks
+       fill most of both legs, and a 6 um clearance keeps every group out of their channels, whose cells are then
+       the farthest. Four lines a half side gave 19 to 20 um.
+     - high
+     - The clearance is 2.5 um, just outside the 2 um halo, so groups pushed off a bank take sites in its channel.
+       The pitch stays at 27.99 um.
+     - spare check on the routed layout
+   * - F2
+     - With bank 0's register file on the south edge at x 87 to 95 um, seven ``sol_`` pins lay under it and nine
+       under it or its halo, and most of the global route's overflow lay there.
+     - medium
+     - The register file moved into the hub's southeast corner (x 74.69 um), where no pin lies under it, and the
+       overflow there went.
+     - r26, global route of the kept floorplan
+   * - F3
+     - The floorplan check read 1.0's settings only, so on 1.5 it held the placed design to 54% and failed, and no
+       target ran it on 1.5.
+     - medium
+     - The check reports utilization without a target when the settings give none, 1.5's checks read 1.0's settings
+       with 1.5's overrides, and CI runs it on 1.5's placement (``compact-floorplan-placed``). 54% is 1.0's sizing and
+       not a target of 1.5, whose box is.
+     - CI, ``compact-floorplan-check``
+   * - F4
+     - With feeds every 20 um from y 10 um, the M7 straps run 15 to 19 um past their last feed at the inner edges,
+       against 2 to 14 um in 1.4, which by the strap model adds up to 8 to 13 mV there.
+     - medium
+     - None needed. The sign-off IR analysis, which feeds the straps at those points, measured 1.88% of 0.70 V
+       (13.1 mV) on the first layout, below 1.4's 2.12%.
+     - sign-off ``ir``, r27
+   * - F5
+     - Bank 1's capture flops lie 53 to 70 um (median) from their macros, round (84, 41) in the hub, and no analyzer
+       stands in the west leg. The regions table of the plan is not what the placer made.
+     - medium
+     - Not fixed. 1.3's placement does the same (bank 1's capture flops centred at x 109 um against a channel at
+       x 148 um), and timing and the macro clock check pass. A region for each bank's flops is left open.
+     - README open list
+   * - F6
+     - The cells fill 62.05% of the free rows, above the placer's target density of 0.62, which the router's placer
+       raised by itself.
+     - low
+     - ``place_density`` is 0.66 for 1.5.
+     - global placement log
+   * - F7
+     - The ``reg_clk`` spare group was missing and had no distance bound.
+     - low
+     - Made as P5.
+     - spare check
+   * - F8
+     - The pins at the corners of the L stand at 3.996 um, 4 nm inside the 4 um keep-out, as in 1.0 to 1.4.
+     - low
+     - 1.5's keep-out is 4.044 um, the first track past 4 um. 1.0 to 1.4 keep their pins.
+     - floorplan DEF, README open list
+   * - F9
+     - The plan cited floorplan trials in a run with no record.
+     - low
+     - r26 records every floorplan tried.
+     - r26

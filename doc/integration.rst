@@ -369,3 +369,44 @@ clock                   frequency   insertion SS (ps)    insertion FF (ps)
 - Scan keeps 1.3's 12 chains of 1,090 and 1,091 flops. The used spare flop keeps its place in its chain.
 
 The figures come from ``make rev2-views`` and ``make rev2-masks`` on the layout of ``runs/r24_rev2_layout.rst``.
+
+
+Release 1.5: the compact derivative
+-----------------------------------
+
+Release 1.5 has release 1.4's function (revision 2, the same ports, registers and interface notes) laid out afresh at
+850 MHz in a smaller L. It is not a drop-in for 1.4: its outline, pin places, LEF, GDS and timing views all change,
+and the top takes its own set from ``build/compact/views`` (``make views``).
+
+- The die is a square of 170.10 um (28,934 um2), the core 1.08 um inside it, and the northeast quarter from
+  (85.05, 85.05) um up is the timing generator's, with no rows, straps, pins or wires of ours.
+- Pins keep 1.0's edges, layers and order at the places in the specification. The ``fail_`` pins keep 1.0's pitch of
+  0.8695 um and run from 4.04 to 88.38 um up the west edge, 3.3 um past the middle. The ``sol_`` pins stand from 89.10
+  to 166.04 um on the south edge and the ``reg_`` pins from 4.04 to 64.86 um, with ``core_clk`` at 70.86 um.
+- The port budgets are 1.0's, and so are the supply pins (M7 straps every 10.8 um) and the feed points the IR analysis
+  assumes (the top's M8 straps every 20 um, ``signoff/corby_ra_compact.sources.toml``).
+
+======================  ==========  ===================  ===================
+clock                   frequency   insertion SS (ps)    insertion FF (ps)
+======================  ==========  ===================  ===================
+``core_clk``            850 MHz     230 / 243 / 269      131 / 139 / 152
+``reg_clk``             200 MHz     85 / 86 / 87         47 / 48 / 49
+======================  ==========  ===================  ===================
+
+The shorter L gives a shallower tree, so the mean ``core_clk`` insertion is 38 ps earlier than 1.4's at SS and 21 ps
+earlier at FF, and the top balances to these figures. The ``core_clk`` tree reaches 13,000 register pins and the
+``reg_clk`` tree 62 (the reg_clk spare flops among them). ``core_clk`` has 39.5 ps of skew at SS and 20.7 ps at FF, and each SRAM clock pin arrives within -21.0 to
++9.8 ps of the capture flops of its collar at SS.
+
+- 1.5's view check times every signal port with the stand-in top clocked at these insertion delays. The closest port
+  is ``sol_data[66]`` with 22.4 ps of hold at FF, then ``reg_rdata[21]`` with 29.6 ps. The closest setup is
+  ``fail_valid`` with 540.3 ps at SS.
+- 35 spare groups of 22 cells stand on the grid and at the hot units, and a ``reg_clk`` group of ten cells
+  (``spare_g35``) stands at the register port's flops, its two flops at the head of chain 0 ahead of the lockup latch.
+  The revision's eight tie cells stand together at the register file's group, so a change of revision is a wire of a
+  few micrometres, and sign-off has timed the read paths of every revision bit at either value.
+- Scan has 12 chains of 1,088 and 1,089 flops.
+- Power on the workload run is 107.7 mW, of which 4.1 mW are the clock network, and the static drop is 1.88% of the
+  0.70 V at which sign-off judges it (13.1 mV, 2.09% of 0.63 V), from the feed points above.
+
+The figures come from ``make compact-views`` and the sign-off run of ``runs/r27_compact_signoff.rst``.

@@ -718,8 +718,8 @@ west, bank 2           against the inner edge: address RAM R0 at 74.69, 87.07, m
                        map RAM (50.06, 131.09)
 west, bank 3           the same 37.08 um further west: address RAM 37.61, map RAM 10.89
 south, bank 0          next to the hub, mirrored: address RAM MY at 87.05, 41.09, map RAM R0 at 105.41, 41.09;
-                       register file MY on the core's south edge (87.05, 1.08), spare-column RAM R0 under the map
-                       RAM (105.41, 33.07)
+                       spare-column RAM R0 under the map RAM (105.41, 33.07); register file MY in the hub's
+                       southeast corner on the core's south edge (74.69, 1.10)
 south, bank 1          as in 1.0: map RAM MY at 124.13, 41.09, address RAM R0 at 150.85, 41.09; register file R0
                        under the address RAM (150.85, 11.09), spare-column RAM MY under the map RAM (126.22, 33.07)
 =====================  ==========================================================================================
@@ -729,30 +729,36 @@ so the hub's wires to bank 1 cross bank 0. With both south banks placed as in 1.
 them was the 10 um strip along the south edge, and global routing overflowed there (floorplan trials in run ``r26``).
 Bank 0 is therefore the mirror image of bank 1, so the two map RAMs stand together with only their 6 um spare-column
 RAMs under them, which leaves a band of rows 22 um high under both for the way to bank 1. Bank 0's register file
-stands on the core's south edge, so that the way enters from the hub through a 12 um gap under bank 0's address RAM.
+stands in the hub's southeast corner with its pins towards the channel's mouth, 12 um away, so that the way enters the
+leg under bank 0's address RAM through a gap 40 um high. Its collar and capture flops are the only ones of a bank
+outside the channel, in that gap. Global routing overflowed by 306 tracks with 1.0's south leg, 122 with bank 0
+mirrored, 49 with its register file on the south edge under the address RAM, and 21 with it in the hub's corner.
 
 Pins
 ~~~~
 
 Pins keep 1.0's edges, layers and order. The comparators abut the west edge, so the ``fail_`` pins keep 1.0's pitch
-of 0.8695 um, and the column runs 3.3 um past the middle, up the west leg's edge.
+of 0.8695 um, and the column runs 3.3 um past the middle, up the west leg's edge. The places below are the routed
+layout's, on the pin tracks.
 
 =================================  =====  ==========================================================  =========
 ports                              count  place (um along the edge)                                   pitch (um)
 =================================  =====  ==========================================================  =========
-``fail_data``, ``fail_valid``,     98     west edge, 4.00 to 88.34, ``fail_data`` bit 0 lowest        0.870
+``fail_data``, ``fail_valid``,     98     west edge, 4.04 to 88.38, ``fail_data`` bit 0 lowest        0.869
 ``fail_ready``
-``reg_``                           83     south edge, 4.00 to 64.88                                   0.742
-``reg_clk``, ``reg_rst_n``,        3      south edge, 66.88 to 69.88                                  1.500
+``reg_``                           83     south edge, 4.04 to 64.86                                   0.742
+``reg_clk``, ``reg_rst_n``,        3      south edge, 66.88 to 69.85                                  1.488
 ``core_rst_n``
-``core_clk``                       1      south edge, 70.88 (5/12 of the box)
-``sol_``                           82     south edge, 89.05 to 166.10                                 0.951
-``scan_in``, ``scan_out`` 0 to 5,  14     north edge of the west leg, 4.00 to 81.05                   5.927
+``core_clk``                       1      south edge, 70.86 (5/12 of the box)
+``sol_``                           82     south edge, 89.10 to 166.04                                 0.950
+``scan_in``, ``scan_out`` 0 to 5,  14     north edge of the west leg, 4.04 to 80.99                   5.919
 ``scan_en``, ``test_mode``
-``scan_in``, ``scan_out`` 6 to 11  12     east edge of the south leg, 4.00 to 81.05                   7.005
+``scan_in``, ``scan_out`` 6 to 11  12     east edge of the south leg, 4.04 to 80.99                   6.995
 =================================  =====  ==========================================================  =========
 
-The tightest pitch, 0.742 um on M5, is still over 15 routing tracks.
+The corner keep-out is 4.044 um, the first track past 4 um on M4 and M5, so that no pin shape comes within 4 um of a
+corner of the L (1.0's pins stand at 3.996 um, 4 nm inside). The tightest pitch, 0.742 um on M5, is still over 15
+routing tracks.
 
 Spare cells
 ~~~~~~~~~~~

@@ -34,6 +34,8 @@ r22   fb47e89           11          metal ECO     +85.3       0          +5.6   
 r23   e48fa14           11          release 1.3   +85.3       0          +15.2      49               0            9,004
 r24   858eb57           11          metal ECO     +85.3       0          +15.1      n/a              0            9,004
 r25   bce47aa           11          release 1.4   +85.3       0          +15.1      n/a              0            9,004
+r26   17eb4da           11          routed        +124.7      0          +13.4      12               0            not recorded
+r27   5d4a4d3           11          sign-off      +141.1      0          +16.1      12               0            8,819
 ====  ================  ==========  ============  ==========  =========  =========  ===============  ===========  ================
 
 Runs r12 to r15 are of the 1 GHz grade (release 1.2), timed against 1,000 ps; the others against 1,176 ps. Runs r16 to
@@ -43,7 +45,9 @@ grade's figures, and 1.0's and 1.1's are those of r09 and r11, from the same lay
 1.3: r20 gives the flow's figures of its third layout and the record the two before it, r21 that layout's whole
 sign-off, and r23 the release run that signed off all four releases. r24 is release 1.4, a change of metal on that
 layout, with its whole sign-off run that recorded its figures, and r25 the release run that signed off all five
-releases; its row gives 1.4's figures. r22 is a metal-only ECO rehearsal on that layout,
+releases; its row gives 1.4's figures. r26 and r27 are release 1.5, the compact derivative: r26 the floorplans tried
+for its smaller L and the flow's figures of the kept layout at commit 17eb4da, r27 the layout after the ECO's hold
+margin was raised and its whole sign-off run, which recorded its figures. r22 is a metal-only ECO rehearsal on that layout,
 not a release; its cell area is 1.3's, because no cell changed, and its hold is the shift-mode path that the new
 revision opens (the record). r13 gives its last layout (L5) and the record the four before it. r12's figures are
 before the placement repair. The commits named for r12 to r14 (afae390, cf9900a) were working commits that were not
@@ -63,7 +67,7 @@ Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_capture
 ``r14_grade_signoff.rst``, ``r15_release_1_2.rst``, ``r16_mutant_draw_seed_2.rst``, ``r17_mutant_draw_seed_3.rst``,
 ``r18_mutant_draw_seed_3_rerun.rst``, ``r19_signoff_bench_update.rst``, ``r20_spares_layouts.rst``,
 ``r21_spares_signoff.rst``, ``r22_spares_rehearsal.rst``, ``r23_release_1_3.rst``, ``r24_rev2_layout.rst``,
-``r25_release_1_4.rst``, and the BIST record
+``r25_release_1_4.rst``, ``r26_compact_floorplans.rst``, ``r27_compact_signoff.rst``, and the BIST record
 ``bist_record.rst``. The pictures ``corby_ra_placed.png`` (before fill) and ``corby_ra_routed.png`` (M4, M6 and M7)
 are of the r09 layout, drawn by ``make readme-picture``, and ``corby_ra_eco.png`` shows the cells that the 1.1 ECO
 inserted round the register file, drawn by ``make eco-picture`` from the r10 layout, which r11 rebuilt unchanged.
@@ -71,4 +75,6 @@ inserted round the register file, drawn by ``make eco-picture`` from the r10 lay
 rebuilt byte-identical), drawn by ``make grade-picture``. ``corby_ra_spares_routed.png`` is release 1.3's r20 layout
 with its spare cells highlighted, drawn by ``make spares-picture``. ``corby_ra_rev2_routed.png`` and
 ``corby_ra_rev2_detail.png`` are release 1.4's r24 layout, which r25 rebuilt with the same DEF checksum, with its
-spares in use and changed nets highlighted, drawn by ``make rev2-picture``.
+spares in use and changed nets highlighted, drawn by ``make rev2-picture``. ``r26_floorplans.png`` shows the congestion of the five
+floorplans of r26, and ``corby_ra_compact_placed.png``, ``corby_ra_compact_routed.png`` and
+``corby_ra_compact_congestion.png`` are release 1.5's r27 layout, drawn by ``make compact-picture``.

@@ -84,3 +84,20 @@ corby_ra_1ghz,setup_slack_ns,0.038992
 corby_ra_1ghz,synth_cells,44592
 corby_ra_1ghz,timed_endpoints,122429
 corby_ra_1ghz,wire_length_um,420828
+corby_ra_compact,bench_analyzers,11
+corby_ra_compact,bench_bist_cycles,2615
+corby_ra_compact,bench_region_cycles,762
+corby_ra_compact,cell_area_um2,8819.11
+corby_ra_compact,core_area_um2,28203.8
+corby_ra_compact,die_area_um2,28934
+corby_ra_compact,excepted_endpoints,434
+corby_ra_compact,exceptions,16
+corby_ra_compact,hold_slack_ns,0.016101
+corby_ra_compact,max_delays_ns,1.176
+corby_ra_compact,period_ns,1.176
+corby_ra_compact,power_mw,107.686
+corby_ra_compact,region_cycles_per_round,381
+corby_ra_compact,setup_slack_ns,0.141056
+corby_ra_compact,synth_cells,44506
+corby_ra_compact,timed_endpoints,122798
+corby_ra_compact,wire_length_um,427668

@@ -7,11 +7,38 @@ itself, and the search accounts for that. A shared March C- BIST tests the block
 full scan covers the logic. The block is one flat level, `corby_ra`, in ASAP7, placed inside an L-shaped outline
 whose northeast quarter belongs to the pin-electronics timing generator.
 
-The current release is 1.4 (revision 2): a change of metal on release 1.3's routed database that flags a region
-closed without its own region end, in solution bit 2 and in STATUS bit 5, and reads revision 2. Its base layers,
-cells, pins and outline are 1.3's.
+The current releases are 1.5 and 1.4, both with revision 2's function. Release 1.5 is the compact derivative: 1.4's
+function laid out afresh at 850 MHz in an L whose box is 28,934 um2, 85% of 1.0's, with a new outline, new pin places
+and a new LEF, so it is not a drop-in for 1.4. Release 1.4 is the drop-in for 1.3's outline: a change of metal on
+release 1.3's routed database that flags a region closed without its own region end, in solution bit 2 and in STATUS
+bit 5, and reads revision 2.
 
-![Release 1.4, routed, with its spares in use and changed nets highlighted](runs/corby_ra_rev2_routed.png)
+![Release 1.5, routed](runs/corby_ra_compact_routed.png)
+
+## Release 1.5: the compact derivative
+
+The figures below come from run `r27` (`signoff run signoff/corby_ra_compact.toml --record` on the layout of commit
+5d4a4d3, [runs/r27_compact_signoff.rst](runs/r27_compact_signoff.rst)), which passed but was not a release run. The
+floorplans tried are in [runs/r26_compact_floorplans.rst](runs/r26_compact_floorplans.rst). The sources are 1.4's, and
+the layout is 1.0's stages with the settings in [compact/settings.tcl](compact/settings.tcl): a half side of 311 rows,
+banks side by side in both legs with bank 0 mirrored and its register file in the hub's corner, spare groups on a
+grid whose pitch follows the half side, a spare group on `reg_clk`, and every revision bit timed at either value.
+
+| target | required | measured in r27 |
+|---|---|---|
+| box | at most 29,000 um2 | 28,934 um2 (170.10 um square), SIGNOFF `die_area_um2` PASS |
+| utilization | reported, by the floorplan check's placed measure | 66.3% of the L placed, 68.9% routed (1.0: 55.7% and 58.5%) |
+| core clock | 850 MHz (1.176 ns) at SS in func, bist and capture | worst setup +141.1 ps in all three (1.4: +85.3, 1.0: +107.8 ps) |
+| hold | SS and FF, 8 ps; the flow's 10 ps margin | worst +16.1 ps at FF in every mode |
+| power, IR drop | 3% a rail | 107.69 mW on the workload, drop 1.88% of 0.70 V (2.09% of 0.63 V; 1.4: 108.56 mW, 2.12%) |
+| cells, SLVT | about 50,000; SLVT at most 28% | 52,532 placed cells, 8,819 um2, 1.2% SLVT |
+| global route | overflow no worse than 1.3's 49 at the 0.25 adjustment | 21 tracks, 12 after repair, no edge over a layer's capacity |
+| function | 1.4's, on the locked bench with 1.4's patches and cases | bench passes on the RTL and the routed netlist; equivalence PASS; mutants 93.3% and 100% |
+| spares | 48 um worst, 18 um at the 95th percentile; a `reg_clk` group | 36 groups, 780 cells, 24.0 um and 16.9 um; `reg_clk` group within 1.5 um of its flops, at the head of chain 0 |
+| revision | every revision bit timed at either value | sign-off reads `constraints/revision.sdc` in every mode; `rdata[15:12]` timed from all eight tie cells, setup +517 ps, hold +33 ps |
+| scan, own checks | 12 chains within 5% | 12 chains of 1,088 and 1,089 flops; `make compact-checks` 13 passed, view check on every port and its test pass |
+
+![Release 1.5's global-route congestion over its cell density](runs/corby_ra_compact_congestion.png)
 
 ## Release 1.4: revision 2 in metal
 
@@ -82,15 +109,33 @@ sign-off's. The view and check rules of the grade, 1.3 and 1.4 are one set ([flo
 1.0 to 1.3 rebuilt with their checksums and the same check results. CI covers 1.4's RTL with its bench and passed on a
 clean clone of bce47aa with an empty HOME, 11 passed, 0 failed, in 726 s beside r25. `signoff lock` passes.
 
+Release 1.5's layout is built and passed a whole sign-off run (r27, not a release run) and its own checks: the box
+of 28,934 um2, setup +141.1 ps and hold +16.1 ps, the spares with a `reg_clk` group, and the revision bits timed at
+either value. Its release run with the five earlier releases is not yet made, so 1.5 is not yet released (see Open).
+
 Release 1.3 closed the spare cells and the metal-programmable revision in r23, 1.2 the 1 GHz grade in r15 and its
 bench update in r19. Releases 1.0 to 1.3 stay closed as released.
 
 ## Open
 
+- Release 1.5 is not signed off with `--release`: `make signoff SIGNOFF_FLAGS=--release` with all six
+  configurations has not run on a clean checkout, and CI has not been measured with 1.5's lanes.
+- The review of 1.5's floorplan ([doc/design_review.rst](doc/design_review.rst), F1 to F9) left two points open.
+  Each bank's channel is laid out for its collars and capture flops, but the placer is not held to it: bank 1's
+  capture flops lie round (84, 41) um in the hub, 53 to 70 um from their macros, as 1.3's did, and every analyzer
+  stands in the south leg or the hub (F5). 1.0 to 1.4 keep their corner pins at 3.996 um, 4 nm inside the 4 um
+  keep-out, and the floorplan check has no item for it (F8); 1.5's stand at 4.044 um.
+- 1.5's static drop (1.88%) came out below 1.4's (2.12%), where the specification estimated about 2.5% from the
+  current density, and we have not traced why. 1.5's spare groups may stand in the banks' channels (2.5 um
+  clearance), and the `reg_clk` flop farthest from a `reg_clk` spare flop is 32.9 um away. The revision timing
+  check estimates the wire of each net moved onto an open tie cell from placement, and outside shift those read
+  paths have no hold check (they start at `reg_clk` flops). r26's pictures show the overflow left after each global
+  route's repair, and plans 2 to 4 of r26 were not timed at placement.
 - Macro paths, power and IR drop are estimates, because the kit's SRAM views are typical only.
 - 1.3's and 1.4's worst setup is 22.5 ps below 1.0's (+85.3 against +107.8 ps). The loss lies in logic that
   synthesis of 1.1's RTL maps deeper than 1.0's, the DROPPED counter's carry and the `sol_ready` handshake into the
   selector, on short wires ([runs/r21_spares_signoff.rst](runs/r21_spares_signoff.rst)). No repair was made for it.
+  In 1.5's layout neither leads (+141.1 ps, capture's row bits).
 - 1.4's layout stage finds its nets by structure in 1.3's netlist (the AND2 of `close_needed`, the AND3 of the
   close, the AO32 gates of the metadata, the read mux of STATUS) and stops where a pattern does not match, so it
   serves 1.3's database only. The spare buffer ahead of `rdata[13]` delays every path into that flop (setup +453.8
@@ -119,12 +164,12 @@ bench update in r19. Releases 1.0 to 1.3 stay closed as released.
   and the spare check passes on its DEF with that list. Its `rdata[13]` hold (+5.6 ps) is what 1.4's spare buffer
   answers.
 - The spare flops have no reset, since no scan flop of the kit has one, so a new register that needs one takes a
-  gate for a synchronous clear, as the rehearsal's did. `reg_clk` has no spares, so a change on the register port's
-  own side needs base layers, and so does a change of the 1.1 insertion's size ([doc/spec.rst](doc/spec.rst)).
+  gate for a synchronous clear, as the rehearsal's did. 1.3 and 1.4 have no `reg_clk` spares, so a change on their
+  register port's own side needs base layers, and so does a change of the 1.1 insertion's size in any release
+  ([doc/spec.rst](doc/spec.rst)).
 - The review of 1.3's scheme ([doc/design_review.rst](doc/design_review.rst), R1 to R7) left three points to the
-  next layout. The list of spares in use is made in 1.4. Timing with every revision bit at 1, so that no revision
-  change opens a path that sign-off never timed, and two `reg_clk` spare flops at the head of chain 0 need a new
-  layout and stay open.
+  next layout. The list of spares in use is made in 1.4. Timing of every revision bit at either value and two
+  `reg_clk` spare flops at the head of chain 0 are made in 1.5's new layout; 1.3 and 1.4 stay without them.
 - The paired equivalence proof replaces each unused spare flop (D on its group's tie) by a wire from SI to QN, as it
   does the lockup latch. Its guard, which stops the job when a tied spare flop is left, was seen to fail on a copy of
   1.3's netlist with one spare flop renamed; the replacement itself rests on scan_en being held at 0.
@@ -174,7 +219,7 @@ The test command is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs: model, testbench with coverage and mutants, 1.1's patched model, the benches of 1.1, 1.3 and 1.4 side by side, 1.0's synthesis, the grade's and 1.3's syntheses side by side, 1.0's and the grade's placements side by side, equivalence, early sign-off of both side by side, floorplan check |
+| `make ci` | what CI runs: model, testbench with coverage and mutants, 1.1's patched model, the benches of 1.1, 1.3 and 1.4 side by side, 1.0's synthesis, the grade's, 1.3's and 1.5's syntheses side by side, 1.0's and the grade's placements side by side and then 1.5's, equivalence, early sign-off of the three side by side, floorplan check, 1.5's floorplan check |
 | `make synth`, `make place`, `make route`, `make gds` | release 1.0's stages |
 | `make eco-route`, `make eco-gds` | release 1.1, the ECO on 1.0's routed database |
 | `make grade-synth`, `make grade-place`, `make grade-route`, `make grade-gds` | the 1 GHz grade's stages, in `build/grade/` |
@@ -182,11 +227,13 @@ The test command is `make ci`.
 | `make spares-rehearsal`, `make spares-rehearsal-signoff` | the metal-only rehearsal on 1.3's routed database and its sign-off runs (`frozen`, `equiv`, `rtl`; timing) |
 | `make rev2`, `make rev2-bench`, `make rev2-signoff-run` | release 1.4: its synthesis, the metal stage on 1.3's routed database and its GDS, in `build/rev2/`; its bench; its whole sign-off run |
 | `make rev2-cases`, `make rev2-slack`, `make rev2-picture`, `make rev2-masks` | 1.4's case files from the locked generator on the patched model; slack through the new nets on a sign-off run's parasitics; its pictures; its masks against 1.3's |
-| `make views` | the hand-off sets of 1.0, 1.1, the grade, 1.3 and 1.4 in `build/views/`, `build/eco/views/`, `build/grade/views/`, `build/spares/views/` and `build/rev2/views/` |
+| `make compact-route`, `make compact-gds`, `make compact-signoff-run` | release 1.5's layout in `build/compact/` and its whole sign-off run |
+| `make compact-checks`, `make compact-views-check-test`, `make compact-picture` | 1.5's own checks (with the spare check, the revision timing check and their tests), its view check and test, its pictures |
+| `make views` | the hand-off sets of 1.0, 1.1, the grade, 1.3, 1.4 and 1.5 in `build/views/`, `build/eco/views/`, `build/grade/views/`, `build/spares/views/`, `build/rev2/views/` and `build/compact/views/` |
 | `make views-check`, `make eco-views-check`, `make grade-views-check`, `make spares-views-check`, `make rev2-views-check` | each set read as the chip top would, and with `-test` copies of the set with one view spoiled, on which the check must fail |
 | `make checks`, `make eco-checks`, `make grade-checks`, `make spares-checks`, `make rev2-checks` | the project's own checks on each layout, 1.3's with the spare check and its test, 1.4's also with the list of spares in use, the pairs test, the mask comparison, the model and the case checks |
 | `make mutant-proofs`, `make eco-mutant-proofs` | the mutant proofs on 1.0's and on 1.1's RTL, with `-test` miters that must find their mutant |
-| `make signoff` | all five from a clean checkout, with a whole sign-off run of each, every own check, the view checks' tests and the proofs' tests; `SIGNOFF_FLAGS=--release` makes every run a release run |
+| `make signoff` | all six from a clean checkout, with a whole sign-off run of each, every own check, the view checks' tests and the proofs' tests; `SIGNOFF_FLAGS=--release` makes every run a release run |
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst) and what a chip integrator needs in [doc/integration.rst](doc/integration.rst).
