@@ -770,17 +770,27 @@ groups over the L and 35 groups with the eight hot ones. On an open grid no cell
 19.8 um from a group, and the 95th percentile is 16.8 um (sampled over the L). Four lines a half side (21.0 um) would
 take 56 groups for 12.6 um, which the bounds do not need.
 
+The banks fill most of both legs, so a group whose point falls on a bank lands at the nearest free site. With 1.3's
+6 um clearance from every macro none could enter a channel, and the channels' cells then set the 95th percentile at 20
+to 21 um (19 to 20 um at 21.0 um pitch). 1.5 keeps 2.5 um, just outside the 2 um halo, and measured 24.0 um at worst
+and 16.9 um at the 95th percentile (r27). The revision's eight tie cells are fixed together at the register file's
+first group, so either cell of a pair lies a few micrometres from the read mux.
+
 A ``reg_clk`` group of two spare flops and a few gates lets a change on the register port's own side be made in metal
 too. It stands at the ``reg_clk`` flops, its flops are clocked by ``reg_clk`` and stitched into chain 0 with the other
 ``reg_clk`` flops ahead of the lockup latch, and it lies outside the grid's group count and its distance bounds. It is
-held instead to its distance from the ``reg_clk`` flops.
+held instead to its distance from the ``reg_clk`` flops: every cell of the group within 10 um of one. It holds two
+SDFHx1, two INVx1, a BUFx2, a NAND2x1, a NOR2x1, an AO22x1 and its own tie pair, and stands at the ``reg_clk`` flop
+nearest the centroid of the 59 ``reg_clk`` flops, which lie along the south edge from x 9.7 to 67.6 um.
 
 Revision timing
 ~~~~~~~~~~~~~~~
 
 The timer would take each revision tie cell's output as a constant and leave untimed the read paths that the other
-value opens. ``constraints/revision.sdc`` declares all eight tie outputs unknown (``set_logic_dc``), and the layout and
-sign-off read it in every mode, so the read paths of every revision bit are timed at either value. A change of the
+value opens. ``constraints/revision.sdc`` declares all eight tie outputs and the read-mux inputs on their nets unknown
+(``set_logic_dc``), and the layout and sign-off read it in every mode, so the read paths of every revision bit are
+timed at either value. ``make compact-revision-timing`` reports those paths from each tie cell, with the bit's net
+moved onto the open cell of its pair in the session. A change of the
 revision in metal then opens no path that sign-off has not timed.
 
 Power
