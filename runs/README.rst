@@ -36,22 +36,24 @@ r24   858eb57           11          metal ECO     +85.3       0          +15.1  
 r25   bce47aa           11          release 1.4   +85.3       0          +15.1      n/a              0            9,004
 r26   17eb4da           11          routed        +124.7      0          +13.4      12               0            not recorded
 r27   5d4a4d3           11          sign-off      +141.1      0          +16.1      12               0            8,819
+r28   e15c2da           11          release 1.5   +141.1      0          +16.1      12               0            8,819
 ====  ================  ==========  ============  ==========  =========  =========  ===============  ===========  ================
 
-Runs r12 to r15 are of the 1 GHz grade (release 1.2), timed against 1,000 ps; the others against 1,176 ps. Runs r16 to
-r18 are mutant draws of the sign-off's mutant check with other seeds on release 1.1's sources, outside the sign-off,
-and build no layout. r19 signed off 1.0, 1.1 and the grade again with the extended testbench; its row gives the
-grade's figures, and 1.0's and 1.1's are those of r09 and r11, from the same layouts. Runs r20 to r22 are of release
-1.3: r20 gives the flow's figures of its third layout and the record the two before it, r21 that layout's whole
-sign-off, and r23 the release run that signed off all four releases. r24 is release 1.4, a change of metal on that
-layout, with its whole sign-off run that recorded its figures, and r25 the release run that signed off all five
-releases; its row gives 1.4's figures. r26 and r27 are release 1.5, the compact derivative: r26 the floorplans tried
-for its smaller L and the flow's figures of the kept layout at commit 17eb4da, r27 the layout after the ECO's hold
-margin was raised and its whole sign-off run, which recorded its figures. r22 is a metal-only ECO rehearsal on that layout,
-not a release; its cell area is 1.3's, because no cell changed, and its hold is the shift-mode path that the new
-revision opens (the record). r13 gives its last layout (L5) and the record the four before it. r12's figures are
-before the placement repair. The commits named for r12 to r14 (afae390, cf9900a) were working commits that were not
-kept in the history; their sources stand in the commits from 2f15a2a to ee6072f.
+Runs r12 to r15 are of the 1 GHz grade (release 1.2), timed against 1,000 ps; the others against 1,176 ps. r12's
+figures are before the placement repair, and r13 gives the grade's last layout (L5) and the record the four before it.
+The commits named for r12 to r14 (afae390, cf9900a) were working commits that were not kept in the history; their
+sources stand in the commits from 2f15a2a to ee6072f. Runs r16 to r18 are mutant draws of the sign-off's mutant check
+with other seeds on release 1.1's sources, outside the sign-off, and build no layout. r19 signed off 1.0, 1.1 and the
+grade again with the extended testbench; its row gives the grade's figures, and 1.0's and 1.1's are those of r09 and
+r11, from the same layouts. Runs r20 to r22 are of release 1.3: r20 gives the flow's figures of its third layout and
+the record the two before it, r21 that layout's whole sign-off, and r22 a metal-only ECO rehearsal on that layout, not
+a release; r22's cell area is 1.3's, because no cell changed, and its hold is the shift-mode path that the new
+revision opens (the record). r23 is the release run that signed off the four releases. r24 is release 1.4, a change
+of metal on 1.3's layout, with its whole sign-off run that recorded its figures, and r25 the release run that signed
+off all five releases; its row gives 1.4's figures. r26 to r28 are release 1.5, the compact derivative: r26 the
+floorplans tried for its smaller L and the flow's figures of the kept layout at commit 17eb4da, r27 the layout after
+the ECO's hold margin was raised and its whole sign-off run, which recorded its figures, and r28 the release run that
+signed off all six releases; its row gives 1.5's figures.
 
 Overflow is the count of tracks over the global router's adjusted capacity (a quarter of each layer's tracks held
 back) after the last global route of the run. Every such gcell edge still had free tracks, so none exceeded a layer's
@@ -67,8 +69,8 @@ Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_capture
 ``r14_grade_signoff.rst``, ``r15_release_1_2.rst``, ``r16_mutant_draw_seed_2.rst``, ``r17_mutant_draw_seed_3.rst``,
 ``r18_mutant_draw_seed_3_rerun.rst``, ``r19_signoff_bench_update.rst``, ``r20_spares_layouts.rst``,
 ``r21_spares_signoff.rst``, ``r22_spares_rehearsal.rst``, ``r23_release_1_3.rst``, ``r24_rev2_layout.rst``,
-``r25_release_1_4.rst``, ``r26_compact_floorplans.rst``, ``r27_compact_signoff.rst``, and the BIST record
-``bist_record.rst``. The pictures ``corby_ra_placed.png`` (before fill) and ``corby_ra_routed.png`` (M4, M6 and M7)
+``r25_release_1_4.rst``, ``r26_compact_floorplans.rst``, ``r27_compact_signoff.rst``, ``r28_release_1_5.rst``,
+and the BIST record ``bist_record.rst``. The pictures ``corby_ra_placed.png`` (before fill) and ``corby_ra_routed.png`` (M4, M6 and M7)
 are of the r09 layout, drawn by ``make readme-picture``, and ``corby_ra_eco.png`` shows the cells that the 1.1 ECO
 inserted round the register file, drawn by ``make eco-picture`` from the r10 layout, which r11 rebuilt unchanged.
 ``corby_ra_1ghz_placed.png`` and ``corby_ra_1ghz_routed.png`` are of the grade's L5 layout (r13 and r14, which r15
@@ -77,4 +79,5 @@ with its spare cells highlighted, drawn by ``make spares-picture``. ``corby_ra_r
 ``corby_ra_rev2_detail.png`` are release 1.4's r24 layout, which r25 rebuilt with the same DEF checksum, with its
 spares in use and changed nets highlighted, drawn by ``make rev2-picture``. ``r26_floorplans.png`` shows the congestion of the five
 floorplans of r26, and ``corby_ra_compact_placed.png``, ``corby_ra_compact_routed.png`` and
-``corby_ra_compact_congestion.png`` are release 1.5's r27 layout, drawn by ``make compact-picture``.
+``corby_ra_compact_congestion.png`` are release 1.5's r27 layout, which r28 rebuilt with the same DEF checksum,
+drawn by ``make compact-picture``. ``r28_ir_read.py`` writes the drop table of r28's record from its voltage files.

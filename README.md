@@ -17,22 +17,26 @@ bit 5, and reads revision 2.
 
 ## Release 1.5: the compact derivative
 
-The figures below come from run `r27` (`signoff run signoff/corby_ra_compact.toml --record` on the layout of commit
-5d4a4d3, [runs/r27_compact_signoff.rst](runs/r27_compact_signoff.rst)), which passed but was not a release run. The
-floorplans tried are in [runs/r26_compact_floorplans.rst](runs/r26_compact_floorplans.rst). The sources are 1.4's, and
+Release 1.5 is signed off. The figures below come from run `r28`: `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of commit e15c2da, which built all six releases and signed off each with `--release`, SIGNOFF PASS in every
+run, 57 steps passed and none failed ([runs/r28_release_1_5.rst](runs/r28_release_1_5.rst)). 1.5's layout is that of
+commit 5d4a4d3, whose own sign-off run r27 ([runs/r27_compact_signoff.rst](runs/r27_compact_signoff.rst)) recorded
+the figures that r28's record check held it to; the commits after 5d4a4d3 change records and documents only.
+The floorplans tried are in [runs/r26_compact_floorplans.rst](runs/r26_compact_floorplans.rst). The sources are 1.4's, and
 the layout is 1.0's stages with the settings in [compact/settings.tcl](compact/settings.tcl): a half side of 311 rows,
 banks side by side in both legs with bank 0 mirrored and its register file in the hub's corner, spare groups on a
 grid whose pitch follows the half side, a spare group on `reg_clk`, and every revision bit timed at either value.
 
-| target | required | measured in r27 |
+| target | required | measured in r28 |
 |---|---|---|
+| sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS corby_ra_compact, 29 passed, `release: true`, beside the five earlier releases' PASS in one `make signoff` |
 | box | at most 29,000 um2 | 28,934 um2 (170.10 um square), SIGNOFF `die_area_um2` PASS |
-| utilization | reported, by the floorplan check's placed measure | 66.3% of the L placed, 68.9% routed (1.0: 55.7% and 58.5%) |
+| utilization | reported, by the floorplan check's placed measure | 66.3% of the L placed (CI's placement beside r28), 68.9% routed (1.0: 55.7% and 58.5%) |
 | core clock | 850 MHz (1.176 ns) at SS in func, bist and capture | worst setup +141.1 ps in all three (1.4: +85.3, 1.0: +107.8 ps) |
 | hold | SS and FF, 8 ps; the flow's 10 ps margin | worst +16.1 ps at FF in every mode |
-| power, IR drop | 3% a rail | 107.69 mW on the workload, drop 1.88% of 0.70 V (2.09% of 0.63 V; 1.4: 108.56 mW, 2.12%) |
+| power, IR drop | 3% a rail | 107.69 mW on the workload, drop 1.88% of 0.70 V (2.09% of 0.63 V; 1.4: 108.56 mW, 2.12%), worst at bank 0's scl SRAM |
 | cells, SLVT | about 50,000; SLVT at most 28% | 52,532 placed cells, 8,819 um2, 1.2% SLVT |
-| global route | overflow no worse than 1.3's 49 at the 0.25 adjustment | 21 tracks, 12 after repair, no edge over a layer's capacity |
+| global route | overflow no worse than 1.3's 49 at the 0.25 adjustment | 21 tracks, 12 after repair, no edge over a layer's capacity (r26; same layout) |
 | function | 1.4's, on the locked bench with 1.4's patches and cases | bench passes on the RTL and the routed netlist; equivalence PASS; mutants 93.3% and 100% |
 | spares | 48 um worst, 18 um at the 95th percentile; a `reg_clk` group | 36 groups, 780 cells, 24.0 um and 16.9 um; `reg_clk` group within 1.5 um of its flops, at the head of chain 0 |
 | revision | every revision bit timed at either value | sign-off reads `constraints/revision.sdc` in every mode; `rdata[15:12]` timed from all eight tie cells, setup +517 ps, hold +33 ps |
@@ -87,11 +91,26 @@ paired equivalence proof renames it. Our mask comparison shows that only V1 to M
 - 1.0 (commit 47def88, run r09): the block at 850 MHz, signed off with `signoff/corby_ra.toml`
   ([runs/r09_release.rst](runs/r09_release.rst)).
 
-`make signoff` rebuilds all five: in r25 the 1.0 layout came out with r09's DEF checksum (b14ac52f), 1.1's
-with r11's (5d06ba87), the grade's with r15's (ffece158) and 1.3's with r23's (cf4bde46), and 1.4's with r24's
-(1b4b059c).
+`make signoff` rebuilds all six: in r28 the 1.0 layout came out with r09's DEF checksum (b14ac52f), 1.1's
+with r11's (5d06ba87), the grade's with r15's (ffece158), 1.3's with r23's (cf4bde46), 1.4's with r24's
+(1b4b059c) and 1.5's with r27's (9d694e7c), and each of the six passed its whole sign-off run with `--release`.
 
 ## Closed
+
+Release 1.5 closes the compact derivative. 1.4's function, revision 2, is laid out afresh at 850 MHz in an L whose
+box is 28,934 um2 (at most 29,000), and was signed off with `--release` in r28 with the locked limits, SIGNOFF PASS
+in func, bist, shift and capture: worst setup +141.1 ps at SS (1.4: +85.3, 1.0: +107.8 ps), worst hold +16.1 ps at
+FF, 107.69 mW, drop 1.88%, 1.2% SLVT, beside 1.0 to 1.4 rebuilt with their checksums and each SIGNOFF PASS with
+`--release`. The locked bench with 1.1's and 1.4's patches and 1.4's case files passes on its RTL and its routed
+netlist. The floorplan is derived in the specification and its trials recorded (r26), with its global-route overflow
+(12 after repair, gate 49) and pictures; the review of its plan is F1 to F9 and P1 to P5 in
+[doc/design_review.rst](doc/design_review.rst). Our own checks pass on 1.5 in r28: equivalence of the synthesized
+and routed netlists with 1.4's RTL, scan shift through the 12 chains of 1,088 and 1,089 flops, the X check, floorplan
+and targets with their tests, the clocks, the BIST record on the routed netlist, the spare check with its `reg_clk`
+group and its test, the revision timing check (every `rdata[15:12]` read path timed from both tie cells of its bit)
+and its test, and the view check on every port with its test. CI covers 1.5's synthesis, placement, early sign-off
+and floorplan check, and passed on a clean clone of e15c2da with an empty HOME, 12 passed, 0 failed, in 813 s beside
+r28. `signoff lock` passes.
 
 Release 1.4 closes revision 2. The change of function is made in metal alone on 1.3's routed database, with base
 layers frozen and 0 cells added, moved or removed, and signed off with `--release` in r25 with the locked limits, the
@@ -109,24 +128,22 @@ sign-off's. The view and check rules of the grade, 1.3 and 1.4 are one set ([flo
 1.0 to 1.3 rebuilt with their checksums and the same check results. CI covers 1.4's RTL with its bench and passed on a
 clean clone of bce47aa with an empty HOME, 11 passed, 0 failed, in 726 s beside r25. `signoff lock` passes.
 
-Release 1.5's layout is built and passed a whole sign-off run (r27, not a release run) and its own checks: the box
-of 28,934 um2, setup +141.1 ps and hold +16.1 ps, the spares with a `reg_clk` group, and the revision bits timed at
-either value. Its release run with the five earlier releases is not yet made, so 1.5 is not yet released (see Open).
-
 Release 1.3 closed the spare cells and the metal-programmable revision in r23, 1.2 the 1 GHz grade in r15 and its
 bench update in r19. Releases 1.0 to 1.3 stay closed as released.
 
 ## Open
 
-- Release 1.5 is not signed off with `--release`: `make signoff SIGNOFF_FLAGS=--release` with all six
-  configurations has not run on a clean checkout, and CI has not been measured with 1.5's lanes.
 - The review of 1.5's floorplan ([doc/design_review.rst](doc/design_review.rst), F1 to F9) left two points open.
   Each bank's channel is laid out for its collars and capture flops, but the placer is not held to it: bank 1's
   capture flops lie round (84, 41) um in the hub, 53 to 70 um from their macros, as 1.3's did, and every analyzer
   stands in the south leg or the hub (F5). 1.0 to 1.4 keep their corner pins at 3.996 um, 4 nm inside the 4 um
   keep-out, and the floorplan check has no item for it (F8); 1.5's stand at 4.044 um.
 - 1.5's static drop (1.88%) came out below 1.4's (2.12%), where the specification estimated about 2.5% from the
-  current density, and we have not traced why. 1.5's spare groups may stand in the banks' channels (2.5 um
+  current density. r28's voltage files put the worst drop of both at the scl SRAMs of banks 0 and 1 (1.5's
+  6.2 um from the nearest assumed supply point, 1.4's 7.4 and 7.0 um), with the standard cells' median drop up by
+  half (0.68 to 1.02 mV) but their worst below the macros' ([runs/r28_release_1_5.rst](runs/r28_release_1_5.rst)).
+  That is where the drop sits, not a proof of why it fell: the current through each macro's pins was not read, and
+  the figure rests on the assumed M8 pitch. 1.5's spare groups may stand in the banks' channels (2.5 um
   clearance), and the `reg_clk` flop farthest from a `reg_clk` spare flop is 32.9 um away. The revision timing
   check estimates the wire of each net moved onto an open tie cell from placement, and outside shift those read
   paths have no hold check (they start at `reg_clk` flops). r26's pictures show the overflow left after each global
@@ -239,6 +256,6 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst) and what a chip integrator needs in [doc/integration.rst](doc/integration.rst).
 The view and check rules of the grade, 1.3 and 1.4 come from one set in [flow/release.mk](flow/release.mk), which each
 release calls with its folder, configuration, period and settings, and every release's design file is written by
-[flow/design_file.py](flow/design_file.py). Run records are in [runs/](runs/README.rst). `make signoff` took 6,553 s
-(1 h 49 min) in run r25 on a 15-core machine, most of it in the five whole sign-off runs, which go one at a time
+[flow/design_file.py](flow/design_file.py). Run records are in [runs/](runs/README.rst). `make signoff` took 7,605 s
+(2 h 7 min) in run r28 on a 15-core machine, most of it in the six whole sign-off runs, which go one at a time
 beside the builds, own checks and proofs.
