@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
 """Where a sign-off run's static drop sits: the macros and standard cells with the largest drop, and the distance
 from each to the nearest assumed supply point. Reads the run's voltage file and the sources file that it used, and
-writes the table of runs/r28_release_1_5.rst. A reading of sign-off's output, not a check.
+prints the figures of the drop table in runs/r28_release_1_5.rst. A reading of sign-off's output, not a check.
 
 usage: r28_ir_read.py build/signoff/CONFIG/ir/VDD.voltage.csv signoff/NAME.sources.toml [VDD|VSS]
 """
 import csv
 import math
-import re
 import sys
+import tomllib
 
 SUPPLY_V = 0.70  # the voltage at which sign-off judges the drop
 
@@ -17,11 +17,8 @@ def main():
     if len(sys.argv) != 4 or sys.argv[3] not in ("VDD", "VSS"):
         sys.exit(__doc__)
     voltages, sources, net = sys.argv[1:]
-    points = []
-    with open(sources) as lines:
-        for line in lines:
-            if line.startswith(f"sources.{net} "):
-                points = [(float(x), float(y)) for x, y in re.findall(r'\["M7", ([\d.]+), ([\d.]+)\]', line)]
+    with open(sources, "rb") as toml:
+        points = [(x, y) for _, x, y in tomllib.load(toml).get("power", {}).get("sources", {}).get(net, [])]
     if not points:
         sys.exit(f"{sources}: no sources.{net} line")
     worst = {}
