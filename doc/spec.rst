@@ -801,8 +801,9 @@ unchanged, and the drop follows the current density. The same power in an L of 2
 it by 18%, from 1.4's 2.12% (13.4 mV) to about 2.5% (15.8 mV), under the 3% (18.9 mV) a rail that the specification
 and sign-off allow. The sign-off run's figure replaces this estimate: 1.88% of 0.70 V (13.1 mV) in r27 and r28,
 below 1.4's. In both releases the worst drop is at the scl SRAMs of banks 0 and 1, and the macros draw 95.8 of the
-107.7 mW, so the worst point does not follow the standard cells' density; the cells' median drop rose by half, 0.68
-to 1.02 mV, but their worst (6.5 mV) stays below the macros' (``runs/r28_release_1_5.rst``).
+107.7 mW, so the worst point does not follow the standard cells' density; the median drop over the rows'
+instances (cells, fillers and taps) rose by half, 0.68 to 1.02 mV, but their worst (6.5 mV) stays below the macros'
+(``runs/r28_release_1_5.rst``).
 
 Budgets
 ~~~~~~~

@@ -80,4 +80,4 @@ with its spare cells highlighted, drawn by ``make spares-picture``. ``corby_ra_r
 spares in use and changed nets highlighted, drawn by ``make rev2-picture``. ``r26_floorplans.png`` shows the congestion of the five
 floorplans of r26, and ``corby_ra_compact_placed.png``, ``corby_ra_compact_routed.png`` and
 ``corby_ra_compact_congestion.png`` are release 1.5's r27 layout, which r28 rebuilt with the same DEF checksum,
-drawn by ``make compact-picture``. ``r28_ir_read.py`` writes the drop table of r28's record from its voltage files.
+drawn by ``make compact-picture``. ``r28_ir_read.py`` prints the figures of the drop table in r28's record from its voltage files.

@@ -123,8 +123,9 @@ cell area                                   8,819 um2               9,004 um2   
 wire length                                 427,668 um              424,325 um              418,692 um
 ==========================================  ======================  ======================  ======================
 
-Every figure is the one r27 recorded, on the same layout (same DEF checksum). The floorplan check's utilization
-(66.3% placed, 68.9% routed) and the SLVT share (618 cells, 1.2%) are from ``compact-checks`` in this run.
+Every figure is the one r27 recorded, on the same layout (same DEF checksum). The floorplan check's routed
+utilization (68.9%) and the SLVT share (618 cells, 1.2%) are from ``compact-checks`` in this run; its placed
+utilization (66.3%) is from CI's placement of 1.5 beside this run (``compact-floorplan-placed``).
 
 Where the drop sits
 ~~~~~~~~~~~~~~~~~~~
@@ -144,18 +145,20 @@ second worst                                12.79 mV, bank 1's      13.55 mV, ba
                                             scl SRAM, 6.2 um        scl SRAM, 7.0 um
 other two scl SRAMs                         9.94 and 8.97 mV        9.80 and 8.08 mV
 register file macros                        5.4 to 7.3 mV           6.7 to 7.5 mV
-worst standard cell                         6.53 mV                 7.12 mV
-standard cells, median                      1.02 mV                 0.68 mV
-standard cells, 99th percentile             4.12 mV                 4.68 mV
+worst other instance                        6.53 mV                 7.12 mV
+other instances, median                     1.02 mV                 0.68 mV
+other instances, 99th percentile            4.12 mV                 4.68 mV
 ==========================================  ======================  ======================
 
-So the drop that sign-off reports is set at the scl SRAMs of banks 0 and 1 in both releases, not in the standard
-cells. The macros draw 95.81 of the 107.69 mW, the same in both, so the estimate's scaling by area does not apply to
-the worst point: the standard cells' median drop did rise by half (0.68 to 1.02 mV), close to the rise in their
-density, but their worst stays below the macros'. The two worst macros of 1.5 stand 6.2 um from their nearest supply
-point, against 7.4 and 7.0 um in 1.4, which is consistent with their lower drop; the current drawn through each
-macro's pins and the straps between were not read, so this is a reading of where the drop sits, not a proof of why
-it fell. The drop also rests on the assumed M8 pitch, on which the top decides.
+The other instances are every instance but the 16 macros: logic cells, fillers, taps and row-end cells (108,246 in
+1.5, 124,653 in 1.4), so their median is one of places in the rows rather than of logic cells alone. The drop that
+sign-off reports is set at the scl SRAMs of banks 0 and 1 in both releases, not in the rows. The macros draw 95.81 of
+the 107.69 mW, the same in both, so the estimate's scaling by area does not apply to the worst point. The rows'
+median drop rose by half (0.68 to 1.02 mV), more than the 18% by which the estimate scaled the current density, and
+that was not traced further; their worst stays below the macros'. The two worst macros of 1.5 stand 6.2 um from their
+nearest supply point, against 7.4 and 7.0 um in 1.4, which is consistent with their lower drop; the current drawn
+through each macro's pins and the straps between were not read, so this is a reading of where the drop sits, not a
+proof of why it fell. The drop also rests on the assumed M8 pitch, on which the top decides.
 
 Own checks
 ----------

@@ -140,8 +140,8 @@ bench update in r19. Releases 1.0 to 1.3 stay closed as released.
   keep-out, and the floorplan check has no item for it (F8); 1.5's stand at 4.044 um.
 - 1.5's static drop (1.88%) came out below 1.4's (2.12%), where the specification estimated about 2.5% from the
   current density. r28's voltage files put the worst drop of both at the scl SRAMs of banks 0 and 1 (1.5's
-  6.2 um from the nearest assumed supply point, 1.4's 7.4 and 7.0 um), with the standard cells' median drop up by
-  half (0.68 to 1.02 mV) but their worst below the macros' ([runs/r28_release_1_5.rst](runs/r28_release_1_5.rst)).
+  6.2 um from the nearest assumed supply point, 1.4's 7.4 and 7.0 um), with the median drop over the rows' instances
+  up by half (0.68 to 1.02 mV) but their worst below the macros' ([runs/r28_release_1_5.rst](runs/r28_release_1_5.rst)).
   That is where the drop sits, not a proof of why it fell: the current through each macro's pins was not read, and
   the figure rests on the assumed M8 pitch. 1.5's spare groups may stand in the banks' channels (2.5 um
   clearance), and the `reg_clk` flop farthest from a `reg_clk` spare flop is 32.9 um away. The revision timing
