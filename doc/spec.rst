@@ -658,17 +658,17 @@ Release 1.4 is the first change made this way. Its RTL is 1.3's with ``rev2/rtl.
 the close and feeds the wipe, the four AO32 gates that load the dropped bit of each bank's metadata, the STATUS select
 and the service and read value of ``rdata[5]``), and wires these spares:
 
-=======================  ==============  ==========================================================================
-group                    cells           function
-=======================  ==============  ==========================================================================
-``spare_g09`` (capture)  2 NAND2, INV    metadata dropped bit = NAND2(!dropped, !close_needed), and the lost-end
-                                         signal = INV(NAND2(close, close_needed)), on the close before its reset
-                                         gate
-``spare_g40`` (reg file) SDFHx1, INV,    ``end_lost_seen``: next = NOR2(AOI21(seen, NAND3(select, service,
-                         NAND3, AOI21,   !write), lost), reset); STATUS bit 5 = AO22(select, seen, old value, high)
-                         NOR2, AO22
-``spare_g40``            BUFx2           delay ahead of ``rdata[13]``'s data pin
-=======================  ==============  ==========================================================================
+==========================  ==============  ==========================================================================
+group                       cells           function
+==========================  ==============  ==========================================================================
+``spare_g09`` (capture)     2 NAND2, INV    metadata dropped bit = NAND2(!dropped, !close_needed), and the lost-end
+                                            signal = INV(NAND2(close, close_needed)), on the close before its reset
+                                            gate
+``spare_g40`` (reg file)    SDFHx1, INV,    ``end_lost_seen``: next = NOR2(AOI21(seen, NAND3(select, service,
+                            NAND3, AOI21,   !write), lost), reset); STATUS bit 5 = AO22(select, seen, old value, high)
+                            NOR2, AO22
+``spare_g40``               BUFx2           delay ahead of ``rdata[13]``'s data pin
+==========================  ==============  ==========================================================================
 
 The lost-end net can pulse in the first cycle of a core reset, where the RTL's ``end_lost`` cannot, because it is
 taken from the close ahead of its reset gate. The flag's NOR2 takes the reset, so nothing sees it, but a later change

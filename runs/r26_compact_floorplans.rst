@@ -11,8 +11,8 @@ Floorplans
 ----------
 
 =====  ========================================================  ==============  =============  ==============  ===================
-plan   banks                                                      overflow        setup placed   setup at GRT    hot spot
-                                                                  (after repair)
+plan   banks                                                     overflow        setup placed   setup at GRT    hot spot
+                                                                 (after repair)
 =====  ========================================================  ==============  =============  ==============  ===================
 1      south leg as 1.0 (map RAM west of each channel, register   306 (295)       +148.1         +106.0          x 110 to 130, y 0
        file and spare-column RAM below), west leg side by side                                                   to 50 (H, M6)
