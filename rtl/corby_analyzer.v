@@ -381,8 +381,9 @@ module corby_analyzer #(
 
   assign load_main = clock_enable && rec[83] && (rec[82:80] == KIND_MAIN);
 
+  // Stage A has no reset, so a main record can reach the analyzer during its reset and be discarded.
   main_decided: assert property (@(posedge clk) disable iff (rst)
-    $past(load_main, 2) |-> (clock_enable && decide_main && (cmp_row == $past(rec[78:68], 2))));
+    ($past(load_main, 2) && !$past(rst, 2) && !$past(rst, 1)) |-> (clock_enable && decide_main && (cmp_row == $past(rec[78:68], 2))));
 
   upper_map_zero: assert property (@(posedge clk) disable iff (rst)
     rec[83] |-> (rec[63:33] == 31'd0));

@@ -1,6 +1,7 @@
 // Bank select, word map encoding and stage A registers that hand every analysis record to both analyzer legs.
 module corby_broadcast (
   input  logic         clk,
+  input  logic         rst,          // assertions only
   input  logic [1:0]   bank_select,
   input  logic [255:0] map_q,        // bank b at 64b
   input  logic [127:0] adr_q,        // bank b at 32b
@@ -87,8 +88,9 @@ module corby_broadcast (
 
   assign ram_record = rec_valid && rec_from_ram;
 
+  // A core reset in the two cycles after a read clears its record, so such a read is not checked.
   ram_read_meets_record: assert property (@(posedge clk)
-    $past(seq_map_ren, 2) |-> ram_record);
+    ($past(seq_map_ren, 2) && !$past(rst, 2) && !$past(rst, 1)) |-> ram_record);
 
   ram_record_was_read: assert property (@(posedge clk)
     ram_record |-> $past(seq_map_ren, 2));

@@ -410,6 +410,7 @@ module corby_ra #(
 
   corby_broadcast u_broadcast (
     .clk          (core_clk),
+    .rst          (core_reset),
     .bank_select  (ana_bank),
     .map_q        ({rdata_q[3*64 +: 64], rdata_q[2*64 +: 64], rdata_q[1*64 +: 64], rdata_q[0*64 +: 64]}),
     .adr_q        ({rdata_q[7*64 +: 32], rdata_q[6*64 +: 32], rdata_q[5*64 +: 32], rdata_q[4*64 +: 32]}),
