@@ -49,8 +49,9 @@ Records enter a two-record intake buffer, and ``fail_ready`` falls when it is fu
 one a cycle. The buffer holds its head record for these:
 
 - one cycle for a main word that merges into a word stored earlier, whose old map must be read from the map RAM,
-  unless one of the three records just ahead has the same word (so the second and third of consecutive hits on one
-  word cost nothing)
+  unless a main word with the same row and group entered the merge pipeline one to three cycles before it (a cycle
+  in which no main or spare-row word entered counts as well), so a run of consecutive hits on one word costs at most
+  one cycle
 - a few cycles for a record that closes a region, until the merge pipeline and the map RAM's write queue are empty
   (about 6 in all for a region end, about 7 for a mark or tag change)
 - one cycle for a record that opens a region, and until a bank is free
@@ -299,8 +300,8 @@ While ``core_reset`` is high:
   aborted.
 - STATUS, BIST_FAIL and the counters are cleared.
 - A register access that arrives waits without acknowledge. The core-side acknowledge level is kept while the
-  synchronized request is still high, so an access that was served before the reset is never served again. An access
-  that was not yet served is served once after ``core_reset`` falls.
+  synchronized request is still high, so an access that was served before the reset is never served again, and
+  returns the value that it read. An access that was not yet served is served once after ``core_reset`` falls.
 
 Between the fall of ``core_rst_n`` and the rise of ``core_reset`` the block runs normally for two edges. The source of
 the fail stream must expect every record after the reset to belong to a new region. Records of a region that was cut
@@ -332,6 +333,10 @@ first record moves                             region opens. A start served one 
                                                waits until BIST ends.
 BIST start while BIST runs                     The start is refused and bist_error is set. The running March goes on
                                                and its result is kept.
+BIST start as the last solution moves          The bank is freed at the second ``core_clk`` edge after the solution's
+                                               handshake. A start served at the first edge after it is refused and
+                                               bist_error is set, and one served at the second edge or later is
+                                               accepted.
 Register access during a core reset            The access waits without acknowledge and is served once after the reset.
                                                One served before the reset is not served again.
 Back-to-back merges on one word                The stored map is the OR of every merged map, whatever their spacing, and

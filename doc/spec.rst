@@ -205,8 +205,8 @@ A usable spare line has at most three faults, so the gather reads at most nine r
 words, in parallel, and takes at most about 46 cycles.
 
 - ``U_C``, columns that a used spare row forces. For each usable spare row *k* and each group *g* whose entry 16k+g is
-  valid, each set bit *b* of the entry, in ascending order, merges column (*g*, *b*) into ``U_C`` with mask bit *k*,
-  or appends it.
+  valid, in ascending entry order 16k+g, each set bit *b* of the entry, in ascending order, merges column (*g*, *b*)
+  into ``U_C`` with mask bit *k*, or appends it.
 - ``U_R``, rows that a used spare column forces. For each scl list entry in order and each bit *j* of its mask in
   ascending order with spare column *j* usable, DUT row *R* merges into ``U_R`` with mask bit *j*, or is appended.
 
@@ -241,7 +241,7 @@ The sequencer streams the stored words in slot order. An analyzer that has faile
   taken.
 - All six steps are used. The analyzer fails.
 - Otherwise the next step of its order decides. R gives *R* a row slot, or fails if none is left. C gives a column
-  slot to every bit of ``U`` as one step, or fails if ``|CC| + popcount(U)`` would exceed 3.
+  slot to every bit of ``U`` in ascending bit order as one step, or fails if ``|CC| + popcount(U)`` would exceed 3.
 
 A C step settles a multi-bit word at once, which is the column repair vector of the word-oriented method. Must-repair
 rows stay outside the order, so the 20 orders reach every sequence of decisions that a repair with three rows and three
