@@ -37,6 +37,7 @@ r25   bce47aa           11          release 1.4   +85.3       0          +15.1  
 r26   17eb4da           11          routed        +124.7      0          +13.4      12               0            not recorded
 r27   5d4a4d3           11          sign-off      +141.1      0          +16.1      12               0            8,819
 r28   e15c2da           11          release 1.5   +141.1      0          +16.1      12               0            8,819
+r29   bf2238f           11          release runs  +141.1      0          +16.1      12               0            8,819
 ====  ================  ==========  ============  ==========  =========  =========  ===============  ===========  ================
 
 Runs r12 to r15 are of the 1 GHz grade (release 1.2), timed against 1,000 ps; the others against 1,176 ps. r12's
@@ -53,7 +54,8 @@ of metal on 1.3's layout, with its whole sign-off run that recorded its figures,
 off all five releases; its row gives 1.4's figures. r26 to r28 are release 1.5, the compact derivative: r26 the
 floorplans tried for its smaller L and the flow's figures of the kept layout at commit 17eb4da, r27 the layout after
 the ECO's hold margin was raised and its whole sign-off run, which recorded its figures, and r28 the release run that
-signed off all six releases; its row gives 1.5's figures.
+signed off all six releases; its row gives 1.5's figures. r29 signed off the six releases again after two RTL
+assertions were mended for a core reset in analysis, with the same netlists and layouts; its row gives 1.5's figures.
 
 Overflow is the count of tracks over the global router's adjusted capacity (a quarter of each layer's tracks held
 back) after the last global route of the run. Every such gcell edge still had free tracks, so none exceeded a layer's

@@ -17,24 +17,25 @@ bit 5, and reads revision 2.
 
 ## Release 1.5: the compact derivative
 
-Release 1.5 is signed off. The figures below come from run `r28`: `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of commit e15c2da, which built all six releases and signed off each with `--release`, SIGNOFF PASS in every
-run, 57 steps passed and none failed ([runs/r28_release_1_5.rst](runs/r28_release_1_5.rst)). 1.5's layout is that of
-commit 5d4a4d3, whose own sign-off run r27 ([runs/r27_compact_signoff.rst](runs/r27_compact_signoff.rst)) recorded
-the figures that r28's record check held it to; the commits after 5d4a4d3 change records and documents only.
+Release 1.5 is signed off. The figures below come from run `r29`: `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of commit bf2238f, which built all six releases and signed off each with `--release`, SIGNOFF PASS in every
+run, 57 steps passed and none failed ([runs/r29_reset_assertions.rst](runs/r29_reset_assertions.rst)). 1.5's layout is
+that of commit 5d4a4d3, whose own sign-off run r27 ([runs/r27_compact_signoff.rst](runs/r27_compact_signoff.rst))
+recorded the figures that r29's record check held it to. The commits after 5d4a4d3 change records, documents and two
+RTL assertions, which synthesis does not read, and r29's layout has r27's DEF checksum.
 The floorplans tried are in [runs/r26_compact_floorplans.rst](runs/r26_compact_floorplans.rst). The sources are 1.4's, and
 the layout is 1.0's stages with the settings in [compact/settings.tcl](compact/settings.tcl): a half side of 311 rows,
 banks side by side in both legs with bank 0 mirrored and its register file in the hub's corner, spare groups on a
 grid whose pitch follows the half side, a spare group on `reg_clk`, and every revision bit timed at either value.
 
-| target | required | measured in r28 |
+| target | required | measured in r29 |
 |---|---|---|
 | sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS corby_ra_compact, 29 passed, `release: true`, beside the five earlier releases' PASS in one `make signoff` |
 | box | at most 29,000 um2 | 28,934 um2 (170.10 um square), SIGNOFF `die_area_um2` PASS |
-| utilization | reported, by the floorplan check's placed measure | 66.3% of the L placed (CI's placement beside r28), 68.9% routed (1.0: 55.7% and 58.5%) |
+| utilization | reported, by the floorplan check's placed measure | 66.3% of the L placed (CI's placement beside r29), 68.9% routed (1.0: 55.7% and 58.5%) |
 | core clock | 850 MHz (1.176 ns) at SS in func, bist and capture | worst setup +141.1 ps in all three (1.4: +85.3, 1.0: +107.8 ps) |
 | hold | SS and FF, 8 ps; the flow's 10 ps margin | worst +16.1 ps at FF in every mode |
-| power, IR drop | 3% a rail | 107.69 mW on the workload, drop 1.88% of 0.70 V (2.09% of 0.63 V; 1.4: 108.56 mW, 2.12%), worst at bank 0's scl SRAM |
+| power, IR drop | 3% a rail | 107.69 mW on the workload, drop 1.88% of 0.70 V (2.09% of 0.63 V; 1.4: 108.56 mW, 2.12%), worst at bank 0's scl SRAM in r28's voltage files |
 | cells, SLVT | about 50,000; SLVT at most 28% | 52,532 placed cells, 8,819 um2, 1.2% SLVT |
 | global route | overflow no worse than 1.3's 49 at the 0.25 adjustment | 21 tracks, 12 after repair, no edge over a layer's capacity (r26; same layout) |
 | function | 1.4's, on the locked bench with 1.4's patches and cases | bench passes on the RTL and the routed netlist; equivalence PASS; mutants 93.3% and 100% |
@@ -91,26 +92,35 @@ paired equivalence proof renames it. Our mask comparison shows that only V1 to M
 - 1.0 (commit 47def88, run r09): the block at 850 MHz, signed off with `signoff/corby_ra.toml`
   ([runs/r09_release.rst](runs/r09_release.rst)).
 
-`make signoff` rebuilds all six: in r28 the 1.0 layout came out with r09's DEF checksum (b14ac52f), 1.1's
+`make signoff` rebuilds all six: in r29 the 1.0 layout came out with r09's DEF checksum (b14ac52f), 1.1's
 with r11's (5d06ba87), the grade's with r15's (ffece158), 1.3's with r23's (cf4bde46), 1.4's with r24's
 (1b4b059c) and 1.5's with r27's (9d694e7c), and each of the six passed its whole sign-off run with `--release`.
 
 ## Closed
 
+The RTL's assertions no longer fire in a legal core reset during analysis. `ram_read_meets_record` in
+`corby_broadcast` and `main_decided` in `corby_analyzer` skip a record that a core reset cancels, so the locked
+bench's `core_reset` run, which ends with three resets of the least width in `workload_0`'s first pass, passes on the
+RTL of every release (1.0's, and the patched copies of 1.1 to 1.5) and on every netlist that the sign-off
+simulates. Synthesis does not read the
+assertions, so every release's netlist is unchanged, and in r29 all six layouts came out with their checksums and
+each passed its whole sign-off run with `--release`. A probe with a core reset at every cycle of capture, analysis and
+hand-over found no failed assertion at 11 and at 20 analyzers ([runs/r29_reset_assertions.rst](runs/r29_reset_assertions.rst)).
+
 Release 1.5 closes the compact derivative. 1.4's function, revision 2, is laid out afresh at 850 MHz in an L whose
-box is 28,934 um2 (at most 29,000), and was signed off with `--release` in r28 with the locked limits, SIGNOFF PASS
+box is 28,934 um2 (at most 29,000), and was signed off with `--release` in r29 with the locked limits, SIGNOFF PASS
 in func, bist, shift and capture: worst setup +141.1 ps at SS (1.4: +85.3, 1.0: +107.8 ps), worst hold +16.1 ps at
 FF, 107.69 mW, drop 1.88%, 1.2% SLVT, beside 1.0 to 1.4 rebuilt with their checksums and each SIGNOFF PASS with
 `--release`. The locked bench with 1.1's and 1.4's patches and 1.4's case files passes on its RTL and its routed
 netlist. The floorplan is derived in the specification and its trials recorded (r26), with its global-route overflow
 (12 after repair, gate 49) and pictures; the review of its plan is F1 to F9 and P1 to P5 in
-[doc/design_review.rst](doc/design_review.rst). Our own checks pass on 1.5 in r28: equivalence of the synthesized
+[doc/design_review.rst](doc/design_review.rst). Our own checks pass on 1.5 in r29: equivalence of the synthesized
 and routed netlists with 1.4's RTL, scan shift through the 12 chains of 1,088 and 1,089 flops, the X check, floorplan
 and targets with their tests, the clocks, the BIST record on the routed netlist, the spare check with its `reg_clk`
 group and its test, the revision timing check (every `rdata[15:12]` read path timed from both tie cells of its bit)
 and its test, and the view check on every port with its test. CI covers 1.5's synthesis, placement, early sign-off
-and floorplan check, and passed on a clean clone of e15c2da with an empty HOME, 12 passed, 0 failed, in 813 s beside
-r28. `signoff lock` passes.
+and floorplan check, and passed on a clean clone of bf2238f with an empty HOME, 12 passed, 0 failed, in 766 s beside
+r29. `signoff lock` passes.
 
 Release 1.4 closes revision 2. The change of function is made in metal alone on 1.3's routed database, with base
 layers frozen and 0 cells added, moved or removed, and signed off with `--release` in r25 with the locked limits, the
@@ -225,6 +235,8 @@ bench update in r19. Releases 1.0 to 1.3 stay closed as released.
   `sol_data` hold +20.7 ps at FF, but that is not their sign-off check).
 - No ATPG was run. The IR analysis assumes the top's M8 straps every 20 um. At power-up the handshake outputs are
   undefined for two clock edges, as the interface notes state.
+- The reset probe (`runs/r29_reset_sweep.sh`) is not part of `make signoff` or CI, and ran on 1.0's RTL only; the
+  patched RTL of 1.1 to 1.5 has the same assertions and runs the locked bench's three resets.
 - `tb/pending`, the testbench's pending list, is empty: nothing fails.
 
 ## Building
@@ -258,4 +270,4 @@ The view and check rules of the grade, 1.3 and 1.4 come from one set in [flow/re
 release calls with its folder, configuration, period and settings, and every release's design file is written by
 [flow/design_file.py](flow/design_file.py). Run records are in [runs/](runs/README.rst). `make signoff` took 7,605 s
 (2 h 7 min) in run r28 on a 15-core machine, most of it in the six whole sign-off runs, which go one at a time
-beside the builds, own checks and proofs.
+beside the builds, own checks and proofs. In r29 it took 8,368 s with CI running beside it for 13 minutes.
