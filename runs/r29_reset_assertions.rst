@@ -3,8 +3,9 @@ r29: two assertions mended for a core reset in analysis, the six releases signed
 
 The locked testbench's ``core_reset`` run now ends with a core reset of the least width, the pin low for three
 periods, at three points of ``workload_0``'s first pass (``reset_least_width_in_pass1``). On the RTL of 397f203 the
-bench stopped there at an assertion, although every solution, counter and STATUS read after the reset is right
-with assertions off. Commit 86c13ef mends the two assertions that fired and copies the bench in from the lock.
+bench stopped there at an assertion. When the run goes on past failed assertions (the probe below), the bench's
+own checks after each reset (the STATUS read and the next region's solution) pass on that RTL, so the function was
+not at fault. Commit 86c13ef mends the two assertions that fired and copies the bench in from the lock.
 Commit bf2238f corrects five places in the interface notes and the specification and changes no design file.
 
 Cause and fix
