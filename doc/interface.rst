@@ -50,8 +50,8 @@ one a cycle. The buffer holds its head record for these:
 
 - one cycle for a main word that merges into a word stored earlier, whose old map must be read from the map RAM,
   unless a main word with the same row and group entered the merge pipeline one to three cycles before it (a cycle
-  in which no main or spare-row word entered counts as well), so a run of consecutive hits on one word costs at most
-  one cycle
+  in which no main or spare-row word entered counts as well). The cycle is lost three cycles after the word entered,
+  by the record then at the head. So a run of consecutive hits on one word costs at most one cycle
 - a few cycles for a record that closes a region, until the merge pipeline and the map RAM's write queue are empty
   (about 6 in all for a region end, about 7 for a mark or tag change)
 - one cycle for a record that opens a region, and until a bank is free

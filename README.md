@@ -98,29 +98,20 @@ with r11's (5d06ba87), the grade's with r15's (ffece158), 1.3's with r23's (cf4b
 
 ## Closed
 
-The RTL's assertions no longer fire in a legal core reset during analysis. `ram_read_meets_record` in
-`corby_broadcast` and `main_decided` in `corby_analyzer` skip a record that a core reset cancels, so the locked
-bench's `core_reset` run, which ends with three resets of the least width in `workload_0`'s first pass, passes on the
-RTL of every release (1.0's, and the patched copies of 1.1 to 1.5) and on every netlist that the sign-off
-simulates. Synthesis does not read the
-assertions, so every release's netlist is unchanged, and in r29 all six layouts came out with their checksums and
-each passed its whole sign-off run with `--release`. A probe with a core reset at every cycle of capture, analysis and
-hand-over found no failed assertion at 11 and at 20 analyzers ([runs/r29_reset_assertions.rst](runs/r29_reset_assertions.rst)).
-
 Release 1.5 closes the compact derivative. 1.4's function, revision 2, is laid out afresh at 850 MHz in an L whose
 box is 28,934 um2 (at most 29,000), and was signed off with `--release` in r29 with the locked limits, SIGNOFF PASS
 in func, bist, shift and capture: worst setup +141.1 ps at SS (1.4: +85.3, 1.0: +107.8 ps), worst hold +16.1 ps at
 FF, 107.69 mW, drop 1.88%, 1.2% SLVT, beside 1.0 to 1.4 rebuilt with their checksums and each SIGNOFF PASS with
-`--release`. The locked bench with 1.1's and 1.4's patches and 1.4's case files passes on its RTL and its routed
-netlist. The floorplan is derived in the specification and its trials recorded (r26), with its global-route overflow
-(12 after repair, gate 49) and pictures; the review of its plan is F1 to F9 and P1 to P5 in
-[doc/design_review.rst](doc/design_review.rst). Our own checks pass on 1.5 in r29: equivalence of the synthesized
-and routed netlists with 1.4's RTL, scan shift through the 12 chains of 1,088 and 1,089 flops, the X check, floorplan
-and targets with their tests, the clocks, the BIST record on the routed netlist, the spare check with its `reg_clk`
-group and its test, the revision timing check (every `rdata[15:12]` read path timed from both tie cells of its bit)
-and its test, and the view check on every port with its test. CI covers 1.5's synthesis, placement, early sign-off
-and floorplan check, and passed on a clean clone of bf2238f with an empty HOME, 12 passed, 0 failed, in 766 s beside
-r29. `signoff lock` passes.
+`--release`. The locked bench with 1.1's and 1.4's patches and 1.4's case files passes on its RTL, with no assertion
+firing in its core resets, and on its routed netlist. The floorplan is derived in the specification and its trials
+recorded (r26), with its global-route overflow (12 after repair, gate 49) and pictures; the review of its plan is F1
+to F9 and P1 to P5 in [doc/design_review.rst](doc/design_review.rst). Our own checks pass on 1.5 in r29: equivalence
+of the synthesized and routed netlists with 1.4's RTL, scan shift through the 12 chains of 1,088 and 1,089 flops, the
+X check, floorplan and targets with their tests, the clocks, the BIST record on the routed netlist, the spare check
+with its `reg_clk` group and its test, the revision timing check (every `rdata[15:12]` read path timed from both tie
+cells of its bit) and its test, and the view check on every port with its test. CI covers 1.5's synthesis, placement,
+early sign-off and floorplan check, and passed on a clean clone of bf2238f with an empty HOME, 12 passed, 0 failed,
+in 766 s beside r29. `signoff lock` passes.
 
 Release 1.4 closes revision 2. The change of function is made in metal alone on 1.3's routed database, with base
 layers frozen and 0 cells added, moved or removed, and signed off with `--release` in r25 with the locked limits, the
